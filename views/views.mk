@@ -1,0 +1,74 @@
+# Hand-off views of both revisions, from their routed layouts
+
+VIEWS := $(BUILD)/views
+VIEWS_WORK_HOME := $(CURDIR)/$(VIEWS)/flow
+VIEWS_SCRIPTS := $(wildcard views/*.tcl views/*.py) views/views.mk
+VIEWS_REVISIONS := $(TOP) $(TOP)_eco
+VIEWS_MODES := func shift
+VIEWS_CORNERS := slow fast
+
+# the sign-off's runs, whose parasitics serve where they were read from the same DEF
+SIGNOFF_RUNS := build/signoff
+
+views_results_$(TOP) := $(RESULTS)
+views_results_$(TOP)_eco := $(ECO_RESULTS)
+
+.PHONY: views
+
+# $(call views_session,revision,script,log,settings)
+views_session = $(FLOW) WORK_HOME=$(VIEWS_WORK_HOME) FLOW_VARIANT=$(1) run \
+  RUN_SCRIPT=$(CURDIR)/views/$(2) RUN_LOG_NAME_STEM=$(3) \
+  VIEWS_NAME=$(1) VIEWS_DEF=$(views_results_$(1))/6_final.def \
+  VIEWS_OUT=$(CURDIR)/$(VIEWS)/$(1) VIEWS_WORK=$(CURDIR)/$(VIEWS)/$(1)/work $(4) > /dev/null \
+  || (tail -20 $(call views_log,$(1),$(3)); exit 1)
+views_log = $(VIEWS_WORK_HOME)/logs/ihp-sg13g2/$(TOP)/$(1)/$(2).log
+
+# GDS, abstract, netlists and parasitics of one revision
+define views_layout
+$$(eval $$(call content_stamp,views_$(1),$(views_results_$(1))/6_final.def \
+  $(views_results_$(1))/6_final.gds $(wildcard constraints/*.sdc) $(VIEWS_SCRIPTS) \
+  $(wildcard $(SIGNOFF_RUNS)/$(1)/report.json)))
+$(VIEWS)/$(1)/$(1).lef: $(STAMPS)/views_$(1).sum
+	rm -rf $(VIEWS)/$(1) $(VIEWS_WORK_HOME)/logs/ihp-sg13g2/$(TOP)/$(1)
+	mkdir -p $(VIEWS)/$(1)/work
+	cp $(views_results_$(1))/6_final.gds $(VIEWS)/$(1)/$(1).gds
+	$(call views_session,$(1),layout.tcl,layout,\
+	  VIEWS_PARASITICS=$$$$(python3 views/signoff_parasitics.py $(SIGNOFF_RUNS)/$(1) $(views_results_$(1))/6_final.def))
+	grep '^views:' $(call views_log,$(1),layout)
+	python3 views/abstract.py $(VIEWS)/$(1)/work/$(1).written.lef $(views_results_$(1))/6_final.def -o $$@
+	python3 views/pin_table.py --list $(views_results_$(1))/6_final.def > $(VIEWS)/$(1)/$(1)_pins.csv
+endef
+
+# constraints of one revision and mode, resolved, and their timing-model form
+define views_constraints
+$(VIEWS)/$(1)/$(1)_$(2).sdc: $(VIEWS)/$(1)/$(1).lef
+	$(call views_session,$(1),constraints.tcl,constraints_$(2),VIEWS_MODE=$(2) VIEWS_SDC=$(CURDIR)/constraints/$(1)_$(2).sdc)
+	python3 views/handoff_sdc.py $(VIEWS)/$(1)/work/$(1)_$(2).written.sdc \
+	  --handoff $$@ --model $(VIEWS)/$(1)/work/$(1)_$(2)_model.sdc
+endef
+
+# timing model of one revision, mode and corner, in a session of its own
+define views_model
+$(VIEWS)/$(1)/$(1)_$(2)_$(3).lib: $(VIEWS)/$(1)/$(1)_$(2).sdc
+	$(call views_session,$(1),model.tcl,model_$(2)_$(3),VIEWS_MODE=$(2) VIEWS_CORNER=$(3))
+endef
+
+# read-back of the views in a fresh session, which fails on any warning or error
+define views_read_back
+$(VIEWS)/$(1)/read_back_$(2).log: $(VIEWS)/$(1)/$(1)_$(2).sdc $(foreach corner,$(VIEWS_CORNERS),$(VIEWS)/$(1)/$(1)_$(2)_$(corner).lib)
+	$(call views_session,$(1),read_back.tcl,read_back_$(2),VIEWS_MODE=$(2))
+	cp $(call views_log,$(1),read_back_$(2)) $$@
+	grep '^views:' $$@
+	! grep -n -E '\[(WARNING|ERROR)|^(Warning|Error)' $$@
+endef
+
+$(foreach revision,$(VIEWS_REVISIONS),$(eval $(call views_layout,$(revision))))
+$(foreach revision,$(VIEWS_REVISIONS),$(foreach mode,$(VIEWS_MODES),\
+  $(eval $(call views_constraints,$(revision),$(mode)))))
+$(foreach revision,$(VIEWS_REVISIONS),$(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),\
+  $(eval $(call views_model,$(revision),$(mode),$(corner))))))
+$(foreach revision,$(VIEWS_REVISIONS),$(foreach mode,$(VIEWS_MODES),\
+  $(eval $(call views_read_back,$(revision),$(mode)))))
+
+views: $(foreach revision,$(VIEWS_REVISIONS),$(foreach mode,$(VIEWS_MODES),$(VIEWS)/$(revision)/read_back_$(mode).log))
+	@for revision in $(VIEWS_REVISIONS); do ls -l $(VIEWS)/$$revision | grep -v -E ' work$$|^total'; done
