@@ -135,3 +135,4 @@ clean:
 # the own sign-off checks and the ECO revision
 include scripts/checks.mk
 include eco/eco.mk
+include views/views.mk
