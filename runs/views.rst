@@ -59,8 +59,8 @@ corner does not have, and a driving cell on a clock port goes into every arc.
 The OCV derate and the clock uncertainty went into the checks, though not into
 the clock-to-output and clock-tree arcs, so the chip would pay them twice on
 setup and hold and not at all on delays. The bounds between clocks made the
-writer warn (LPN-0006, exceptions with ``-to`` left out, "the model may be too
-tight").
+writer warn that it leaves out exceptions with ``-to`` and that the model may
+be too tight.
 
 We now write the model from the constraints without driving cells, derate,
 uncertainty and the clock-to-clock bounds. Without the bounds the model was
@@ -117,7 +117,7 @@ Checks seen to fail
      - ``abstract: pin smp_i[0] has other shapes than in the DEF``,
        ``abstract: Metal3 is not blocked over the whole block``, exit 1
    * - hand-off SDC with a load on a port that does not exist (sts_ready)
-     - ``[WARNING STA-0366] port 'sts_ready' not found``, read-back fails
+     - a warning that port sts_ready was not found, and the read-back fails
    * - fast model with sts_busy renamed
      - ``views: the fast model's pins differ from the netlist's ports``, the
        session fails
@@ -127,9 +127,8 @@ Checks seen to fail
 Outside the target we also read the ECO revision's views at the fast corner
 alone. The netlist and the shift constraints read without a warning. The
 parasitics with the netlist without physical-only cells gave a warning for each
-antenna cell pin that they name (STA-1647, STA-1654). With the netlist with
-every cell, read after the LEFs, only the supply nets had no parasitics
-(STA-3366, 2 nets). The documents therefore pair the parasitics with the
+antenna cell pin that they name. With the netlist with every cell, read after
+the LEFs, only the two supply nets had no parasitics. The documents therefore pair the parasitics with the
 netlist with every cell.
 
 ``check_setup`` is not part of the read-back. On these views it warns of the
