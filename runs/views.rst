@@ -55,8 +55,7 @@ Timing-model constraints
 The first models were written from the resolved func constraints as they
 stand, at the slow corner of eco-base. Three things in them had to go. The
 written driving cells name the slow library, which a session at the fast
-corner does not have, and a driving cell on a clock port goes into every arc.
-The OCV derate and the clock uncertainty went into the checks, though not into
+corner does not have. The OCV derate and the clock uncertainty went into the checks, though not into
 the clock-to-output and clock-tree arcs, so the chip would pay them twice on
 setup and hold and not at all on delays. The bounds between clocks made the
 writer warn that it leaves out exceptions with ``-to`` and that the model may
@@ -65,8 +64,9 @@ be too tight.
 We now write the model from the constraints without driving cells, derate,
 uncertainty and the clock-to-clock bounds. Without the bounds the model was
 byte for byte the same and the warning was gone, since they bound only paths
-inside the block. With and without the port budgets the model was also byte
-for byte the same, so its port arcs come from the block's own paths.
+inside the block. With and without the driving cells, and with and without the
+port budgets, the model was also byte for byte the same, so its port arcs come
+from the block's own paths.
 
 .. list-table::
    :header-rows: 1

@@ -29,7 +29,7 @@ def model(lines):
     for line in lines:
         command = line.split(maxsplit=1)[0] if line.strip() else ""
 
-        # A driving cell on the clock ports would go into every arc of the model.
+        # The driving cells name the slow library, and the model is the same without them.
         if command == "set_driving_cell":
             continue
 
