@@ -248,6 +248,16 @@ reads in STATUS.STATE.
      - DRAIN
      - an ABORT or a sample reset waits for the running dwell to end
 
+A dwell starts at the clk_core edge after the one at which RX_CHIP counts
+its last chip word ``B_d + 1088``, and STATE goes from WAIT to SEARCH there.
+STATE leaves SEARCH after the last dwell of a search ``1024*ceil(256/LANES)
++ 35 + (255 mod LANES)`` edges later, once the sums of hypothesis 255 have
+left lane ``255 mod LANES`` and the peak sorter has applied THRESH. For a
+search alone, DONE is set at the next edge and sts_done rises at the edge
+after. Counted from the FIFO edge of word ``B_d + 1088``,
+sts_done therefore rises at edge ``1024*ceil(256/LANES) + 44 + (255 mod
+LANES)``, which is 22,575 at 12 lanes and 16,443 at 16.
+
 The STATUS flags are set by the acquisition and the loader. The W1C flags
 stay set until a 1 is written to them or the core is reset. DONE marks every
 end of an acquisition, and the other flags tell why it ended.
@@ -311,6 +321,11 @@ Each half-chip sample completes one chip word, which reaches the sample buffer
 through an eight-word FIFO. At the air rate smp_valid is high on every fourth
 clk_smp cycle. The FIFO is never full while the core runs, because the core
 takes one word per clk_core cycle.
+
+The FIFO takes a chip word at the second rising clk_smp edge after the edge
+that takes its half-chip sample. The core writes the word to the sample
+buffer, and RX_CHIP counts it, at the sixth rising clk_core edge after that
+FIFO edge. A synchronizer that resolves late adds one edge.
 
 Register port
 -------------

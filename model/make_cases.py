@@ -278,7 +278,9 @@ def write(case, out, words, settings, result, pilot_coarse):
                (int(decode.failed) if decode else 0, "CRC_ERRORS")]
     for offset, (value, label) in enumerate(timing):
         put(86 + offset, value if value is not None else 0, label)
-    for address in range(98, EXPECT_WORDS):
+    for offset, lanes in enumerate(receiver.PASS_LANES):
+        put(98 + offset, receiver.pass_cycles(lanes), f"pass cycles at {lanes} lanes")
+    for address in range(98 + len(receiver.PASS_LANES), EXPECT_WORDS):
         put(address, 0, "reserved")
 
     with open(os.path.join(out, case.name + ".expect.hex"), "w") as handle:

@@ -236,6 +236,17 @@ def decode_frames(soft_frames, viterbi):
 
 # timing
 
+def pass_cycles(lanes):
+    """clk_core edges from the FIFO edge of the last dwell's word B + 1,088 to
+    the edge that raises sts_done, for a search alone. Hypothesis 255 leaves
+    the chain from lane 255 mod LANES."""
+    groups = -(-HYPOTHESES // lanes)
+    return DWELL_CHIPS * groups + 44 + (HYPOTHESES - 1) % lanes
+
+
+PASS_LANES = (12, 14, 16, 18, 20)
+
+
 def search_end_chip(bases):
     """rx_chip when the last dwell ends, at the bench rate: the testbench holds
     the samples back from chip B + 1,089 of the last dwell until it is done."""

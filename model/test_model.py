@@ -178,6 +178,13 @@ def test_full_scale_pilot_saturates():
     assert 8 * single > receiver.ENERGY_MAX
 
 
+def test_pass_cycles():
+    # word counted at edge 6, dwell start at 7, srch_done 16,384 + 49 edges
+    # later at 16 lanes, then STATE, DONE and sts_done one edge each
+    assert receiver.pass_cycles(16) == 7 + 16384 + 49 + 3
+    assert receiver.pass_cycles(20) - receiver.pass_cycles(12) == 1024 * (13 - 22) + 12
+
+
 def test_peak_sort_rules():
     stream = [(h, 0) for h in range(256)]
     stream[10] = (10, 500)
