@@ -333,11 +333,19 @@ Register port
 The register port is a four-phase handshake on clk_reg:
 
 1. The requester raises reg_req with reg_wr, reg_addr and reg_wdata, and holds
-   them until reg_ack is high.
+   them until the port has taken them.
 2. The block raises reg_ack. For a read, reg_rdata is valid while reg_ack is
    high.
 3. The requester drops reg_req.
 4. The block drops reg_ack at the second rising edge after reg_req falls.
+
+The port takes reg_wr, reg_addr and reg_wdata at the rising clk_reg edge at
+which it accepts the request. On an idle port, with reg_req and reg_ack low at
+the eight edges before the request, that is the second rising edge after
+reg_req rises, and the requester may change them after that edge. Right after
+a transfer the port accepts up to two edges later, and each synchronizer that
+resolves late adds one more, so a requester that does not follow the port's
+state holds them until reg_ack rises.
 
 With the clocks at their nominal rates and the port idle, reg_ack rises at
 the fifth or sixth rising clk_reg edge after reg_req rises, depending on the
