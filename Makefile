@@ -124,11 +124,6 @@ ci:
 	$(MAKE) early || status=1; \
 	exit $$status
 
-# layout picture for the README
-runs/$(TOP)_placed.png: $(RESULTS)/3_place.def flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(RESULTS)/3_place.def PICTURE_PNG=$@ \
-	  openroad -no_init -exit flow/picture.tcl
-
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/flow $(BUILD)/equivalence $(STAMPS)
 
@@ -136,3 +131,4 @@ clean:
 include scripts/checks.mk
 include eco/eco.mk
 include views/views.mk
+include runs/pictures.mk
