@@ -24,6 +24,7 @@ class Cell:
     pilot_pn: int = 0
     pilot_gain: float = 1.0
     sync_gain: float = 0.35
+    sync_phase: float = 0.0
     others: tuple = ()
     fields: dict = field(default_factory=dict)
     length: int = 26
@@ -99,7 +100,8 @@ def transmit_chips(cell, pilot_coarse, first, count, seed):
         select = rolls == roll
         sync[select] = symbols[int(roll)][phase[select] >> 8]
 
-    amplitude = cell.pilot_gain + cell.sync_gain * sync * sequences.walsh_sign(32, phase)
+    sync_weight = cell.sync_gain * np.exp(1j * cell.sync_phase)
+    amplitude = cell.pilot_gain + sync_weight * sync * sequences.walsh_sign(32, phase)
     # other users, one symbol per Walsh period
     rng = np.random.default_rng(seed + 1)
     period = np.floor_divide(phase_total, 64)

@@ -2,6 +2,7 @@
 """Writes the testbench cases in tests/cases/ from the reference model."""
 
 import argparse
+import math
 import os
 import sys
 from dataclasses import dataclass, field
@@ -58,6 +59,7 @@ class Case:
     tail: int = LOAD_TAIL_CHIPS
     pilot_coarse: int = None
     sync_gain: float = 0.35
+    sync_phase: float = 0.0
     others: tuple = OTHERS
     seed: int = 1
     fields: dict = field(default_factory=lambda: dict(P_REV=6, MIN_P_REV=2, SID=0x1D2C, NID=0x0041,
@@ -99,7 +101,8 @@ def plan(case):
     # and of a message.
     superframe = SUPERFRAME_BASE + case.seed
     roll_base = 3 * superframe - case.message_frame - rolls_before
-    cell = channel.Cell(pilot_pn=case.pilot_pn, sync_gain=case.sync_gain, others=case.others,
+    cell = channel.Cell(pilot_pn=case.pilot_pn, sync_gain=case.sync_gain, sync_phase=case.sync_phase,
+                        others=case.others,
                         fields=case.fields, length=case.length, corrupt_crc=case.corrupt_crc,
                         roll_base=roll_base, message_superframe=superframe)
     return pilot_coarse, fing_base, cell
@@ -302,8 +305,13 @@ def cases():
              [Segment(0, [Path(77, 20.0, -2.5), Path(52, 8.5, 0.9), Path(61, 12.3, 1.7),
                           Path(200, 3.0, 0.2)], 45.0)],
              pilot_pn=511, sync_gain=0.1, seed=13),
-        Case("crc_fail", [Search(70)], [Segment(0, [Path(128, 30.0, 0.2)], 30.0)],
-             pilot_pn=300, sync_gain=0.15, corrupt_crc=True, message_frame=0, seed=15),
+        # The sync channel lies 88 degrees from the pilot, so each soft symbol
+        # is a small in-phase product beside a large quadrature data sum.
+        # PILOT_COARSE puts every search segment on a Walsh period, where the
+        # strong sync channel adds nothing to the pilot's sums.
+        Case("crc_fail", [Search(70)], [Segment(0, [Path(128, 8.0, 0.0)])],
+             pilot_pn=300, sync_gain=4.0, sync_phase=math.radians(-88.0), pilot_coarse=2630,
+             corrupt_crc=True, message_frame=0, seed=15),
         Case("late_strongest", [Search(110, thresh=40)],
              [Segment(0, [Path(121, 17.0, 0.4), Path(129, 30.0, 1.9)], 14.0)],
              pilot_pn=84, length=31, message_frame=0, seed=16),
