@@ -13,7 +13,7 @@ FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 FLOW_SCRIPTS := $(filter-out flow/picture.tcl,$(wildcard flow/*.tcl flow/*.sdc)) flow/config.mk tools/tools.mk
 SDC := constraints/regen_sync_func.sdc constraints/regen_sync_shift.sdc
 
-.PHONY: all synth unit-counts floorplan place cts route gds signoff check-place equivalence check-floorplan ci-flow early ci clean FORCE
+.PHONY: all synth unit-counts floorplan place cts route gds routed-timing signoff check-place equivalence check-floorplan ci-flow early ci clean FORCE
 all: place
 
 # A stage is redone when the content of its inputs changes, not their dates: each
@@ -81,12 +81,19 @@ $(RESULTS)/6_final.gds: $(STAMPS)/gds.sum
 	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/export.tcl EXPORT_STAGE=6_final RUN_LOG_NAME_STEM=6_export
 	$(FLOW) do-gds
 
+# setup and hold of the routed block from the layout session's extraction
+routed-timing: $(RESULTS)/6_final.gds
+	$(FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/routed_timing.tcl RUN_LOG_NAME_STEM=6_routed_timing > /dev/null
+	grep '^routed_timing' $(FLOW_WORK)/logs/ihp-sg13g2/$(TOP)/base/6_routed_timing.log
+
 # the whole sign-off of both revisions: the command on the base, the own checks
 # (which read its parasitics), then the ECO and its sign-off; every part runs,
-# and the target fails at the end if any part failed
+# and the target fails at the end if any part failed (SIGNOFF_ARGS=--record writes
+# the figures of both revisions to runs/signoff.csv)
+SIGNOFF_ARGS ?=
 signoff: $(RESULTS)/6_final.gds
 	status=0; \
-	signoff run signoff/$(TOP).toml || status=1; \
+	signoff run signoff/$(TOP).toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) eco-signoff || status=1; \
 	exit $$status

@@ -20,4 +20,4 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.def
 	$(FLOW) FLOW_VARIANT=eco do-gds
 
 eco-signoff: $(ECO_RESULTS)/6_final.gds
-	signoff run signoff/$(TOP)_eco.toml -D build=$(BUILD)
+	signoff run signoff/$(TOP)_eco.toml -D build=$(BUILD) $(SIGNOFF_ARGS)

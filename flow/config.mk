@@ -30,7 +30,8 @@ export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/outline.tcl
 export FLOORPLAN_UTILIZATION = 0.56
 export FLOORPLAN_ASPECT = 1.4
 export FLOORPLAN_MARGIN = 10
-export FLOORPLAN_GROWTH = 1.15
+# routed cell area over the scanned synthesized area, 655,811 / 597,917 um2 in signoff-3
+export FLOORPLAN_GROWTH = 1.097
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
 export MACRO_PLACE_HALO = 5 5
@@ -53,8 +54,11 @@ export SKIP_REPORT_METRICS = 1
 export CTS_CLUSTER_SIZE = 8
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
-export HOLD_SLACK_MARGIN = 0.1
+# Hold is repaired to the base revision's own target at global route, and the route
+# stage repairs the few endpoints that routing makes worse (see the physical design notes).
+export HOLD_SLACK_MARGIN = 0.04
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route_hold.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

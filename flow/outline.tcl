@@ -27,8 +27,8 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Scan swaps every flop for its scan twin, and the clock tree and repair add
-# FLOORPLAN_GROWTH on top of that.
+# Scan swaps every flop for its scan twin, and the clock tree, repair and hold
+# buffers add FLOORPLAN_GROWTH on top of that (measured on the routed block).
 set scan_area [expr {$flops * ([master_area [$db findMaster sg13g2_sdfrbp_1]] - [master_area [$db findMaster sg13g2_dfrbp_1]])}]
 set placed_area [expr {($cell_area + $scan_area) * $::env(FLOORPLAN_GROWTH)}]
 set core_area [expr {($placed_area + $macro_area) / $::env(FLOORPLAN_UTILIZATION)}]
@@ -50,17 +50,27 @@ foreach {unit master} {
 } {
     set column_height [expr {$column_height + [[[find_macro $unit $master] getMaster] getHeight] / double($dbu)}]
 }
-set height [expr {sqrt($core_area / $::env(FLOORPLAN_ASPECT))}]
+# The die is the outline that the chip sees, so the die holds the aspect. Margins
+# are the least whole multiples of the routing grid (0.48 um across, 0.42 um up)
+# over FLOORPLAN_MARGIN, which keeps the rows' pins on the tracks, and the core
+# height goes to the nearest row so that 56% is met from either side.
+set margin_x [expr {ceil($::env(FLOORPLAN_MARGIN) / 0.48 - 1e-9) * 0.48}]
+set margin_y [expr {ceil($::env(FLOORPLAN_MARGIN) / 0.42 - 1e-9) * 0.42}]
+set aspect $::env(FLOORPLAN_ASPECT)
+set b [expr {2 * $margin_x + 2 * $aspect * $margin_y}]
+set c [expr {4 * $margin_x * $margin_y - $core_area}]
+set die_height [expr {($b + sqrt($b * $b - 4 * $aspect * $c)) / (2 * $aspect)}]
+set height [expr {$die_height - 2 * $margin_y}]
 if {$height < $column_height} {
     puts "outline: core height [format %.1f $height] um raised to the macro column's [format %.1f $column_height] um"
     set height $column_height
 }
-set height [format %.2f [expr {ceil($height / $row_height) * $row_height}]]
-set width [format %.2f [expr {ceil($height * $::env(FLOORPLAN_ASPECT) / $site_width) * $site_width}]]
-
-# The margin is rounded up to whole sites and rows.
-set margin_x [format %.2f [expr {ceil($::env(FLOORPLAN_MARGIN) / $site_width) * $site_width}]]
-set margin_y [format %.2f [expr {ceil($::env(FLOORPLAN_MARGIN) / $row_height) * $row_height}]]
+set height [expr {round($height / $row_height) * $row_height}]
+set width [expr {round((($height + 2 * $margin_y) * $aspect - 2 * $margin_x) / $site_width) * $site_width}]
+set height [format %.2f $height]
+set width [format %.2f $width]
+set margin_x [format %.2f $margin_x]
+set margin_y [format %.2f $margin_y]
 set ::env(CORE_AREA) [list $margin_x $margin_y [expr {$margin_x + $width}] [expr {$margin_y + $height}]]
 set ::env(DIE_AREA) [list 0 0 [expr {2 * $margin_x + $width}] [expr {2 * $margin_y + $height}]]
 
@@ -68,3 +78,6 @@ puts [format "outline: cells %.0f um2 (%d flops), after scan and growth %.0f um2
     $cell_area $flops $placed_area $macro_area]
 puts [format "outline: core %.2f x %.2f um, utilization %.1f%%" $width $height \
     [expr {100 * ($placed_area + $macro_area) / ($width * $height)}]]
+puts [format "outline: die %.2f x %.2f um, %.0f um2, aspect %.4f" [expr {$width + 2 * $margin_x}] \
+    [expr {$height + 2 * $margin_y}] [expr {($width + 2 * $margin_x) * ($height + 2 * $margin_y)}] \
+    [expr {($width + 2 * $margin_x) / ($height + 2 * $margin_y)}]]

@@ -17,7 +17,7 @@ proc ports {patterns} {
         }
     }
     if {![llength $names]} { error "pins: no port matches $patterns" }
-    return $names
+    return [lsort -dictionary $names]
 }
 
 proc edge {inst side} {

@@ -32,6 +32,8 @@ foreach macro $macros {
     }
 }
 
+source [file join [file dirname [info script]] clock_roots.tcl]
+
 # Port budgets count from the built tree, so the constraints are read again before
 # timing repair, which the clock tree step itself leaves out.
 set ::clock_tree_built 1

@@ -194,9 +194,10 @@ def main():
     die = [value / scale for value in design["die"]]
     core_width, core_height = core[2] - core[0], core[3] - core[1]
     figures["core_um"] = f"{core_width:.2f} x {core_height:.2f}"
-    aspect = core_width / core_height
-    if abs(aspect - ASPECT) > 0.01 * ASPECT:
-        problems.append(f"outline: core aspect {aspect:.3f}, not {ASPECT}")
+    aspect = (die[2] - die[0]) / (die[3] - die[1])
+    figures["die_um"] = f"{die[2] - die[0]:.2f} x {die[3] - die[1]:.2f}"
+    if abs(aspect - ASPECT) > 0.005 * ASPECT:
+        problems.append(f"outline: die aspect {aspect:.4f}, not {ASPECT} within 0.5%")
     margins = (core[0] - die[0], core[1] - die[1], die[2] - core[2], die[3] - core[3])
     if min(margins) < DIE_MARGIN - 1e-6:
         problems.append(f"outline: die margin {min(margins):.2f} um, under {DIE_MARGIN}")

@@ -8,12 +8,12 @@ from signoff_def import Unreadable, lef_masters, placed_box, read_def, row_boxes
 
 UTILIZATION_PCT = 56.0
 ASPECT = 1.4
-ASPECT_TOLERANCE = 0.01
+ASPECT_TOLERANCE = 0.005
 
-# The core is sized at the floorplan from the synthesized area and a 15% allowance for
-# scan, the tree and repair, so the routed figure moves with what those stages add.
-# We hold it to one point either way, about 25,000 um2 of cells on this core.
-UTILIZATION_TOLERANCE_PCT = 1.0
+# The core is sized at the floorplan from the synthesized area and the growth measured
+# on the routed block, so the routed figure moves only with what repair adds. We hold
+# it to half a point either way, about 12,000 um2 of cells on this core.
+UTILIZATION_TOLERANCE_PCT = 0.5
 
 
 def main():
@@ -60,9 +60,8 @@ def main():
     problems = []
     if abs(utilization - UTILIZATION_PCT) > UTILIZATION_TOLERANCE_PCT:
         problems.append(f"utilization {utilization:.2f}%, not {UTILIZATION_PCT:g} +- {UTILIZATION_TOLERANCE_PCT:g}")
-    for what, width, height in (("die", die_width, die_height), ("core", core_width, core_height)):
-        if abs(width / height - ASPECT) > ASPECT_TOLERANCE * ASPECT:
-            problems.append(f"{what} aspect {width / height:.4f}, not {ASPECT} within {100 * ASPECT_TOLERANCE:g}%")
+    if abs(die_width / die_height - ASPECT) > ASPECT_TOLERANCE * ASPECT:
+        problems.append(f"die aspect {die_width / die_height:.4f}, not {ASPECT} within {100 * ASPECT_TOLERANCE:g}%")
     figures = (f"utilization {utilization:.2f}%, aspect {die_width / die_height:.4f} (die) "
                f"{core_width / core_height:.4f} (core)")
     if problems:

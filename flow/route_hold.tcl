@@ -1,0 +1,44 @@
+# Hold on the routed wires. Routing leaves a few SRAM data inputs up to 60 ps worse
+# than global route's estimate, and sign-off reads 21 to 27 ps less than this
+# extraction, so endpoints under 35 ps here are repaired.
+set routed_margin 0.035
+define_process_corner -ext_model_index 0 X
+extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+set routed_hold [sta::worst_slack -min]
+puts [format "route_hold: routed hold WNS %.3f ns, setup WNS %.3f ns" $routed_hold [sta::worst_slack -max]]
+
+if {$routed_hold < $routed_margin} {
+    set block [ord::get_db_block]
+    set before [dict create]
+    foreach inst [$block getInsts] {
+        dict set before [$inst getName] [[$inst getMaster] getName]
+    }
+    repair_timing -hold -hold_margin $routed_margin -setup_margin 0.0 -skip_pin_swap
+
+    # Only the new and resized cells are legalized.
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]
+            && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement
+    puts "route_hold: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added"
+
+    # The repair took the wires off the nets that it changed.
+    detailed_route {*}$::all_args
+    if {[check_antennas]} {
+        repair_antennas
+        detailed_route {*}$::all_args
+    }
+    extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+    puts [format "route_hold: after repair, routed hold WNS %.3f ns, setup WNS %.3f ns" \
+        [sta::worst_slack -min] [sta::worst_slack -max]]
+}
