@@ -25,7 +25,7 @@ OWN_MEMORY_MODELS := $(foreach macro,$(OWN_MACROS),$(KIT_SRAM)/verilog/$(macro).
                      $(KIT_SRAM)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 OWN_SPEF = $(SIGNOFF_OUT)/parasitics/$(1).spef
 
-OWN_CHECKS := own-scan own-x-reset own-outline own-hold-buffers own-clock own-clock-slew own-topmetal2
+OWN_CHECKS := own-scan own-x-reset own-outline own-channels own-hold-buffers own-clock own-clock-slew own-topmetal2
 .PHONY: own-checks $(OWN_CHECKS)
 
 # every check runs, and the target fails at the end if any of them did
@@ -53,6 +53,10 @@ own-x-reset:
 # utilization and aspect of the outline
 own-outline:
 	python3 scripts/signoff_outline.py $(RESULTS)/6_final.def --lef $(OWN_LEFS)
+
+# rows left free in the SRAM channels for later hold buffers
+own-channels:
+	python3 scripts/signoff_channels.py $(RESULTS)/6_final.def --lef $(OWN_LEFS)
 
 # hold repair's buffers against the cell area
 own-hold-buffers:
