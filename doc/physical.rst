@@ -141,11 +141,40 @@ Area and outline
 With about 560,000 um² of standard cells after scan, the clock tree and
 repair, 56% utilization (cells and macros over the core) needs a core of
 about 2.26 mm². At 1.4:1 that is about 1,780 x 1,270 um, with a 10 um margin
-to the die edge. The first synthesis sets the real outline, and the flow
-derives it from the synthesized area with 15% allowed for scan, the tree and
-repair. For the frozen RTL at 12 lanes that gives a core of 1,868.16 x
-1,334.34 um and a die of 1,888.32 x 1,357.02 um (2.5625 mm²). The routed block
-grew by about 10%, not 15%, so it reaches 54.65% rather than 56%.
+to the die edge. The first synthesis set the real outline.
+
+The flow derives the outline from the synthesized netlist at the floorplan.
+Every flop becomes its scan twin, and the tree, repair and hold buffers then add
+what the routed block of signoff-3 measured.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - figure
+   * - synthesized cells, buffers aside (5,491 flops)
+     - 508,252 um²
+   * - after the scan swap (16.33 um² a flop)
+     - 597,917 um²
+   * - routed cell area of signoff-3
+     - 655,811 um², a growth of 1.097
+   * - cells expected after routing (597,917 x 1.097)
+     - 655,915 um²
+   * - macros
+     - 706,402 um²
+   * - core at 56%
+     - 2,432,709 um²
+
+The die is the outline that the chip sees, so the die holds 1.4:1. The
+margins are the least multiples of the routing grid (0.48 um across, 0.42 um
+up) over 10 um, which is 10.08 um on each side, and the core height is rounded
+to the nearest row. That gives a die of 1,869.60 x 1,335.60 um (2,497,038 um²,
+aspect 1.3998) around a core of 1,849.44 x 1,315.44 um, within the outline
+goal of 2,500,000 um². The routed block of run outline-1 has 653,081 um² of
+cells, which is 56.04% of the hull of its rows and macros. The own outline
+check holds the routed figure to 56% within half a point and the die's aspect
+to 1.4 within 0.5%. An earlier allowance of 15% in place of the measured growth
+left the block at 54.65%.
 
 Floorplan
 ---------
@@ -187,6 +216,9 @@ channels A and B, with the window register at its west end. The Viterbi
 datapath sits in channel D, the traceback above u_sv0 and u_sv1, the register
 file at the south pin field, and the loader in a 100 um strip kept free along
 the east edge. Channels keep 15% of their rows free for later hold buffers.
+The own channel check measures the free share of each channel's rows on the
+routed block. In outline-1 it read 64.0% in channel A, 56.6% in B, 65.1% in C
+and 72.9% in D.
 
 Pins are on the west edge for samples, on the east edge for the timing-load
 bus and status, and on the south edge for the register port, clocks, resets
@@ -201,8 +233,69 @@ registers stays under 150 ps at the slow corner and insertion under 1.5 ns.
 The SRAM clock pins must not lag the flops that take their data. After the
 tree is built, each SRAM therefore takes its clock one level ahead of its leaf
 buffer, which puts it at least 0.1 ns ahead of its capture flops at the slow
-corner (own clock check on the sign-off run signoff-3). ``clk_smp`` and
-``clk_reg`` have small trees of their own near the west and south pins.
+corner. ``clk_smp`` and ``clk_reg`` have small trees of their own near the
+west and south pins.
+
+Each clock port must drive exactly one load. The tree builder normally gives
+each port a root buffer of its own, but on a trial core of 1,847 x 1,319 um it
+left the clk_reg port driving ten branches. After the tree is built, a port
+with more than one load therefore gets a root buffer at its pin. Putting such
+buffers in before the tree was tried first. The tree builder then copied the
+clk_reg buffer four times and put an inverter ahead of the clk_core one, which
+raised clk_core insertion to 1.54 to 1.62 ns, so the buffer is only added
+after the tree. In outline-1 every port already drove its own root, and the
+own clock check read 129 ps of skew, 1.371 ns of insertion and SRAM clocks
+0.136 ns ahead of their capture flops.
+
+Hold margin
+-----------
+
+The base revision is held to its own target, which is no negative hold slack
+with 40 ps of uncertainty at the fast corner. Its estimates and sign-off's
+extraction disagree, so the flow repairs with some margin. We measured the
+gaps on three routed layouts of the current outline and on signoff-3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - margin at global route
+     - global route estimate
+     - routed extraction
+     - sign-off
+   * - signoff-3 (earlier outline)
+     - 0.10
+     - +0.100
+     - not read
+     - +0.042
+   * - hold-0.10
+     - 0.10
+     - +0.100
+     - +0.047
+     - +0.026
+   * - hold-0.07
+     - 0.07
+     - +0.073
+     - +0.010
+     - −0.017
+   * - outline-1
+     - 0.04, routed repair
+     - +0.056
+     - +0.041
+     - +0.034
+
+All slacks are in ns. Most endpoints gain hold after detailed routing, but a
+few SRAM data inputs lose up to 60 ps against global route's estimate (the
+path metric memories' A_DIN pins in hold-0.07). Sign-off then reads 7 to 27 ps
+less than the layout session's extraction, which the ECO record also found
+(25 ps). A margin of 0.1 ns at global route therefore covered both gaps only
+with 13 to 42 ps to spare, and spent hold buffers on every endpoint to do it.
+The flow now repairs to 40 ps at global route, extracts the routed wires in the
+route stage, and repairs any endpoint under 35 ps there before fill. In
+outline-1 the routed extraction read +0.041 ns, so no routed repair was
+needed. In run hold-0.07r (0.07 at global route, routed repair to 40 ps), the
+routed repair took four endpoints from +0.010 ns with 72 buffers, and the
+extraction read +0.083 ns afterwards.
 
 Power grid
 ----------

@@ -14,3 +14,8 @@ sram-clock,routed (lanes 12),0.685,0.00,0.042,-,-,-,sram_clock.rst
 growth-1.10,routed (lanes 12),0.795,0.00,0.043,-,-,-,sram_clock.rst
 signoff-3,sign-off run (lanes 12; SRAM clocks ahead),0.685,0.00,0.042,-,0,655810,signoff_sram_clocks.rst
 eco-2,ECO routed on signoff-3's base,0.683,0.00,0.045,-,-,656417,signoff_sram_clocks.rst
+roots-pre,clock tree (root buffers before the tree),-,-,-,-,-,-,outline_hold.rst
+hold-0.10,sign-off slack (outline 56%; hold margin 0.10),0.919,0.00,0.026,-,-,-,outline_hold.rst
+hold-0.07,sign-off slack (outline 56%; hold margin 0.07),-,-,-0.017,-,-,-,outline_hold.rst
+hold-0.07r,routed (margin 0.07; routed hold repair),0.905,-,0.083 (routed extraction),-,-,655229,outline_hold.rst
+outline-1,sign-off slack (outline 56%; margin 0.04; routed repair),0.846,0.00,0.034,0,-,653081,outline_hold.rst
