@@ -21,3 +21,45 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.def
 
 eco-signoff: $(ECO_RESULTS)/6_final.gds
 	signoff run signoff/$(TOP)_eco.toml -D build=$(BUILD) $(SIGNOFF_ARGS)
+
+# The ECO record's figures: sign-off's slack and electrical checks of either layout at
+# either revision's constraints, each run made once (base40, base60, eco60, eco40)
+ECO_RECORD := $(BUILD)/eco_record
+ECO_RECORD_RUNS := base40 base60 eco60 eco40
+eco_record_base40 := signoff/$(TOP).toml --only slack,electrical
+eco_record_base60 := signoff/$(TOP)_eco.toml -D build=$(BUILD) -D layout=base --only slack,electrical
+eco_record_eco60 := signoff/$(TOP)_eco.toml -D build=$(BUILD) --only slack,electrical,frozen
+eco_record_eco40 := signoff/$(TOP).toml -D layout=eco --only slack,electrical
+
+.PHONY: eco-record eco-equivalence
+$(ECO_RECORD)/%/report.json:
+	mkdir -p $(ECO_RECORD)
+	signoff run $(eco_record_$*) --out $(ECO_RECORD)/$* > $(ECO_RECORD)/$*.log 2>&1 || (cat $(ECO_RECORD)/$*.log; exit 1)
+	tail -3 $(ECO_RECORD)/$*.log
+
+# Every hold endpoint of the base layout under 60 ps, on sign-off's fast parasitics,
+# because the sign-off reports keep only a few paths per group
+ECO_HOLD_LISTS := $(foreach mode,func shift,$(foreach uncertainty,40 60,$(ECO_RECORD)/hold_$(mode)_$(uncertainty).tsv))
+eco_hold_sdc_40 = constraints/$(TOP)_$(1).sdc
+eco_hold_sdc_60 = constraints/$(TOP)_eco_$(1).sdc
+$(ECO_RECORD)/hold_%.tsv: $(ECO_RECORD)/base40/report.json scripts/hold_endpoints.tcl
+	OWN_DEF=$(RESULTS)/6_final.def OWN_SPEF=$(ECO_RECORD)/base40/parasitics/fast_1p32V_m40C.spef OWN_CORNER=fast \
+	  OWN_SDC=$(call eco_hold_sdc_$(lastword $(subst _, ,$*)),$(firstword $(subst _, ,$*))) \
+	  HOLD_BELOW=0.06 HOLD_LIST=$@.new \
+	  openroad -no_init -no_splash -threads $(OWN_THREADS) -exit scripts/hold_endpoints.tcl > $(ECO_RECORD)/hold_$*.log 2>&1 \
+	  || (tail -5 $(ECO_RECORD)/hold_$*.log; exit 1)
+	grep '^hold_endpoints:' $(ECO_RECORD)/hold_$*.log
+	mv $@.new $@
+
+eco-record: $(foreach run,$(ECO_RECORD_RUNS),$(ECO_RECORD)/$(run)/report.json) $(ECO_HOLD_LISTS)
+	python3 scripts/eco_record.py $(ECO_RECORD) --base-def $(RESULTS)/6_final.def --eco-def $(ECO_RESULTS)/6_final.def \
+	  --eco-log $(ECO_LOG) --lef $(OWN_LEFS)
+
+# ECO netlist against the frozen RTL, scan held off, as the placed base is checked
+$(ECO_RESULTS)/6_final.functional.v: $(ECO_RESULTS)/6_final.def eco/functional.tcl
+	$(FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/eco/functional.tcl RUN_LOG_NAME_STEM=eco_functional > /dev/null
+
+eco-equivalence: $(ECO_RESULTS)/6_final.functional.v
+	$(call equivalence,$(TOP),$<,$(BUILD)/synth/stages,$(BUILD)/eco-equivalence,$(RTL)) \
+	  > $(BUILD)/eco-equivalence.log 2>&1 || (tail -20 $(BUILD)/eco-equivalence.log; exit 1)
+	grep 'Verdict' $(BUILD)/eco-equivalence.log
