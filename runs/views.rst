@@ -75,6 +75,13 @@ each clock (40 ps against 60 ps) and the maximum transition (1.2 ns against
      - 0.921 ns
      - 0.922 ns
 
+Beside the run we also ran the own TopMetal2 check on the GDS of both
+revisions, which the integration notes cite::
+
+    topmetal2: PASS 0 shapes on layer 134 (TopMetal2), 0 wide-line spacing faults (TM2.bR)
+
+It printed this line for outline-1 and for eco-3.
+
 First run
 ---------
 
