@@ -3,49 +3,134 @@ ECO for hold margin and transition
 
 The production revision raises the hold uncertainty from 40 to 60 ps and
 lowers the transition limit on core nets from 1.2 to 0.9 ns. Setup keeps its
-250 ps. Function, clock tree, macros, pins and power grid stay as they are, so
-the ECO runs on the base revision's routed database, which make rebuilds from
-the frozen RTL and scripts (``make eco``, then ``make eco-signoff``).
+250 ps. Function, clock tree, macros, pins and power grid are frozen, so the
+ECO is a script (``eco/eco.tcl``) on the routed database of the base revision
+(run outline-1), which make rebuilds from the frozen RTL and scripts. ``make
+eco`` wrote the ECO layout of this record (run eco-3).
 
-Base revision against the ECO targets
--------------------------------------
+We timed each layout at both revisions' constraints with sign-off's slack and
+electrical checks, over both modes and all three corners, with sign-off's own
+extraction. ``make eco-record`` makes the four runs once and prints the tables
+below:
 
-We first ran sign-off's timing and electrical checks on the base layout with
-the ECO's constraints. Hold passed with 10 ps to spare at the fast corner, and
-seven pins were over the new transition limit:
+.. list-table::
+   :header-rows: 1
 
-::
+   * - run
+     - layout
+     - constraints
+   * - base40
+     - outline-1
+     - base (40 ps hold uncertainty, 1.2 ns)
+   * - base60
+     - outline-1
+     - ECO (60 ps, 0.9 ns)
+   * - eco60
+     - eco-3
+     - ECO, with the [frozen] check against outline-1
+   * - eco40
+     - eco-3
+     - base
 
-    FAIL  electrical   17 of 19 items passed, 128 s
-            fail slew/func/slow_1p08V_125C: 7 pins over; worst rebuffer6289/A 0.9086 ns (at most 0.9), hold11738/A 0.9075 ns (at most 0.9)
-    PASS  slack        36 of 36 items passed, 128 s
-    figures: period_ns=8.333 setup_slack_ns=0.61018 hold_slack_ns=0.010515
+Base layout at the ECO targets
+------------------------------
 
-The ECO script's own extraction read these nets more kindly (worst
-transition 0.82 ns, hold 35 ps), so sign-off sees about 10% more transition
-and 25 ps less hold than the layout session. Both repairs therefore aim past
-the limits: ``repair_design`` with a 20% slew margin and ``repair_timing
--hold`` with 50 ps of hold margin, setup margin 0 and no pin swaps.
+The base layout already meets the ECO's targets at sign-off. In base60 the
+worst hold slack at the fast corner is +0.014 ns and the worst transition is
+0.864 ns, so no pin is over 0.9 ns::
+
+    PASS  electrical   19 of 19 items passed, 166 s
+    PASS  slack        36 of 36 items passed, 166 s
+    figures: period_ns=8.333 setup_slack_ns=0.84647 hold_slack_ns=0.013782
+
+Its slew item at the slow corner, in both modes, reads "0 pins over; worst
+remap11042/B 0.8637 ns (at most 0.9)".
+
+The ECO therefore adds margin where the base had little, and it does not mend
+a failure. The sign-off reports keep only a few paths per group, so the hold
+endpoints were listed in full by our own script (``scripts/hold_endpoints.tcl``)
+on the base layout with base40's fast parasitics, in both modes. Its worst
+slack agrees with sign-off's to the printed digit: +0.03378 ns against base40's
++0.033782 ns in functional mode, +0.03381 ns against +0.033807 ns in shift
+mode, and +0.01378 ns against base60's +0.013782 ns at 60 ps.
+
+At 40 ps of uncertainty, 37 endpoints had under 60 ps of hold slack, the same
+37 in both modes. None of them misses at 60 ps. Nine were under 40 ps, so they
+had under 20 ps left at 60 ps. All but one are SRAM address and data inputs,
+and the window register has none:
+
+.. list-table:: Hold endpoints under 60 ps, base layout, fast corner, 40 ps (own list, base40's parasitics)
+   :header-rows: 1
+
+   * - unit
+     - channel
+     - class
+     - endpoints
+     - worst (ns)
+   * - ``u_vit_acs``
+     - D
+     - SRAM address and data
+     - 18
+     - +0.034
+   * - ``u_srch_energy``
+     - C
+     - SRAM address and data
+     - 13
+     - +0.037
+   * - ``u_smp_buffer``
+     - A
+     - SRAM address and data
+     - 2
+     - +0.044
+   * - ``u_vit_trace``
+     - outside the channels
+     - SRAM address and data
+     - 3
+     - +0.046
+   * - ``u_reg_file``
+     - outside the channels
+     - other
+     - 1
+     - +0.049
+
+In channel D they are nine data bits of each path metric memory (``A_DIN``
+25, 32, 33, 38, 43, 50, 51, 53 and 57 of u_pm0 and u_pm1). In channel C they
+are six data bits of each search energy memory and one address bit of u_se0.
+The other class holds the scan input of the register request synchronizer
+(``u_reg_file.u_req.meta``) from ``scan_in[2]``.
 
 Repair
 ------
 
-The script reads the base database, sources the ECO constraints with the scan
-inputs open (as the base flow does, so the shift paths are repaired in the same
-pass), and routes globally once more so that the resizer has estimates for every
-net. repair_design inserted 32 buffers and resized 7 cells. repair_timing -hold
-found 14 endpoints inside the 50 ps margin, the worst at the address and data
-inputs of the sample buffer's SRAMs, and inserted 85 hold buffers. Every unchanged cell was locked during detailed
-placement, so only new and resized cells were legalized. The wires of the 272
-nets on those cells were removed and routed again incrementally. The router
-and the antenna check found nothing, and the layout was filled again before it
-was written.
+The script reads the base database and the ECO constraints, with the scan
+inputs open as in the base flow, and routes globally once more so that the
+resizer has estimates for every net. Its own extraction read the base more
+kindly than sign-off (hold +0.030 ns at 60 ps against base60's +0.014 ns), so
+both repairs aim past the limits. ``repair_design`` ran with a 20% slew margin
+and ``repair_timing -hold`` with 50 ps of hold margin, setup margin 0 and no
+pin swaps. On the global route estimates, the transition repair found 6 nets
+over 0.72 ns and 63 over the library's fanout limit, and it inserted 40 buffers
+and resized 5 cells. The hold repair found 27 endpoints inside its margin,
+inserted 92 hold buffers and resized 12 delay cells, each one step slower. The script's own lines in eco-3's log::
+
+    eco before: hold WNS 0.030 ns
+    eco: base instances 38252 (fill aside)
+    eco: added 132, resized 17, moved 4, removed 0
+    eco: disturbance 0.39 % of the base instances
+    eco: 270 nets routed again
+    eco after: hold WNS 0.059 ns
+    eco after: max transition violations 0
+
+Only new and resized cells were legalized, with every other cell locked. The
+wires of the nets on changed cells were removed and routed again
+incrementally. The router and the antenna check found nothing, and the layout
+was filled again before it was written.
 
 Results
 -------
 
-Figures are sign-off's, with its extracted parasitics, over both modes and all
-three corners.
+Every figure is sign-off's, worst over both modes. Hold is read at the fast
+corner and transition at the slow one.
 
 .. list-table::
    :header-rows: 1
@@ -54,78 +139,144 @@ three corners.
      - base
      - ECO
      - target
-   * - hold slack, fast corner (ns)
-     - 0.011
-     - 0.050
-     - 0 at 60 ps uncertainty
-   * - setup slack, slow corner (ns)
-     - 0.610
-     - 0.612
-     - 0 at 250 ps uncertainty
+   * - hold slack at 40 ps (ns)
+     - +0.034 (base40)
+     - +0.056 (eco40)
+     - 0, base revision
+   * - hold slack at 60 ps (ns)
+     - +0.014 (base60)
+     - +0.036 (eco60)
+     - 0, ECO revision
+   * - setup slack at 250 ps (ns)
+     - +0.846 (base40)
+     - +0.763 (eco60)
+     - 0
    * - worst transition (ns)
-     - 0.909 (7 pins over)
-     - 0.852
+     - 0.864, none over 0.9 (base60)
+     - 0.862 (eco60)
      - 0.9
-   * - hold buffers, share of cell area
-     - 0.77%
-     - 0.87%
+   * - hold buffers, share of cell area (own check)
+     - 315, 0.48% (outline-1)
+     - 407, 0.58% (eco-3)
      - under 8%
-   * - cell area (um2)
-     - 658,253
-     - 659,141
+   * - cell area (um²)
+     - 653,081 (outline-1)
+     - 654,044 (eco-3)
      -
 
-Of the 38,716 base instances (fill aside), 117 cells were added (32 repair and
-85 hold buffers), 31 were resized and 7 of those moved. No cell was removed,
-and no unchanged cell moved. That disturbs 148 instances, or 0.38%, against the
-allowed 4%. Sign-off's [frozen] check counts the same cells and 290 rerouted
-nets, and finds no change to the clock tree, pins, ports, outline or the
-TopMetal1 grid, and only sizes and buffers in the logic.
+The hold margin rose by 22 ps at both uncertainties. The worst hold endpoint
+is still a path metric memory input (``u_vit_acs.u_pm1`` ``A_DIN[43]`` in
+eco60). The worst transition moved by only 2 ps, to the scan input of
+``u_msg_check.crc[5]``, because the resizer's estimates found only six nets
+over 0.72 ns. Setup lost 83 ps. The new worst setup path, from
+``u_peak_sort.limit[1]`` to ``u_peak_sort.list[2][20]``, passes through one
+buffer that the transition repair added (``fanout11882``) and two buffers that
+it made smaller (``rebuffer10852`` and ``rebuffer10854``).
 
-The checks of the routed ECO revision that bear on the change:
+Where the buffers went
+----------------------
 
-::
+The 92 hold buffers went where the tight endpoints were: 30 into channel D,
+26 into C, 11 into A and 25 outside the channels, most of those ahead of the survivor
+memories u_sv0 and u_sv1 on the south edge (read from the nets of eco-3's
+DEF). Channel B, which had the least
+room (56.6% of its rows free), took none, because no endpoint at u_sb2 or u_sb3
+was near the margin. Of the 40 transition repair buffers, 3 went into C and the
+rest outside the channels. The own channel check read these free shares:
 
-    PASS  placement    3 of 3 items passed, 36 s
-    PASS  equiv        6 of 6 items passed, 38 s
-    PASS  frozen       8 of 8 items passed, 75 s
-    PASS  electrical   19 of 19 items passed, 114 s
-    PASS  slack        36 of 36 items passed, 114 s
-    PASS  routing      6 of 6 items passed, 154 s
-    PASS  clocks       22 of 22 items passed, 209 s
-    figures: ... setup_slack_ns=0.61172 hold_slack_ns=0.050004
+.. list-table::
+   :header-rows: 1
 
-The equivalence check compares the ECO netlist with the synthesized netlist of
-the frozen RTL, with scan_en held at 0. The worst hold path after the ECO is a
-removal check of the clk_reg reset synchronizer, not one of the repaired data
-paths. [frozen] does not keep placement, because the resized cells moved by
-design.
+   * - channel
+     - outline-1
+     - eco-3
+   * - A
+     - 64.0%
+     - 63.7%
+   * - B
+     - 56.6%
+     - 56.6%
+   * - C
+     - 65.1%
+     - 64.2%
+   * - D
+     - 72.9%
+     - 72.5%
 
-Whole sign-off run
-------------------
+Every channel keeps far more than its 15%, so the room left for later hold
+buffers was not the limit in this ECO.
 
-The whole sign-off run of the ECO revision passed 29 checks, DRC among them
-(76 minutes, no marker in any rule group), and failed two:
+Disturbance and frozen parts
+----------------------------
 
-::
+Of the 38,252 base instances (fill aside), the ECO added 132 buffers (92 hold
+and 40 transition repair buffers) and resized 17 cells, 4 of which moved. No
+cell was removed, and no unchanged cell moved. That disturbs 149 instances, or
+0.39%, against the allowed 4%. Sign-off's [frozen] check in eco60 counts the
+same cells::
 
-    PASS  drc          3 of 3 items passed, 4564 s
-    FAIL  mutants      1 of 2 items passed, 1455 s
-            fail all: 80 % (at least 85), 24 of 30 caught (5 others proved equivalent)
-    ERROR record       0 of 1 items passed, 0 s
-            error run: runs/signoff.csv has no row for regen_sync_eco: run once with --record, and commit it
-    SIGNOFF FAIL regen_sync_eco (not signed off): 29 passed; failed: mutants, record
+    PASS  frozen       8 of 8 items passed, 74 s
 
-The mutants are drawn from the RTL and judged by the testbench, neither of which
-the ECO changes, and the base revision misses by the same 24 of 30. That miss is
-listed as open for the base revision only, so the ECO revision's verdict stays
-FAIL until the list also names it. The record check needs a first run with
---record, which was not made.
+.. list-table::
+   :header-rows: 1
 
-Later base
-----------
+   * - figure
+     - ECO script (eco-3's log)
+     - [frozen] (eco60)
+   * - cells added
+     - 132
+     - 132
+   * - cells resized
+     - 17
+     - 17
+   * - cells moved
+     - 4
+     - 4
+   * - cells removed
+     - 0
+     - 0
+   * - nets routed again
+     - 270
+     - 287
 
-The figures above are from the base of signoff-2. After the SRAM clock move
-the ECO script ran again on the new base (signoff-3): 0.25% of instances
-disturbed, hold slack +0.045 ns at 60 ps, and 29 sign-off checks passed. The
-sign-off run after the SRAM clock move records it.
+The script released 270 nets for routing, and [frozen] finds the wiring of 17
+more changed. Its items find no change to the clock tree, the pins and their
+order, the ports, the outline or the TopMetal1 grid, and only sizes and
+buffers in the logic. [frozen] does not compare macros or the lower grid
+layers, so ``scripts/eco_record.py`` compares them in the two DEFs. All 11
+macros keep their place and orientation, and the supply nets' wiring
+(SPECIALNETS) is the same.
+
+Equivalence
+-----------
+
+``make eco-equivalence`` proves the ECO netlist against the frozen RTL, as
+``make equivalence`` does for the placed base. The netlist is written from the
+ECO database without the scan outputs and without fill, decap and antenna
+cells (``eco/functional.tcl``). The equivalence checker proved it equivalent
+(exit 0), with scan_en held at 0, both sides started from a reset of all three
+domains, registers free to pair as they match, and the 11 SRAMs compared at
+their pins. Its verdict line stands at the end of
+``build/eco-equivalence.log``. Glitches on clocks and resets are not looked
+for in this proof. The same proof failed, as it should, on a
+copy of the netlist with one hold buffer (``hold11981``) replaced by an
+inverter.
+
+What was not run
+----------------
+
+The four runs are sign-off's slack, electrical and frozen checks only. DRC,
+LVS, routing, antenna, power and IR drop were not run on eco-3 in this record,
+and neither was sign-off's own equivalence check. ``scripts/eco_record.py``
+failed, as it should, on a hold list whose worst endpoint had been removed and
+on a run that had timed another DEF.
+
+Earlier bases
+-------------
+
+The ECO first ran on the base of signoff-2 (runs eco-base and eco-1). That
+base missed the new transition limit on seven pins (worst 0.909 ns), and the
+ECO brought it to 0.852 ns and hold from +0.011 to +0.050 ns at 60 ps, with
+148 instances (0.38%) disturbed. On the base of signoff-3 (run eco-2), 0.25%
+of instances were disturbed and hold reached +0.045 ns. The sign-off run
+after the SRAM clock move records eco-2.
