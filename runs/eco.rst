@@ -59,7 +59,7 @@ At 40 ps of uncertainty, 37 endpoints had under 60 ps of hold slack, the same
 had under 20 ps left at 60 ps. All but one are SRAM address and data inputs,
 and the window register has none:
 
-.. list-table:: Hold endpoints under 60 ps, base layout, fast corner, 40 ps (own list, base40's parasitics)
+.. list-table:: Hold endpoints under 60 ps at 40 ps (own list, base40's fast parasitics)
    :header-rows: 1
 
    * - unit
@@ -111,7 +111,8 @@ and ``repair_timing -hold`` with 50 ps of hold margin, setup margin 0 and no
 pin swaps. On the global route estimates, the transition repair found 6 nets
 over 0.72 ns and 63 over the library's fanout limit, and it inserted 40 buffers
 and resized 5 cells. The hold repair found 27 endpoints inside its margin,
-inserted 92 hold buffers and resized 12 delay cells, each one step slower. The script's own lines in eco-3's log::
+inserted 92 hold buffers and resized 12 delay cells, each one step slower.
+The script's own lines in eco-3's log::
 
     eco before: hold WNS 0.030 ns
     eco: base instances 38252 (fill aside)
@@ -129,8 +130,8 @@ was filled again before it was written.
 Results
 -------
 
-Every figure is sign-off's, worst over both modes. Hold is read at the fast
-corner and transition at the slow one.
+Slack and transition are sign-off's, worst over both modes. Hold is read at
+the fast corner and transition at the slow one.
 
 .. list-table::
    :header-rows: 1
@@ -167,8 +168,7 @@ corner and transition at the slow one.
 The hold margin rose by 22 ps at both uncertainties. The worst hold endpoint
 is still a path metric memory input (``u_vit_acs.u_pm1`` ``A_DIN[43]`` in
 eco60). The worst transition moved by only 2 ps, to the scan input of
-``u_msg_check.crc[5]``, because the resizer's estimates found only six nets
-over 0.72 ns. Setup lost 83 ps. The new worst setup path, from
+``u_msg_check.crc[5]``. Setup lost 83 ps. The new worst setup path, from
 ``u_peak_sort.limit[1]`` to ``u_peak_sort.list[2][20]``, passes through one
 buffer that the transition repair added (``fanout11882``) and two buffers that
 it made smaller (``rebuffer10852`` and ``rebuffer10854``).
@@ -177,12 +177,12 @@ Where the buffers went
 ----------------------
 
 The 92 hold buffers went where the tight endpoints were: 30 into channel D,
-26 into C, 11 into A and 25 outside the channels, most of those ahead of the survivor
-memories u_sv0 and u_sv1 on the south edge (read from the nets of eco-3's
-DEF). Channel B, which had the least
-room (56.6% of its rows free), took none, because no endpoint at u_sb2 or u_sb3
-was near the margin. Of the 40 transition repair buffers, 3 went into C and the
-rest outside the channels. The own channel check read these free shares:
+26 into C, 11 into A and 25 outside the channels, most of those ahead of the
+survivor memories u_sv0 and u_sv1 on the south edge (read from the nets of
+eco-3's DEF). Channel B, which had the least room (56.6% of its rows free),
+took none, because no endpoint at u_sb2 or u_sb3 was near the margin. Of the
+40 transition repair buffers, 3 went into C and the rest outside the channels.
+The own channel check read these free shares:
 
 .. list-table::
    :header-rows: 1
@@ -258,9 +258,8 @@ cells (``eco/functional.tcl``). The equivalence checker proved it equivalent
 domains, registers free to pair as they match, and the 11 SRAMs compared at
 their pins. Its verdict line stands at the end of
 ``build/eco-equivalence.log``. Glitches on clocks and resets are not looked
-for in this proof. The same proof failed, as it should, on a
-copy of the netlist with one hold buffer (``hold11981``) replaced by an
-inverter.
+for in this proof. The same proof failed, as it should, on a copy of the
+netlist with one hold buffer (``hold11981``) replaced by an inverter.
 
 What was not run
 ----------------
