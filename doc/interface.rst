@@ -248,15 +248,17 @@ reads in STATUS.STATE.
      - DRAIN
      - an ABORT or a sample reset waits for the running dwell to end
 
-A dwell starts at the clk_core edge after the one at which RX_CHIP counts
-its last chip word ``B_d + 1088``, and STATE goes from WAIT to SEARCH there.
-STATE leaves SEARCH after the last dwell of a search ``1024*ceil(256/LANES)
-+ 35 + (255 mod LANES)`` edges later, once the sums of hypothesis 255 have
-left lane ``255 mod LANES`` and the peak sorter has applied THRESH. For a
-search alone, DONE is set at the next edge and sts_done rises at the edge
-after. Counted from the FIFO edge of word ``B_d + 1088``,
-sts_done therefore rises at edge ``1024*ceil(256/LANES) + 44 + (255 mod
-LANES)``, which is 22,575 at 12 lanes and 16,443 at 16.
+Dwell ``d`` of a search reads chip words up to ``B_d + 1088``, with ``B_d``
+as the specification defines it in its section on the search. The dwell
+starts at the clk_core edge after the one at which RX_CHIP counts that word,
+and STATE goes from WAIT to SEARCH at that edge. For the last dwell, STATE
+leaves SEARCH ``1024*ceil(256/LANES) + 35 + (255 mod LANES)`` edges later,
+once the sums of hypothesis 255 have left lane ``255 mod LANES`` and the peak
+sorter has applied THRESH. For a search alone, DONE is set at the next edge
+and sts_done rises at the edge after that. Counted from the FIFO edge of word
+``B_d + 1088`` (see the sample input below), sts_done therefore rises at edge
+``1024*ceil(256/LANES) + 44 + (255 mod LANES)``, which is 22,575 at 12 lanes
+and 16,443 at 16.
 
 The STATUS flags are set by the acquisition and the loader. The W1C flags
 stay set until a 1 is written to them or the core is reset. DONE marks every

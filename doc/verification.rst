@@ -93,9 +93,9 @@ Figures
    * - pass_groups
      - ``ceil(256 / lanes)``
    * - pass_cycles
-     - For a search alone, from the clk_smp edge that takes the half-chip
-       sample of word ``B_d + 1088`` of the last dwell, which lets the dwell
-       start, to the rise of sts_done. For an acquisition, where no port marks
+     - For a search alone, the clk_core edges from the FIFO edge of word
+       ``B_d + 1088`` of the last dwell, which lets the dwell start, to the
+       edge that raises sts_done. For an acquisition, where no port marks
        the end of the search, STATUS is read back to back, and the figure is
        the time between the acknowledges of the first reads that show the
        last dwell in SEARCH and out of it.
@@ -105,10 +105,16 @@ Figures
        In the run that holds tl_ready low, it ends at the first edge with
        tl_valid high.
 
-For a search alone pass_cycles includes the sample crossing and the status
-flop, so it is an upper bound on the pass. In an acquisition both ends carry
-the same read latency, and the figure is good to one read (about 28 clk_core
-cycles) either way. The workload prints the second kind.
+The FIFO edge is the second clk_smp edge after the one that takes the
+word's half-chip sample. The bench counts clk_core edges from there instead
+of dividing times, so for a search alone the figure is exact, and the run
+fails unless it equals the case's figure for the lane count. The model gives
+that figure as the interface states it, 22,575 at 12 lanes. In an acquisition
+both ends carry the same read latency, and the figure is good to one read
+(about 28 clk_core cycles) either way. There the dwell ends two edges before
+the model's figure, and that edge must lie between the request of the last
+read that shows SEARCH and the acknowledge of the first that does not. The workload
+prints this second kind.
 
 Runs
 ----
@@ -130,62 +136,75 @@ the rest of its file only matters to the run that holds tl_ready low.
        four modulation symbols of demodulation on two fingers. Prints the
        search figures and gives the activity for power.
      - R8, S4
-     - 3.0
+     - 2.2
    * - ``test=ready_hold case=acq_pn0 ready=random``
      - Whole acquisition at PILOT_PN 0, whose 26-octet message has its CRC
        field in frames 5 and 6. tl_ready stays low for over one PN roll after
        the load (noise words extend the stream), then random. The transfer
        carries the values of the accepting chip.
      - R1, R2, R7, R12, S2
-     - 7.9
+     - 8.1
    * - ``test=acq_pn511 ready=pulse``
      - Whole acquisition at PILOT_PN 511, tl_ready pulsed for one cycle at
        random.
      - R1, R7, R12, S2
-     - 7.1
+     - 7.9
    * - ``test=crc_fail``
      - Message with a corrupted CRC: CRC_FAIL, DONE and CRC_ERRORS = 1, no
-       load and no transfer.
+       load and no transfer. The sync channel lies 88 degrees from a weak
+       pilot, so each soft symbol comes from a small in-phase product while
+       the quadrature data sum is 32 times larger, and a wrong quadrature
+       pilot weight reverses the symbols.
      - R2
-     - 5.8
+     - 6.5
    * - ``test=late_strongest ready=random``
      - The strongest path arrives after the earliest valid one, and the bus
        follows the earliest. One invalid kept path lies earlier still, so
        timing from an invalid path would show. The 31-octet message's CRC
        field ends on the last bit of its eighth frame.
      - R2, R6, S1
-     - 7.0
+     - 7.8
    * - ``test=full_scale``
      - Clean full-scale pilot over eight dwells at a coherent length of 64.
        The saturated true path is reported first with the model's energies.
      - R4, S4
-     - 1.6
+     - 1.3
    * - ``test=one_path``
      - One real path and three invalid kept paths. New settings and a second
        START during the search leave its result unchanged.
      - S1
-     - 0.4
+     - 0.3
    * - ``test=two_searches``
      - Two searches back to back with different paths. The second reports
        none of the first's sums.
      - R10, S4
-     - 1.1
+     - 1.4
    * - ``test=resets case=one_path``
      - The reset runs below, then a search on the case's words.
      - R3, S3
-     - 1.7
+     - 1.0
 
-The seconds are wall time of the bench built by Verilator, one run after the
-other on the shared 15-core machine at a load average of about 10. The ten
-runs first took 41 s together there. The message whose CRC field ends on a
-frame's last bit then moved into the late-strongest case, which removed one
-whole acquisition, and the sign-off bench check ran the nine runs in 51 s at a
-load average of about 12 (it notes anything over 40 s, because gate-level
+The seconds are processor time of the bench built by Verilator, one run
+after the other on the shared 15-core machine, the least of three tries of
+each run. The ten runs first took 41 s of wall time together at a load
+average of about 10. The message whose CRC field ends on a frame's last bit
+then moved into the late-strongest case, which removed one whole
+acquisition, and the sign-off bench check ran the nine runs in 51 s at a load
+average of about 12 (it notes anything over 40 s, because gate-level
 simulation and mutants repeat the runs). The four whole acquisitions take most
 of it, because each demodulates seven or eight frames of 32,768 chips at five
-clk_core cycles a chip, the fastest that the sample port's 48 MHz allows. The
-four-state simulator ran the first ten runs in 10 s with two threads, and all
-passed there too.
+clk_core cycles a chip, the fastest that the sample port's 48 MHz allows.
+
+The tests for the mutants below add no run. The nine runs took 36.4 s in
+the least of three tries, where the bench before those tests took 38.8 s
+with its runs tried in turn with the new ones. The sign-off bench check,
+which runs them side by side, reported 40 s for the earlier bench at a load
+average under 1, and 46 s and 47 s for the new one at load averages of about
+12 and 2 to 7, so its figure moves with the machine's load more than with the
+bench. The four-state simulator ran the first ten runs in 10 s with two
+threads, and all passed there too. With the new tests it passed one_path,
+two_searches, full_scale, resets, crc_fail and the workload, and the other
+runs were not repeated there.
 
 Reset runs
 ~~~~~~~~~~
@@ -217,7 +236,11 @@ samples at the air rate:
 
 The run also checks the reset values, that unmapped addresses read 0 and
 ignore writes, that writes to CAP and RX_CHIP are ignored, and that START
-with ABORT, or ABORT alone, does nothing while idle.
+with ABORT, or ABORT alone, does nothing while idle. Four writes of THRESH
+and four reads back are made on an idle port by a requester that changes
+reg_wr, reg_addr and reg_wdata right after the second edge, where the port
+takes them. The idle time before each request alternates the phase of that
+edge against clk_core, and every read must return the written value.
 
 Directed runs
 ~~~~~~~~~~~~~
@@ -264,15 +287,16 @@ Other lane counts
 LANES = 12 and 20 through the wrapper top, with ``-GLANES`` on the
 simulator's command line and the simulator command in SIMULATOR. It adds the
 kit's memory and cell models to the design's files. The bench stretches each
-pause to ``1024*ceil(256/LANES) + 616`` cycles below 16 lanes. All four runs
-passed, with pass_cycles of 22,584 in 22 groups at 12 lanes and 13,378 in 13
-groups at 20.
+pause to ``1024*ceil(256/LANES) + 616`` cycles below 16 lanes. With the four-state
+simulator and the pass checked to the edge, all four runs passed, with
+pass_cycles of 22,575 in 22 groups at 12 lanes and 13,371 in 13 groups at
+20, the model's figures.
 
 Coverage
 --------
 
 The sign-off coverage check ran the nine runs and the three directed runs at
-12 lanes. They reach 99.2% of the RTL's lines (1,659 of 1,672) and 98.8% of
+12 lanes, with the tests added for the mutants below. They reach 99.2% of the RTL's lines (1,659 of 1,672) and 98.8% of
 its branches (671 of 679), and the sign-off runs alone reach 98.0% and
 97.1%. The configuration leaves out 17 points that no input can reach, each
 with its reason:
@@ -310,12 +334,34 @@ Mutants
 -------
 
 The sign-off draw over all modules at 12 lanes has 30 mutants and the
-control draw 20. The benches catch 24 of 30 (the bar is 26), 23 of them in the
-sign-off runs alone, and 19 of 20 in control logic (the bar is 14). Two of
-the survivors of the earlier draw are now caught. A bus that stepped before
-its first load is caught in every run by the check that the bus is 0 until
-then, and a finger that took finger 0's path instead of its own by the
-fading case. The survivors that remain:
+control draw 20. The sign-off mutants check of the base configuration, run
+alone with the tests below, caught 27 of 30 (the bar is 26), 26 of them in
+the sign-off runs alone, and 19 of 20 in control logic (the bar is 14). The
+ECO configuration shares the bench and the draw, and its own mutants check
+gave the same verdicts. Three survivors of the earlier bench are now caught
+by new tests in the sign-off runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - caught by
+   * - 5
+     - start_wait[1] inverted in srch_window, which ends the pass 10
+       cycles late
+     - the pass check in ``test=one_path`` and ``test=resets``, which counts
+       22,585 edges where the model gives 22,575
+   * - 11
+     - the held write data of reg_port loads in every clk_reg cycle
+     - the writes in ``test=resets`` whose requester changes the data after
+       the port has taken it, where THRESH then reads 0x80 instead of 0x7F
+   * - 12
+     - bit 2 of the quadrature pilot factor in rake_comb inverted
+     - ``test=crc_fail``, whose soft symbols then change sign, so no CRC
+       failure is found and CRC_ERRORS reads 0
+
+The survivors that remain:
 
 .. list-table::
    :header-rows: 1
@@ -323,46 +369,35 @@ fading case. The survivors that remain:
    * - mutant
      - change
      - why no run fails
-   * - 5
-     - start_wait[1] inverted in srch_window
-     - Each dwell waits one more cycle before its first read. The reads,
-       the code jump and the results are unchanged, and no port shows the
-       pass time to one cycle.
-   * - 11
-     - the held write data of reg_port loads in every clk_reg cycle
-     - The core takes the held data at the edge where it sees the request,
-       and the requester must hold reg_wdata until reg_ack rises, so only a
-       requester that breaks the handshake sees a difference.
-   * - 12
-     - bit 2 of the quadrature pilot factor in rake_comb inverted
-     - The quadrature weight of every finger moves by 4 of its 12-bit value,
-       a few per cent of a pilot sum at our signal levels. The decoder
-       absorbs it. In 38 trials of the model with two fingers, at noise
-       levels up to and past the edge of decoding, it changed no outcome.
    * - 21
      - lane 2's hold register clock gate always open
      - Between a dump and the next dump the hold register only reloads
        values that the chain has already passed on, so no output changes.
+       The gate's enable is inside the block, and the sign-off bench may
+       not reach inside the design (nor do the netlists keep its name), so
+       the bench cannot check the cycles in which it opens.
    * - 23
      - bit 6 of hyp_base inverted in every cycle but the dwell start
      - The bit toggles each cycle, and every segment drain and group change
        falls on a window cycle of the same parity, where it is back at its
-       right value. The sequence from the start is fixed, so no input moves
-       a drain to the other parity.
+       right value. The reads never stall and the sequence from the start
+       is fixed, so no input moves a drain to the other parity.
    * - 27
      - bit 0 of the Viterbi's end-state candidate metric stuck at 1
      - Every branch metric of a step has the parity of ``s0 + s1``, and all
-       metrics start at 0, so the metrics of one step share their lowest bit
-       and comparing them without it picks the same best state.
+       metrics start at 0, so the metrics of one step share their lowest bit.
+       The best metric is always a candidate's, so both sides of the
+       comparison carry the forced bit and pick the same best state.
    * - 99 (control)
      - the FIFO's read data loads when the FIFO is empty
      - It loads the word one cycle before the pointer shows it, which gives
-       the same word unless two words wait at once. At 48 MHz or less words
-       are five or more core cycles apart.
+       the same word unless two words wait at once. The read side never
+       stalls while the sample side runs, and at 48 MHz or less words are
+       five or more core cycles apart, so no input within the interface
+       reaches it.
 
 Mutants 21, 23 and 27 change no output, but the proof did not finish within
-its time on the whole design. Mutant 11 can only be caught by breaking the
-handshake, and 5 by a cycle-exact pass time that the interface does not give.
+its time on the whole design.
 
 Checks seen to fail
 -------------------
@@ -381,3 +416,16 @@ copy of the RTL in which ABORT and a sample reset skip DRAIN and are ignored
 in LOAD failed the controls run (STATE 0 where 6 was due) and the fading run
 (STATUS 0x505 after the ABORT, where 0x6 was due). A scratch copy of the
 edge_paths case with PATH0's hypothesis one higher failed the search check.
+
+The sign-off mutants check recorded each new test failing on its mutant, and
+the mutant's runs were repeated on its mutated design to read the failure.
+The pass check failed in
+``test=one_path`` and ``test=resets`` on mutant 5 (22,585 edges where 22,575
+were due). It also failed in the workload in the four-state simulator while
+the bench still handed the measurement the wrong search index there, which
+is fixed. The writes with a late change of address and data failed on
+mutant 11 (THRESH read 0x80 where 0x7F was written). ``test=crc_fail`` failed on
+mutant 12 (CRC_ERRORS 0 where 1 was due). The model repeats that outcome: with
+the quadrature pilot weight's bit 2 inverted, every soft symbol of the case
+changes from ±4 to ∓4 and the decoder finds a 226-octet message in frame 1
+instead of the failing one in frame 0.
