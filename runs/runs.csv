@@ -19,3 +19,10 @@ hold-0.10,sign-off slack (outline 56%; hold margin 0.10),0.919,0.00,0.026,-,-,-,
 hold-0.07,sign-off slack (outline 56%; hold margin 0.07),-,-,-0.017,-,-,-,outline_hold.rst
 hold-0.07r,routed (margin 0.07; routed hold repair),0.905,-,0.083 (routed extraction),-,-,655229,outline_hold.rst
 outline-1,sign-off slack (outline 56%; margin 0.04; routed repair),0.846,0.00,0.034,0,-,653081,outline_hold.rst
+views-1,hand-off views (copies of eco-base and eco-1),-,-,-,-,-,-,views.rst
+views-2,hand-off views (outline-1 and eco-3),-,-,-,-,-,-,views.rst
+base40,sign-off slack and electrical (outline-1; 40 ps; 1.2 ns),0.846,0.00,0.034,-,-,653081,eco.rst
+base60,sign-off slack and electrical (outline-1 at the ECO's 60 ps and 0.9 ns),0.846,0.00,0.014,-,-,653081,eco.rst
+eco-3,ECO routed on outline-1 (layout extraction),0.821,0.00,0.059,-,-,654044,eco.rst
+eco60,sign-off slack electrical and frozen (eco-3; 60 ps; 0.9 ns),0.763,0.00,0.036,-,-,654044,eco.rst
+eco40,sign-off slack and electrical (eco-3 at the base's 40 ps and 1.2 ns),0.763,0.00,0.056,-,-,654044,eco.rst
