@@ -50,4 +50,12 @@ budget_wall_s: 1800
 report_json: equivalence.json
 log_file: equivalence.log
 JOB
-cd "$work" && eqcheck --config job.yaml
+cd "$work"
+status=0
+eqcheck --config job.yaml || status=$?
+if [ "$status" -eq 0 ]; then
+    echo "equivalence: PASS $netlist equals the RTL with scan_en at 0"
+else
+    echo "equivalence: FAIL with exit $status (2 is no answer, not a pass)"
+fi
+exit "$status"
