@@ -109,7 +109,7 @@ check-place: $(RESULTS)/3_place.def
 equivalence: $(RESULTS)/3_place.def
 	$(call equivalence,$(TOP),$(RESULTS)/3_place.functional.v,$(BUILD)/synth/stages,$(BUILD)/equivalence,$(RTL)) \
 	  > $(BUILD)/equivalence.log 2>&1 || (tail -20 $(BUILD)/equivalence.log; exit 1)
-	grep 'Verdict' $(BUILD)/equivalence.log
+	grep '^equivalence:' $(BUILD)/equivalence.log
 
 check-floorplan: $(RESULTS)/3_place.def
 	python3 scripts/check_floorplan.py $(RESULTS)/3_place.def flow/config.mk

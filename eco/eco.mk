@@ -62,4 +62,4 @@ $(ECO_RESULTS)/6_final.functional.v: $(ECO_RESULTS)/6_final.def eco/functional.t
 eco-equivalence: $(ECO_RESULTS)/6_final.functional.v
 	$(call equivalence,$(TOP),$<,$(BUILD)/synth/stages,$(BUILD)/eco-equivalence,$(RTL)) \
 	  > $(BUILD)/eco-equivalence.log 2>&1 || (tail -20 $(BUILD)/eco-equivalence.log; exit 1)
-	tail -1 $(BUILD)/eco-equivalence.log
+	grep "^equivalence:" $(BUILD)/eco-equivalence.log
