@@ -3,9 +3,10 @@ Layout pictures
 
 Three pictures show the base revision's layout. ``make pictures`` draws them in
 OpenROAD's viewer from the build's DEFs and reduces each to a 64-colour palette,
-which keeps it near 100 kB. Run pictures-1 drew the ones in this folder from the
-layout that was in the build folder at the time (die 1,869.6 x 1,335.6 um,
-36,988 placed instances). In every picture the SRAMs carry their instance
+which keeps it near 100 kB. Run pictures-1 drew a first set, and the ones in
+this folder were drawn again from the base layout of outline-1 (die 1,869.6 x
+1,335.6 um). The figures below are those of pictures-1, whose layout had the
+same outline and macro places. In every picture the SRAMs carry their instance
 names, and the letters A to D mark the west end of each channel.
 
 Placement by unit
