@@ -287,9 +287,11 @@ gaps on three routed layouts of the current outline and on signoff-3.
 All slacks are in ns. Most endpoints gain hold after detailed routing, but a
 few SRAM data inputs lose up to 60 ps against global route's estimate (the
 path metric memories' A_DIN pins in hold-0.07). Sign-off then reads 7 to 27 ps
-less than the layout session's extraction, which the ECO record also found
-(25 ps). A margin of 0.1 ns at global route therefore covered both gaps only
-with 13 to 42 ps to spare, and spent hold buffers on every endpoint to do it.
+less than the layout session's extraction. The ECO script's own extraction
+read 16 ps more than sign-off before the ECO and 23 ps more after it (base60
+and eco60 in the ECO record). A margin of 0.1 ns at global route therefore
+covered both gaps only with 13 to 42 ps to spare, and spent hold buffers on
+every endpoint to do it.
 The flow now repairs to 40 ps at global route, extracts the routed wires in the
 route stage, and repairs any endpoint under 35 ps there before fill. In
 outline-1 the routed extraction read +0.041 ns, so no routed repair was
