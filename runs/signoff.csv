@@ -3,30 +3,35 @@ regen_sync,bench_lanes,12
 regen_sync,bench_load_latency_cycles,2405
 regen_sync,bench_pass_cycles,22573
 regen_sync,bench_pass_groups,22
-regen_sync,cell_area_um2,655811
-regen_sync,core_area_um2,2.49276e+06
-regen_sync,die_area_um2,2.56249e+06
+regen_sync,cell_area_um2,653081
+regen_sync,core_area_um2,2.42584e+06
+regen_sync,die_area_um2,2.49704e+06
 regen_sync,excepted_endpoints,610
 regen_sync,exceptions,21
-regen_sync,hold_slack_ns,0.041881
+regen_sync,hold_slack_ns,0.033782
 regen_sync,max_delays_ns,8.333
 regen_sync,period_ns,8.333
-regen_sync,power_mw,21.9315
+regen_sync,power_mw,21.8548
 regen_sync,search_group_cycles,1026.05
-regen_sync,setup_slack_ns,0.68481
+regen_sync,setup_slack_ns,0.846469
 regen_sync,synth_cells,31967
 regen_sync,timed_endpoints,25107
-regen_sync,wire_length_um,1.89606e+06
+regen_sync,wire_length_um,1.86876e+06
 regen_sync_eco,bench_lanes,12
 regen_sync_eco,bench_load_latency_cycles,2405
 regen_sync_eco,bench_pass_cycles,22573
 regen_sync_eco,bench_pass_groups,22
-regen_sync_eco,cell_area_um2,656417
-regen_sync_eco,core_area_um2,2.49276e+06
-regen_sync_eco,die_area_um2,2.56249e+06
-regen_sync_eco,hold_slack_ns,0.044927
+regen_sync_eco,cell_area_um2,654044
+regen_sync_eco,core_area_um2,2.42584e+06
+regen_sync_eco,die_area_um2,2.49704e+06
+regen_sync_eco,excepted_endpoints,610
+regen_sync_eco,exceptions,21
+regen_sync_eco,hold_slack_ns,0.035766
+regen_sync_eco,max_delays_ns,8.333
 regen_sync_eco,period_ns,8.333
-regen_sync_eco,power_mw,21.9316
-regen_sync_eco,setup_slack_ns,0.683134
+regen_sync_eco,power_mw,21.8557
+regen_sync_eco,search_group_cycles,1026.05
+regen_sync_eco,setup_slack_ns,0.762999
 regen_sync_eco,synth_cells,31967
-regen_sync_eco,wire_length_um,1.89675e+06
+regen_sync_eco,timed_endpoints,25107
+regen_sync_eco,wire_length_um,1.86971e+06
