@@ -26,3 +26,5 @@ base60,sign-off slack and electrical (outline-1 at the ECO's 60 ps and 0.9 ns),0
 eco-3,ECO routed on outline-1 (layout extraction),0.821,0.00,0.059,-,-,654044,eco.rst
 eco60,sign-off slack electrical and frozen (eco-3; 60 ps; 0.9 ns),0.763,0.00,0.036,-,-,654044,eco.rst
 eco40,sign-off slack and electrical (eco-3 at the base's 40 ps and 1.2 ns),0.763,0.00,0.056,-,-,654044,eco.rst
+signoff-4,whole sign-off run from a clean checkout (regen_sync),0.846,0.00,0.034,0,0,653081,signoff_final.rst
+signoff-4-eco,whole sign-off run from a clean checkout (regen_sync_eco),0.763,0.00,0.036,0,0,654044,signoff_final.rst
