@@ -28,3 +28,5 @@ eco60,sign-off slack electrical and frozen (eco-3; 60 ps; 0.9 ns),0.763,0.00,0.0
 eco40,sign-off slack and electrical (eco-3 at the base's 40 ps and 1.2 ns),0.763,0.00,0.056,-,-,654044,eco.rst
 signoff-4,whole sign-off run from a clean checkout (regen_sync),0.846,0.00,0.034,0,0,653081,signoff_final.rst
 signoff-4-eco,whole sign-off run from a clean checkout (regen_sync_eco),0.763,0.00,0.036,0,0,654044,signoff_final.rst
+release-1,release run on signoff-4's build (regen_sync),0.846,0.00,0.034,0,0,653081,signoff_final.rst
+release-1-eco,release run on signoff-4's build (regen_sync_eco),0.763,0.00,0.036,0,0,654044,signoff_final.rst

@@ -282,3 +282,19 @@ registers, so a short path from a register into ``A_DIN`` (the path metric,
 search energy, traceback and deinterleaver memories) needs delay cells. The
 window register and the lane fan-out, which the plan expected to need the
 most hold buffering, have no endpoint among the worst.
+
+Release runs
+------------
+
+After the whole run, ``signoff run signoff/regen_sync.toml --release`` and the
+same for ``regen_sync_eco`` ran on the same build, one after the other. The
+release bars judge the mutants and coverage by the sign-off bench alone (86.7%
+of mutants, 95.0% of control mutants, 98.0% of lines and 97.1% of branches)
+and compare the run's figures with the record. Both passed::
+
+    SIGNOFF PASS regen_sync: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    SIGNOFF PASS regen_sync_eco: 30 passed; not applicable: lock, rebuilt, levels, faults
+
+The lock check needs the locked limits beside the checkout, which a clean
+clone elsewhere does not have. It passed at both revisions when run alone in
+the working checkout.
