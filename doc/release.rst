@@ -16,7 +16,8 @@ own check passing, and the release runs on the same build gave::
     SIGNOFF PASS regen_sync_eco: 30 passed; not applicable: lock, rebuilt, levels, faults
 
 The README gives every target against its figure for both revisions, and the
-record of the run is in the runs folder (``signoff_final.rst``).
+run record "Whole sign-off of both revisions (signoff-4)" gives the checks,
+the worst paths and what limits them.
 
 Changes since RTL freeze
 ------------------------
