@@ -84,7 +84,43 @@ global_route -start_incremental
 # transitions, then hold with the setup slack kept
 # Sign-off read up to 25 ps less hold and 1 % more slew on the base than this
 # session's extraction does, so both repairs aim beyond the limits.
-repair_design -slew_margin 20
+set slew_margin 20
+set slew_aim [expr {0.9 * (100 - $slew_margin) / 100.0}]
+
+# Nets that meet the aimed slew are held while the transition repair runs. It takes
+# every net at exactly the kit's fanout limit of eight for a violation and resizes
+# its driver for the load, which made buffers that setup repair had sized up smaller.
+proc worst_slew {net} {
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+        set slew [get_property [get_pins [$iterm getName /]] slew_max]
+        set worst [expr {max($worst, $slew)}]
+    }
+    foreach bterm [$net getBTerms] {
+        set slew [get_property [get_ports [$bterm getName]] slew_max]
+        set worst [expr {max($worst, $slew)}]
+    }
+    return $worst
+}
+set held {}
+set over 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net isDoNotTouch]} {
+        continue
+    }
+    if {[worst_slew $net] > $slew_aim} {
+        incr over
+        continue
+    }
+    $net setDoNotTouch 1
+    lappend held $net
+}
+puts [format "eco: %d nets over %.2f ns for transition repair, %d held" $over $slew_aim [llength $held]]
+repair_design -slew_margin $slew_margin
+foreach net $held {
+    $net setDoNotTouch 0
+}
+
 repair_timing -hold -hold_margin 0.05 -setup_margin 0.0 -skip_pin_swap
 
 # Only new and resized cells may move: every other cell is locked while they are

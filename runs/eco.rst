@@ -109,7 +109,7 @@ kindly than sign-off (hold +0.030 ns at 60 ps against base60's +0.014 ns), so
 both repairs aim past the limits. ``repair_design`` ran with a 20% slew margin
 and ``repair_timing -hold`` with 50 ps of hold margin, setup margin 0 and no
 pin swaps. On the global route estimates, the transition repair found 6 nets
-over 0.72 ns and 63 over the library's fanout limit, and it inserted 40 buffers
+over 0.72 ns and 63 at the library's fanout limit, and it inserted 40 buffers
 and resized 5 cells. The hold repair found 27 endpoints inside its margin,
 inserted 92 hold buffers and resized 12 delay cells, each one step slower.
 The script's own lines in eco-3's log::
@@ -172,6 +172,87 @@ eco60). The worst transition moved by only 2 ps, to the scan input of
 ``u_peak_sort.limit[1]`` to ``u_peak_sort.list[2][20]``, passes through one
 buffer that the transition repair added (``fanout11882``) and two buffers that
 it made smaller (``rebuffer10852`` and ``rebuffer10854``).
+
+Setup cost of the transition repair
+-----------------------------------
+
+The 83 ps came from the transition repair. In eco-3 it resized five cells and
+made four of them smaller: ``rebuffer10852`` and ``rebuffer10854`` from
+``sg13g2_buf_2`` to ``sg13g2_buf_1``, ``rebuffer8231`` from ``sg13g2_inv_4``
+to ``sg13g2_inv_1`` and ``_31575_`` from ``sg13g2_inv_2`` to
+``sg13g2_inv_1``. Each of the four drove exactly eight loads in the base.
+Eight is the kit's fanout limit, and a net at the limit passes both the
+script's own timing and sign-off. The repair counts it as a violation,
+however, so the 63 fanout violations in its log are nets at the limit and
+none over it. On these nets it resized the driver for its load and buffered
+some of them, which undid the sizes that setup repair had given the two
+buffers on the path from ``u_peak_sort.limit[1]``. The slew margin was not
+the cause, because a session on the same base without the margin made the
+same four cells smaller. Of the six nets over 0.72 ns, only the one driven by
+``rebuffer6692`` took a larger driver (``sg13g2_inv_1`` to ``sg13g2_inv_2``).
+
+The script now reads the worst slew of each net on the global route
+estimates and marks every net at or under 0.72 ns as not to be touched
+while ``repair_design`` runs, then releases them for the hold repair. The
+transition repair therefore changes only the nets over the aimed slew.
+
+Run eco-4 is ``make eco`` with this script on the same base as eco-3, in a
+build folder of its own. Its script lines::
+
+    eco: 6 nets over 0.72 ns for transition repair, 38714 held
+    eco: added 97, resized 13, moved 4, removed 0
+    eco: disturbance 0.29 % of the base instances
+    eco: 194 nets routed again
+    eco after: setup WNS 0.916 ns
+    eco after: hold WNS 0.059 ns
+    eco after: max transition violations 0
+
+The transition repair inserted 5 buffers and made ``rebuffer6692`` larger.
+The hold repair did as in eco-3, with 92 hold buffers and 12 delay cells one
+step slower. No cell was made smaller. Sign-off's slack, electrical and
+frozen checks at the ECO constraints, run apart from eco-record::
+
+    PASS  electrical   19 of 19 items passed, 291 s
+    PASS  slack        36 of 36 items passed, 292 s
+    figures: period_ns=8.333 setup_slack_ns=0.84593 hold_slack_ns=0.040709
+    PASS  frozen       8 of 8 items passed, 85 s
+
+.. list-table:: ECO layouts at the ECO constraints (sign-off, worst over both modes)
+   :header-rows: 1
+
+   * - figure
+     - eco-3
+     - eco-4
+   * - setup slack at 250 ps (ns)
+     - +0.763
+     - +0.846
+   * - hold slack at 60 ps, fast corner (ns)
+     - +0.036
+     - +0.041
+   * - worst transition (ns)
+     - 0.862
+     - 0.863
+   * - cells added, resized, moved
+     - 132, 17, 4
+     - 97, 13, 4
+   * - cells made smaller
+     - 4
+     - 0
+   * - disturbance
+     - 0.39%
+     - 0.29%
+
+Setup is back at the base's +0.846 ns, and the worst setup path has left
+``u_peak_sort`` for ``u_vit_acs`` (``u_pm1.rdata[1]`` to ``result[23]``).
+Hold at the slow corner reads +0.182 ns. The worst transition stays on the
+scan input of ``u_msg_check.crc[5]``, and sign-off's fanout item reads
+"worst _27149_/Y 8 (at most 8)". [frozen] counts the same cells as the
+script and 202 nets with changed wiring.
+
+Not run on eco-4: eco40, the own hold lists and channel check, equivalence,
+DRC, LVS, routing, antenna, power and IR drop. The base layout will be
+rebuilt, so the other sections of this record keep eco-3's figures, and the
+release run gives the final before and after figures with this script.
 
 Where the buffers went
 ----------------------
