@@ -31,6 +31,9 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
 
 # Budgets count from the mean clock arrival at the port registers.
+# Each output gets its -min ahead of its -max. The flow reads this file again once
+# the tree is built, and with -max first the layout tool then warns that the old
+# -min may flatter slacks. The delays it keeps are the same in either order.
 source /opt/signoff/sdc.tcl
 
 # samples, clk_smp
@@ -43,20 +46,20 @@ set reg_inputs [get_ports {reg_req reg_wr reg_addr[*] reg_wdata[*]}]
 set_input_delay {*}[at_mean_arrival clk_reg] -max 10.4 $reg_inputs
 set_input_delay {*}[at_mean_arrival clk_reg] -min 0.0 $reg_inputs
 set reg_outputs [get_ports {reg_ack reg_rdata[*]}]
-set_output_delay {*}[at_mean_arrival clk_reg] -max 10.4 $reg_outputs
 set_output_delay {*}[at_mean_arrival clk_reg] -min 0.0 $reg_outputs
+set_output_delay {*}[at_mean_arrival clk_reg] -max 10.4 $reg_outputs
 
 # timing-load bus, clk_core
 set bus_outputs [get_ports {tl_lc_state[*] tl_sys_time[*] tl_pilot_pn[*] tl_chip_phase[*] tl_valid}]
-set_output_delay {*}[at_mean_arrival clk_core] -max 3.8 $bus_outputs
 set_output_delay {*}[at_mean_arrival clk_core] -min 0.0 $bus_outputs
+set_output_delay {*}[at_mean_arrival clk_core] -max 3.8 $bus_outputs
 set_input_delay {*}[at_mean_arrival clk_core] -max 3.8 [get_ports tl_ready]
 set_input_delay {*}[at_mean_arrival clk_core] -min 0.0 [get_ports tl_ready]
 
 # status, clk_core
 set status_outputs [get_ports {sts_busy sts_done sts_msg_good sts_loaded sts_irq sts_chip}]
-set_output_delay {*}[at_mean_arrival clk_core] -max 3.3 $status_outputs
 set_output_delay {*}[at_mean_arrival clk_core] -min 0.0 $status_outputs
+set_output_delay {*}[at_mean_arrival clk_core] -max 3.3 $status_outputs
 
 # scan chains: 0 to 7 on clk_core, 8 on clk_smp, 9 on clk_reg
 # The chains idle in functional use, so their ports get a token budget of 1 ns.
@@ -66,8 +69,8 @@ foreach chain {0 1 2 3 4 5 6 7 8 9} clock $chain_clocks {
     set_input_delay {*}[at_mean_arrival $clock] -max 1.0 $scan_input
     set_input_delay {*}[at_mean_arrival $clock] -min 0.0 $scan_input
     set scan_output [get_ports "scan_out\[$chain\]"]
-    set_output_delay {*}[at_mean_arrival $clock] -max 1.0 $scan_output
     set_output_delay {*}[at_mean_arrival $clock] -min 0.0 $scan_output
+    set_output_delay {*}[at_mean_arrival $clock] -max 1.0 $scan_output
 }
 
 # open test inputs in the layout flow, timed from clk_core; the crossing bounds
@@ -76,6 +79,12 @@ if {[info exists ::scan_free] && $::scan_free} {
     set test_inputs [get_ports {scan_en test_mode}]
     set_input_delay {*}[at_mean_arrival clk_core] -max 1.0 $test_inputs
     set_input_delay {*}[at_mean_arrival clk_core] -min 0.0 $test_inputs
+    # scan_en also reaches the registers of the other two domains, whose hold is
+    # repaired against their own clocks as in the shift mode
+    foreach clock {clk_smp clk_reg} {
+        set_input_delay {*}[at_mean_arrival $clock] -max 1.0 -add_delay [get_ports scan_en]
+        set_input_delay {*}[at_mean_arrival $clock] -min 0.0 -add_delay [get_ports scan_en]
+    }
 }
 
 # resets

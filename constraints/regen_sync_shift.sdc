@@ -20,9 +20,11 @@ set_timing_derate -late 1.05 -net_delay
 set_max_transition 1.2 [current_design]
 
 # test inputs
-# Shift mode: every register takes its scan input, every clock gate is open and the
-# reset synchronizers are bypassed.
-set_case_analysis 1 [get_ports {scan_en test_mode}]
+# Scan mode: every clock gate is open and the reset synchronizers are bypassed.
+# scan_en is not held: the tester drives it between shift and capture cycles, so
+# it is timed below as an input, and both the scan and the functional inputs of
+# each register are timed at the shift clocks.
+set_case_analysis 1 [get_ports test_mode]
 # The tester holds the resets released while the chains shift.
 set_case_analysis 1 [get_ports {rst_core_n rst_smp_n rst_reg_n}]
 
@@ -45,15 +47,31 @@ set reg_inputs [get_ports {reg_req reg_wr reg_addr[*] reg_wdata[*]}]
 set_input_delay {*}[at_mean_arrival clk_reg] -max $outside $reg_inputs
 set_input_delay {*}[at_mean_arrival clk_reg] -min 0.0 $reg_inputs
 set reg_outputs [get_ports {reg_ack reg_rdata[*]}]
-set_output_delay {*}[at_mean_arrival clk_reg] -max $outside $reg_outputs
 set_output_delay {*}[at_mean_arrival clk_reg] -min 0.0 $reg_outputs
+set_output_delay {*}[at_mean_arrival clk_reg] -max $outside $reg_outputs
 
 # timing-load bus and status, clk_core
 set core_outputs [get_ports {tl_lc_state[*] tl_sys_time[*] tl_pilot_pn[*] tl_chip_phase[*] tl_valid sts_*}]
-set_output_delay {*}[at_mean_arrival clk_core] -max $outside $core_outputs
 set_output_delay {*}[at_mean_arrival clk_core] -min 0.0 $core_outputs
+set_output_delay {*}[at_mean_arrival clk_core] -max $outside $core_outputs
 set_input_delay {*}[at_mean_arrival clk_core] -max $outside [get_ports tl_ready]
 set_input_delay {*}[at_mean_arrival clk_core] -min 0.0 [get_ports tl_ready]
+
+# scan enable, from the tester
+# It reaches registers of all three domains, so it is timed against each one's own
+# clock with the same budget as the other ports.
+set scan_enable [get_ports scan_en]
+foreach clock {clk_core clk_smp clk_reg} {
+    set_input_delay {*}[at_mean_arrival $clock] -max $outside -add_delay $scan_enable
+    set_input_delay {*}[at_mean_arrival $clock] -min 0.0 -add_delay $scan_enable
+}
+# Each delay holds for the registers of its own clock. Under another domain's clock
+# scan_en is a crossing, which the tester keeps still for a whole shift period.
+foreach {launch captures} {clk_core {clk_smp clk_reg} clk_smp {clk_core clk_reg} clk_reg {clk_core clk_smp}} {
+    set_max_delay 40.0 -ignore_clock_latency -from [get_clocks $launch] -through $scan_enable -to [get_clocks $captures]
+    # no hold relation between the shift clocks
+    set_false_path -hold -from [get_clocks $launch] -through $scan_enable -to [get_clocks $captures]
+}
 
 # scan chains: 0 to 7 on clk_core, 8 on clk_smp, 9 on clk_reg
 set chain_clocks {clk_core clk_core clk_core clk_core clk_core clk_core clk_core clk_core clk_smp clk_reg}
@@ -62,8 +80,8 @@ foreach chain {0 1 2 3 4 5 6 7 8 9} clock $chain_clocks {
     set_input_delay {*}[at_mean_arrival $clock] -max $outside $scan_input
     set_input_delay {*}[at_mean_arrival $clock] -min 0.0 $scan_input
     set scan_output [get_ports "scan_out\[$chain\]"]
-    set_output_delay {*}[at_mean_arrival $clock] -max $outside $scan_output
     set_output_delay {*}[at_mean_arrival $clock] -min 0.0 $scan_output
+    set_output_delay {*}[at_mean_arrival $clock] -max $outside $scan_output
 }
 
 # clock crossings
