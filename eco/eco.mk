@@ -20,7 +20,11 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.def
 	$(FLOW) FLOW_VARIANT=eco do-gds
 
 eco-signoff: $(ECO_RESULTS)/6_final.gds
-	signoff run signoff/$(TOP)_eco.toml -D build=$(BUILD) $(SIGNOFF_ARGS)
+	status=0; \
+	signoff run signoff/$(TOP)_eco.toml -D build=$(BUILD) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) own-scan-enable OWN_REVISION=_eco SCAN_ENABLE_DEF=$(ECO_RESULTS)/6_final.def \
+	  SIGNOFF_OUT=$(BUILD)/signoff/$(TOP)_eco || status=1; \
+	exit $$status
 
 # The ECO record's figures: sign-off's slack and electrical checks of either layout at
 # either revision's constraints, each run made once (base40, base60, eco60, eco40)

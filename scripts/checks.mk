@@ -25,7 +25,8 @@ OWN_MEMORY_MODELS := $(foreach macro,$(OWN_MACROS),$(KIT_SRAM)/verilog/$(macro).
                      $(KIT_SRAM)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 OWN_SPEF = $(SIGNOFF_OUT)/parasitics/$(1).spef
 
-OWN_CHECKS := own-scan own-x-reset own-outline own-channels own-hold-buffers own-clock own-clock-slew own-topmetal2
+OWN_CHECKS := own-scan own-x-reset own-outline own-channels own-hold-buffers own-clock own-clock-slew own-topmetal2 \
+              own-scan-enable
 .PHONY: own-checks $(OWN_CHECKS)
 
 # every check runs, and the target fails at the end if any of them did
@@ -76,6 +77,20 @@ own-clock-slew:
 	  --mode func=constraints/regen_sync_func.sdc --mode shift=constraints/regen_sync_shift.sdc \
 	  --spef slow=$(call OWN_SPEF,slow_1p08V_125C) --spef typ=$(call OWN_SPEF,typ_1p20V_25C) \
 	  --spef fast=$(call OWN_SPEF,fast_1p32V_m40C)
+
+# scan_en's buffer tree in the shift mode, at the slow and fast corners; the ECO
+# revision's own run sets OWN_REVISION=_eco and its layout and parasitics
+OWN_REVISION ?=
+SCAN_ENABLE_DEF ?= $(RESULTS)/6_final.def
+own-scan-enable:
+	@mkdir -p $(OWN)/scan_enable$(OWN_REVISION)
+	@status=0; for corner in slow_1p08V_125C fast_1p32V_m40C; do \
+	  log=$(OWN)/scan_enable$(OWN_REVISION)/$$corner.log; \
+	  OWN_DEF=$(SCAN_ENABLE_DEF) OWN_SPEF=$(SIGNOFF_OUT)/parasitics/$$corner.spef OWN_CORNER=$${corner%%_*} \
+	    OWN_SDC=constraints/$(TOP)$(OWN_REVISION)_shift.sdc \
+	    openroad -no_init -no_splash -threads $(OWN_THREADS) -exit scripts/signoff_scan_enable.tcl > $$log 2>&1; \
+	  grep '^scan_enable:' $$log; grep -q '^scan_enable: PASS' $$log || status=1; \
+	done; exit $$status
 
 # nothing on TopMetal2, and its wide-line spacing
 own-topmetal2:
