@@ -46,35 +46,35 @@ unit-counts: $(STAMPS)/synth.sum
 $(eval $(call content_stamp,floorplan,$(SYNTH_NETLIST) $(FLOW_SCRIPTS) $(SDC)))
 floorplan: $(RESULTS)/2_floorplan.def
 $(RESULTS)/2_floorplan.def: $(STAMPS)/floorplan.sum
-	rm -rf $(FLOW_WORK) && mkdir -p $(RESULTS)
+	rm -rf $(FLOW_WORK) $(foreach stage,place cts route gds,$(STAMPS)/$(stage).sum) && mkdir -p $(RESULTS)
 	cp $(SYNTH_NETLIST) $(RESULTS)/1_2_yosys.v
 	echo 'source $(CURDIR)/flow/regen_sync.sdc' > $(RESULTS)/1_2_yosys.sdc
 	$(FLOW) do-1_synth do-floorplan
 	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/export.tcl EXPORT_STAGE=2_floorplan RUN_LOG_NAME_STEM=2_export
 
 # placement: global placement, scan chains, pins, repair and detailed placement
-$(eval $(call content_stamp,place,$(RESULTS)/2_floorplan.def $(FLOW_SCRIPTS)))
+$(eval $(call content_stamp,place,$(RESULTS)/2_floorplan.def $(FLOW_SCRIPTS) $(SDC)))
 place: $(RESULTS)/3_place.def
 $(RESULTS)/3_place.def: $(STAMPS)/place.sum
 	$(FLOW) do-place
 	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/export.tcl EXPORT_STAGE=3_place RUN_LOG_NAME_STEM=3_export
 
 # clock tree, with the constraints read again once it stands
-$(eval $(call content_stamp,cts,$(RESULTS)/3_place.def $(FLOW_SCRIPTS)))
+$(eval $(call content_stamp,cts,$(RESULTS)/3_place.def $(FLOW_SCRIPTS) $(SDC)))
 cts: $(RESULTS)/4_cts.def
 $(RESULTS)/4_cts.def: $(STAMPS)/cts.sum
 	$(FLOW) do-cts
 	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/export.tcl EXPORT_STAGE=4_cts RUN_LOG_NAME_STEM=4_export
 
 # global and detailed routing, fill
-$(eval $(call content_stamp,route,$(RESULTS)/4_cts.def $(FLOW_SCRIPTS)))
+$(eval $(call content_stamp,route,$(RESULTS)/4_cts.def $(FLOW_SCRIPTS) $(SDC)))
 route: $(RESULTS)/5_route.def
 $(RESULTS)/5_route.def: $(STAMPS)/route.sum
 	$(FLOW) do-route
 	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/export.tcl EXPORT_STAGE=5_route RUN_LOG_NAME_STEM=5_export
 
 # final database and the merged GDS
-$(eval $(call content_stamp,gds,$(RESULTS)/5_route.def $(FLOW_SCRIPTS)))
+$(eval $(call content_stamp,gds,$(RESULTS)/5_route.def $(FLOW_SCRIPTS) $(SDC)))
 gds: $(RESULTS)/6_final.gds
 $(RESULTS)/6_final.gds: $(STAMPS)/gds.sum
 	$(FLOW) do-finish
