@@ -13,7 +13,7 @@ FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 FLOW_SCRIPTS := $(filter-out flow/picture.tcl,$(wildcard flow/*.tcl flow/*.sdc)) flow/config.mk tools/tools.mk
 SDC := constraints/regen_sync_func.sdc constraints/regen_sync_shift.sdc
 
-.PHONY: all synth unit-counts floorplan place cts route gds routed-timing signoff check-place equivalence check-floorplan ci-flow early ci clean FORCE
+.PHONY: all synth unit-counts floorplan place cts route gds routed-timing sdc-reread signoff check-place equivalence check-floorplan ci-flow early ci clean FORCE
 all: place
 
 # A stage is redone when the content of its inputs changes, not their dates: each
@@ -85,6 +85,15 @@ $(RESULTS)/6_final.gds: $(STAMPS)/gds.sum
 routed-timing: $(RESULTS)/6_final.gds
 	$(FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/routed_timing.tcl RUN_LOG_NAME_STEM=6_routed_timing > /dev/null
 	grep '^routed_timing' $(FLOW_WORK)/logs/ihp-sg13g2/$(TOP)/base/6_routed_timing.log
+
+# the constraints kept after the clock tree stage's two readings, against one reading
+sdc-reread: $(RESULTS)/4_cts.def
+	for readings in 1 2; do \
+	  $(FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/sdc_reread.tcl RUN_LOG_NAME_STEM=4_sdc_reread_$$readings \
+	    SDC_READINGS=$$readings SDC_OUT=$(FLOW_WORK)/sdc_reread_$$readings.sdc > /dev/null || exit 1; \
+	done
+	grep -h -E 'WARNING|^sdc_reread' $(FLOW_WORK)/logs/ihp-sg13g2/$(TOP)/base/4_sdc_reread_*.log
+	cmp $(FLOW_WORK)/sdc_reread_1.sdc $(FLOW_WORK)/sdc_reread_2.sdc && echo "sdc-reread: the same constraints"
 
 # the whole sign-off of both revisions: the command on the base, the own checks
 # (which read its parasitics), then the ECO and its sign-off; every part runs,
