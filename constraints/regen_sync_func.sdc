@@ -81,9 +81,18 @@ if {[info exists ::scan_free] && $::scan_free} {
     set_input_delay {*}[at_mean_arrival clk_core] -min 0.0 $test_inputs
     # scan_en also reaches the registers of the other two domains, whose hold is
     # repaired against their own clocks as in the shift mode
+    set scan_enable [get_ports scan_en]
     foreach clock {clk_smp clk_reg} {
-        set_input_delay {*}[at_mean_arrival $clock] -max 1.0 -add_delay [get_ports scan_en]
-        set_input_delay {*}[at_mean_arrival $clock] -min 0.0 -add_delay [get_ports scan_en]
+        set_input_delay {*}[at_mean_arrival $clock] -max 1.0 -add_delay $scan_enable
+        set_input_delay {*}[at_mean_arrival $clock] -min 0.0 -add_delay $scan_enable
+    }
+    # Under another domain's clock scan_en is a crossing, bounded like the others.
+    # Without this, clk_smp and clk_reg, which have no crossing bound of their own,
+    # would be timed on their nearest edges.
+    foreach {launch captures} {clk_core {clk_smp clk_reg} clk_smp {clk_core clk_reg} clk_reg {clk_core clk_smp}} {
+        set_max_delay 8.333 -ignore_clock_latency -from [get_clocks $launch] -through $scan_enable -to [get_clocks $captures]
+        # no hold relation between the clocks
+        set_false_path -hold -from [get_clocks $launch] -through $scan_enable -to [get_clocks $captures]
     }
 }
 
