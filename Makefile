@@ -13,7 +13,7 @@ FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 FLOW_SCRIPTS := $(filter-out flow/picture.tcl,$(wildcard flow/*.tcl flow/*.sdc)) flow/config.mk tools/tools.mk
 SDC := constraints/regen_sync_func.sdc constraints/regen_sync_shift.sdc
 
-.PHONY: all synth unit-counts floorplan place cts route gds routed-timing sdc-reread signoff check-place equivalence check-floorplan ci-flow early ci clean FORCE
+.PHONY: all synth unit-counts floorplan place cts route gds routed-timing sdc-reread drc-full signoff check-place equivalence check-floorplan ci-flow early ci clean FORCE
 all: place
 
 # A stage is redone when the content of its inputs changes, not their dates: each
@@ -94,6 +94,23 @@ sdc-reread: $(RESULTS)/4_cts.def
 	done
 	grep -h -E 'WARNING|^sdc_reread' $(FLOW_WORK)/logs/ihp-sg13g2/$(TOP)/base/4_sdc_reread_*.log
 	cmp $(FLOW_WORK)/sdc_reread_1.sdc $(FLOW_WORK)/sdc_reread_2.sdc && echo "sdc-reread: the same constraints"
+
+# DRC of both revisions with the kit's extra rules, which working runs leave out
+# for their hour on one core; each revision's run has its own folder
+DRC_FULL := $(BUILD)/drc_full
+drc-full: $(RESULTS)/6_final.gds $(FLOW_WORK)/results/ihp-sg13g2/$(TOP)/eco/6_final.gds
+	mkdir -p $(DRC_FULL)
+	for revision in $(TOP) $(TOP)_eco; do \
+	  sed 's/^extra_rules = false$$/extra_rules = true/' signoff/$$revision.toml > $(DRC_FULL)/$$revision.toml; \
+	  grep -q '^extra_rules = true$$' $(DRC_FULL)/$$revision.toml || exit 1; \
+	done
+	status=0; \
+	signoff run $(DRC_FULL)/$(TOP).toml --only drc -v --out $(BUILD)/signoff/drc_full_base \
+	  > $(DRC_FULL)/base.log 2>&1 & \
+	signoff run $(DRC_FULL)/$(TOP)_eco.toml -D build=$(BUILD) --only drc -v --out $(BUILD)/signoff/drc_full_eco \
+	  > $(DRC_FULL)/eco.log 2>&1 || status=1; \
+	wait $$! || status=1; \
+	tail -n 4 $(DRC_FULL)/base.log $(DRC_FULL)/eco.log; exit $$status
 
 # the whole sign-off of both revisions: the command on the base, the own checks
 # (which read its parasitics), then the ECO and its sign-off; every part runs,
