@@ -142,16 +142,21 @@ check-floorplan: $(RESULTS)/3_place.def
 
 ci-flow: check-place equivalence check-floorplan
 
+# Partial runs write to folders of their own, because a run empties its folder and
+# build/signoff/NAME holds the whole run's parasitics, which the views take.
+SIGNOFF_EARLY_OUT := $(BUILD)/signoff_early/$(TOP)
+SIGNOFF_CI_OUT := $(BUILD)/signoff_ci/$(TOP)
+
 # constraints and taps of the placed design in every mode and corner
 early: $(RESULTS)/3_place.def
-	signoff run signoff/$(TOP).toml --early $(RESULTS)/3_place.def
+	signoff run signoff/$(TOP).toml --early $(RESULTS)/3_place.def --out $(SIGNOFF_EARLY_OUT)
 
 # what CI runs: the lock, the design and the bench, then the flow and its checks;
 # every part runs, and CI fails if any of them did
 CI_FUNCTION_CHECKS := lock,design,bench,mutants
 ci:
 	status=0; \
-	signoff run signoff/$(TOP).toml --only $(CI_FUNCTION_CHECKS) || status=1; \
+	signoff run signoff/$(TOP).toml --only $(CI_FUNCTION_CHECKS) --out $(SIGNOFF_CI_OUT) || status=1; \
 	python3 -m pytest -q -p no:cacheprovider model/test_model.py || status=1; \
 	$(MAKE) ci-flow || status=1; \
 	$(MAKE) early || status=1; \

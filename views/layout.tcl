@@ -24,18 +24,24 @@ set physical_only [get_lib_cells {sg13g2_fill_* sg13g2_decap_* sg13g2_antenna*}]
 write_verilog -remove_cells $physical_only $out/$name.v
 
 # parasitics
-# The sign-off's own extraction is taken where it was made from this layout.
-# The kit's extraction rules hold one model, so both corners get the same file.
-if {$::env(VIEWS_PARASITICS) ne ""} {
-    foreach corner {slow fast} {
-        set spef [glob $::env(VIEWS_PARASITICS)/${corner}_*.spef]
+# Each corner takes the sign-off's extraction of this layout at that corner. The
+# session's own extraction is only made when asked for, and then both corners get
+# the same file, because the kit's extraction rules hold one model.
+if {$::env(VIEWS_EXTRACTION) eq "signoff"} {
+    foreach {corner signoff_corner} {slow slow_1p08V_125C fast fast_1p32V_m40C} {
+        set spef $::env(VIEWS_PARASITICS)/$signoff_corner.spef
+        if {![file isfile $spef]} {
+            error "views: no sign-off parasitics $spef"
+        }
         file copy -force $spef $out/${name}_$corner.spef
         puts "views: $corner parasitics from $spef"
     }
-} else {
+} elseif {$::env(VIEWS_EXTRACTION) eq "own"} {
     extract_parasitics -ext_model_file $::env(RCX_RULES)
     foreach corner {slow fast} {
         write_spef $out/${name}_$corner.spef
     }
     puts "views: parasitics extracted in this session"
+} else {
+    error "views: VIEWS_EXTRACTION is $::env(VIEWS_EXTRACTION), not signoff or own"
 }

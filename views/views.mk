@@ -7,13 +7,22 @@ VIEWS_REVISIONS := $(TOP) $(TOP)_eco
 VIEWS_MODES := func shift
 VIEWS_CORNERS := slow fast
 
-# the sign-off's runs, whose parasitics serve where they were read from the same DEF
+# Each revision takes the parasitics of its own sign-off run, which must have read
+# the same DEF; the target fails without them. VIEWS_EXTRACTION=own extracts in the
+# session instead, with the kit's one model for both corners.
 SIGNOFF_RUNS := build/signoff
+VIEWS_EXTRACTION ?= signoff
 
 views_results_$(TOP) := $(RESULTS)
 views_results_$(TOP)_eco := $(ECO_RESULTS)
 
 .PHONY: views
+
+# the choice of extraction, rewritten only when it changes
+$(STAMPS)/views_extraction: FORCE
+	@mkdir -p $(@D)
+	@echo $(VIEWS_EXTRACTION) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # $(call views_session,revision,script,log,settings)
 views_session = $(FLOW) WORK_HOME=$(VIEWS_WORK_HOME) FLOW_VARIANT=$(1) run \
@@ -32,8 +41,10 @@ $(VIEWS)/$(1)/$(1).lef: $(STAMPS)/views_$(1).sum
 	rm -rf $(VIEWS)/$(1) $(VIEWS_WORK_HOME)/logs/ihp-sg13g2/$(TOP)/$(1)
 	mkdir -p $(VIEWS)/$(1)/work
 	cp $(views_results_$(1))/6_final.gds $(VIEWS)/$(1)/$(1).gds
+	$(if $(filter signoff,$(VIEWS_EXTRACTION)),python3 views/signoff_parasitics.py $(SIGNOFF_RUNS)/$(1) \
+	  $(views_results_$(1))/6_final.def,true) > $(VIEWS)/$(1)/work/parasitics
 	$(call views_session,$(1),layout.tcl,layout,\
-	  VIEWS_PARASITICS=$$$$(python3 views/signoff_parasitics.py $(SIGNOFF_RUNS)/$(1) $(views_results_$(1))/6_final.def))
+	  VIEWS_EXTRACTION=$(VIEWS_EXTRACTION) VIEWS_PARASITICS=$$$$(cat $(VIEWS)/$(1)/work/parasitics))
 	grep '^views:' $(call views_log,$(1),layout)
 	python3 views/abstract.py $(VIEWS)/$(1)/work/$(1).written.lef $(views_results_$(1))/6_final.def -o $$@
 	python3 views/pin_table.py --list $(views_results_$(1))/6_final.def > $(VIEWS)/$(1)/$(1)_pins.csv
@@ -72,3 +83,4 @@ $(foreach revision,$(VIEWS_REVISIONS),$(foreach mode,$(VIEWS_MODES),\
 
 views: $(foreach revision,$(VIEWS_REVISIONS),$(foreach mode,$(VIEWS_MODES),$(VIEWS)/$(revision)/read_back_$(mode).log))
 	@for revision in $(VIEWS_REVISIONS); do ls -l $(VIEWS)/$$revision | grep -v -E ' work$$|^total'; done
+
