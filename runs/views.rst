@@ -1,35 +1,75 @@
 Hand-off views
 ==============
 
-We ran ``make views`` over both revisions (run views-2) with one job and four
-threads, in 2 min 23 s, and its largest process took 0.44 GB. It read the
-final routed layouts, outline-1 for the base revision and eco-3 for the ECO
-revision. Both layouts were held as they stood (make's ``-o`` on each
-revision's ``6_final.def`` and ``6_final.gds``), so that the run could not
-rebuild them.
-
-No run under ``build/signoff/`` had read either DEF, so both revisions'
-parasitics were extracted in the session with the kit's rules. The sign-off runs of outline-1
-and eco-3 that did read these DEFs were ``--only`` runs kept in folders of
-their own, which the views target does not search.
+We ran ``make views`` over both revisions (run views-3) with one job and four
+threads, in 2 min 44 s, and its largest process took 0.67 GB. It read the
+routed layouts of the whole sign-off run on a clean checkout of commit 0224e00
+(signoff-4, whose layouts are the same as outline-1 and eco-3), copied with
+that run's sign-off folders into a build folder of its own. Both layouts were
+held as they stood (make's ``-o`` on each revision's ``6_final.def`` and
+``6_final.gds``), so that the run could not rebuild them. The constraints were
+those of commit 2af6bbc, in which the shift mode times scan_en as an input
+against each of the three clocks.
 
 Every view was written, and the read-back passed for both revisions and
 modes with no warning and no error::
 
+    views: slow parasitics from .../build/signoff/regen_sync/parasitics/slow_1p08V_125C.spef
+    views: fast parasitics from .../build/signoff/regen_sync/parasitics/fast_1p32V_m40C.spef
     abstract: regen_sync 1869.60 x 1335.60 um, 238 signal pins as in the DEF, Metal1 Metal2 Metal3 Metal4 Metal5 blocked, TopMetal1 open over 51 supply shapes in 154 obstructions
-    views: parasitics extracted in this session
     views: regen_sync func read back with 238 ports, 38245 cells and 3 clocks
     views: regen_sync shift read back with 238 ports, 38245 cells and 3 clocks
     views: regen_sync_eco func read back with 238 ports, 38377 cells and 3 clocks
     views: regen_sync_eco shift read back with 238 ports, 38377 cells and 3 clocks
 
-The ECO netlist has 132 cells more than the base, which is the number of cells
-that the ECO added.
+The ECO revision printed the same parasitics lines from its own run's folder
+(``build/signoff/regen_sync_eco``). The ECO netlist has 132 cells more than the
+base, which is the number of cells that the ECO added.
+
+Parasitics
+----------
+
+Each revision's SPEF at each corner is the sign-off's own extraction of the
+same DEF at that corner. The view is a byte-for-byte copy of the sign-off's
+file, so the hand-off timing and the sign-off timing read the same parasitics.
 
 .. list-table::
    :header-rows: 1
 
-   * - view
+   * - view (views-3)
+     - sign-off file
+     - extraction
+   * - ``regen_sync_slow.spef``, ``regen_sync_eco_slow.spef``
+     - ``slow_1p08V_125C.spef`` of each revision's run
+     - the kit's rules on the routed database, capacitance scaled by 1.12 (``*C_UNIT 1.12 PF``)
+   * - ``regen_sync_fast.spef``, ``regen_sync_eco_fast.spef``
+     - ``fast_1p32V_m40C.spef`` of each revision's run
+     - the same extraction, capacitance scaled by 0.88 (``*C_UNIT 0.88 PF``)
+
+``views/signoff_parasitics.py`` gives the run's parasitics folder only where
+that run's ``report.json`` lists the DEF's digest under the DEF's own path, and
+both corner files are there. Otherwise the target stops with the reason, for
+example ``signoff_parasitics: the run in build/signoff/regen_sync did not read
+build/flow/results/ihp-sg13g2/regen_sync/eco/6_final.def as it stands``. The
+session extracts its own parasitics only with ``VIEWS_EXTRACTION=own``, and
+then both corners get one file, because the kit's rules hold one model. The
+choice is part of the views' stamp, so a change of it rebuilds them.
+
+views-2 had taken that fallback without saying so, because ``make ci`` ran
+``signoff run --only`` into ``build/signoff/regen_sync``, which a run empties.
+CI's function checks now write to ``build/signoff_ci/regen_sync`` and
+``make early`` to ``build/signoff_early/regen_sync``. The function checks were
+run once with the new folder in the build folder of views-3 (SIGNOFF PARTIAL,
+as for any ``--only`` run), and ``build/signoff/regen_sync`` kept its report
+and parasitics, which views-3 then read.
+
+Sizes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - view, views-3
      - regen_sync (bytes)
      - regen_sync_eco (bytes)
    * - GDS
@@ -42,45 +82,187 @@ that the ECO added.
      - 4,859,368 and 22,099,889
      - 4,869,084 and 22,098,924
    * - SPEF, each corner
-     - 52,808,405
-     - 52,897,524
+     - 43,714,491
+     - 43,782,323
    * - SDC, func and shift
-     - 97,345 and 97,314
-     - 97,345 and 97,314
+     - 97,597 and 99,514
+     - 97,597 and 99,514
    * - Liberty, func slow and fast
-     - 601,287 and 620,982
-     - 601,344 and 621,180
+     - 600,903 and 623,322
+     - 600,860 and 623,220
    * - Liberty, shift slow and fast
-     - 598,130 and 618,001
-     - 598,277 and 618,187
+     - 606,686 and 629,234
+     - 606,642 and 629,319
 
 The two abstracts are identical byte for byte, and so are the two pin lists.
 The two revisions' func constraints differ only in the hold uncertainty of
 each clock (40 ps against 60 ps) and the maximum transition (1.2 ns against
-0.9 ns). The east buses now come out in bit order in both pin lists.
+0.9 ns). The shift models now carry setup and hold arcs from scan_en to each
+of clk_core, clk_smp and clk_reg.
 
 .. list-table::
    :header-rows: 1
 
-   * - model arc, func, views-2
+   * - model arc, func, views-3
      - regen_sync
      - regen_sync_eco
    * - clk_core minimum period, slow
-     - 6.787 ns
-     - 6.877 ns
+     - 6.840 ns
+     - 6.922 ns
    * - tl_valid clock-to-output, first entry, slow
-     - 1.996 ns
-     - 2.000 ns
+     - 2.073 ns
+     - 2.077 ns
    * - tl_valid clock-to-output, first entry, fast
-     - 0.921 ns
-     - 0.922 ns
+     - 0.884 ns
+     - 0.886 ns
 
-Beside the run we also ran the own TopMetal2 check on the GDS of both
-revisions, which the integration notes cite::
+Models against flat timing
+--------------------------
 
-    topmetal2: PASS 0 shapes on layer 134 (TopMetal2), 0 wide-line spacing faults (TM2.bR)
+``make model-check`` (run model-check-1, on the views of views-3) times the
+ports of each revision, mode and corner twice in OpenROAD, one corner to a
+session. The flat session reads the routed DEF, that corner's libraries, the
+view's SPEF and the constraints that the model was written from. The model
+session reads a wrapper that ties every port of the model's cell to a top port
+of the same name, the model and the same constraints' clocks and port delays.
+The port delays count from the clock at a register inside the block, which
+the model does not have, so the flat session adds that register's clock
+arrival to each delay for the model session. Each session finds the worst
+slack of every port group, for every clock that the group's delays name, and
+only on paths launched and captured by that clock. Inputs get setup and hold,
+outputs the late (max) and early (min) clock-to-output check. The ports are
+timed once with ideal inputs, as the model was written, and once with the
+hand-off's driving cell (``sg13g2_buf_4``) on every input, clocks included.
+``views/model_check.py`` writes ``build/views/model_check.csv`` and fails on
+a missing table, an unparsed line, a figure on one side only, a group with no
+path and a difference over 20 ps.
 
-It printed this line for outline-1 and for eco-3.
+The target took 17 min 16 s on four threads, and passed::
+
+    model_check: regen_sync_func_slow 104 figures, largest difference 17.0 ps (scan_in[4] clk_core hold driven inputs)
+    model_check: regen_sync_eco_shift_fast 116 figures, largest difference 12.4 ps (scan_in[4] clk_core hold driven inputs)
+    model_check: PASS 880 figures within 20 ps
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision, mode, corner (model-check-1)
+     - figures
+     - largest difference, ideal inputs (ps)
+     - largest difference, driven inputs (ps)
+   * - regen_sync func slow
+     - 104
+     - −1.5 (sts_* max)
+     - +17.0 (scan_in[4] hold)
+   * - regen_sync func fast
+     - 104
+     - −0.8 (scan_out[3] max)
+     - +11.5 (scan_in[4] hold)
+   * - regen_sync shift slow
+     - 116
+     - −1.5 (sts_* max)
+     - +17.0 (scan_in[4] hold)
+   * - regen_sync shift fast
+     - 116
+     - −0.8 (scan_out[3] max)
+     - +11.5 (scan_in[4] hold)
+   * - regen_sync_eco func slow
+     - 104
+     - −1.4 (sts_* max)
+     - +16.9 (scan_in[4] hold)
+   * - regen_sync_eco func fast
+     - 104
+     - −0.8 (scan_out[2] min)
+     - +12.4 (scan_in[4] hold)
+   * - regen_sync_eco shift slow
+     - 116
+     - −1.5 (sts_* max)
+     - +16.9 (scan_in[4] hold)
+   * - regen_sync_eco shift fast
+     - 116
+     - −0.8 (scan_out[3] max)
+     - +12.4 (scan_in[4] hold)
+
+A difference is the model's slack less the flat one. The slacks below are the
+worst of each group with driven inputs, for the production revision. They are
+nominal, without the OCV derate and the clock uncertainty, which the model
+leaves to the chip, so they are not the sign-off's figures. Each scan chain is
+a group of its own, and the table gives the worst of the ten.
+
+.. list-table::
+   :header-rows: 1
+
+   * - regen_sync_eco, model-check-1
+     - func setup or max, slow (ns)
+     - func hold or min, fast (ns)
+     - shift setup or max, slow (ns)
+     - shift hold or min, fast (ns)
+   * - smp_*
+     - 60.696 (−2.3 ps)
+     - 0.189 (+5.5 ps)
+     - 28.971 (−2.3 ps)
+     - 0.189 (+5.5 ps)
+   * - reg_req, reg_wr, reg_addr, reg_wdata
+     - 9.673 (+5.3 ps)
+     - 0.139 (−4.0 ps)
+     - 29.240 (+5.3 ps)
+     - 0.139 (−4.0 ps)
+   * - tl_ready
+     - 3.754 (−4.8 ps)
+     - 0.218 (+3.8 ps)
+     - 29.221 (−4.8 ps)
+     - 0.218 (+3.8 ps)
+   * - scan_in[n]
+     - 6.408 (−9.6 ps)
+     - 0.143 (−0.9 ps)
+     - 29.075 (−9.6 ps)
+     - 0.143 (−0.9 ps)
+   * - scan_en, worst of the three clocks
+     - held at 0
+     - held at 0
+     - 25.244 (−5.1 ps)
+     - 0.265 (+0.9 ps)
+   * - reg_ack, reg_rdata
+     - 9.758 (−6.8 ps)
+     - 0.232 (+4.2 ps)
+     - 29.325 (−6.8 ps)
+     - 0.232 (+4.1 ps)
+   * - tl_* bus and tl_valid
+     - 2.847 (−2.9 ps)
+     - 0.256 (+1.4 ps)
+     - 28.314 (−2.9 ps)
+     - 0.256 (+1.4 ps)
+   * - sts_*
+     - 3.645 (−3.7 ps)
+     - 0.298 (+1.0 ps)
+     - 28.612 (−3.8 ps)
+     - 0.298 (+1.1 ps)
+   * - scan_out[n]
+     - 5.727 (−2.6 ps)
+     - 0.236 (+1.1 ps)
+     - 28.394 (−2.6 ps)
+     - 0.236 (+1.1 ps)
+
+With ideal inputs every figure is within 1.5 ps. With driven inputs the
+largest differences stand at the scan inputs, and the largest at scan_in[4],
+whose port net is the longest of the block (0.091 pF before the corner's
+scale and 465 ohm in nine segments). The model carries that net as a lumped
+pin capacitance, so the driving cell sees all of it, while the flat session
+sees it behind the wire's resistance. The model's data arrives later, so its
+setup slack is up to 16 ps lower and its hold slack up to 17 ps higher. The chip
+should therefore keep 17 ps of hold margin above the model's figure at the scan
+inputs, or time the block flat there.
+
+The first version of the comparison differed by 58 ps on clk_core, 91 ps on
+clk_reg and 46 ps on clk_smp, with setup lower and hold higher in the model at
+every group. The register arrivals that the model session's port delays count
+from had been measured after the driving cells were set, which delays every
+clock at its port. They are now measured for each of the two input settings.
+
+The resets and test_mode have no figure in either mode. The resets have no clocked
+delay in func and are held in shift, and test_mode is held in both. The
+bounds between clocks are not part of the model's constraints, so paths from a
+port of one clock to registers of another were not compared.
 
 First run
 ---------
@@ -151,8 +333,9 @@ run again.
 Checks seen to fail
 -------------------
 
-These bad inputs were tried while the views were first built (views-1), and
-the first one again on the written abstract of views-2.
+These bad inputs were tried while the views were first built (views-1), the
+first one again on the written abstract of views-2, and the last three in
+views-3 and model-check-1.
 
 .. list-table::
    :header-rows: 1
@@ -171,24 +354,24 @@ the first one again on the written abstract of views-2.
        session fails
    * - the source constraints given as written constraints
      - ``handoff_sdc: ... still calls a helper``, exit 1
-
-In views-1 we also read the ECO revision's views at the fast corner alone,
-outside the target. The netlist and the shift constraints read without a
-warning. The parasitics with the netlist without physical-only cells gave a
-warning for each antenna cell pin that they name. With the netlist with every
-cell, read after the LEFs, only the two supply nets had no parasitics. The
-documents therefore pair the parasitics with the netlist with every cell.
-
-``check_setup`` is not part of the read-back. On the views of views-1 it warned
-of the three reset ports, which have a bound but no input delay by design, and
-of the 18 register-port inputs that no register reads, which the sign-off
-allows. It was not run on views-2.
+   * - the ECO revision's DEF against the base revision's sign-off run
+     - ``signoff_parasitics: the run in build/signoff/regen_sync did not read
+       ...eco/6_final.def as it stands``, exit 1
+   * - the slow func model of regen_sync in the fast model sessions
+     - ``model_check: regen_sync func fast tl_*_bus output clk_core min ideal:
+       model 1.2596 ns against flat 0.2564 ns`` and 101 more, ``FAIL 102 faults``
+   * - a func slow table without flat.csv, one row taken out of
+       model_ideal.csv and one slack written as ``-0.0x``
+     - ``flat.csv is missing`` and ``unparsed slack -0.0x``, and with
+       flat.csv back, ``only in the flat table`` for both rows, exit 1
 
 Not run
 -------
 
-The parasitics of views-2 are the session's extraction, not the sign-off's, and
-the two were not compared. No chip read the views. The models were not compared
-with flat timing of the netlist and parasitics, no router used the abstract,
-and the GDS was only copied. The fast-corner reading outside the target was not
-repeated on views-2.
+No chip read the views, no router used the abstract, and the GDS was only
+copied. The models were compared with nominal constraints only, and the
+crossing bounds at the ports were not compared. The release must run
+``make views`` and ``make model-check`` again on its own build, and the
+figures above belong to views-3 and model-check-1 on the signoff-4 layouts.
+``check_setup`` was not run on views-3, and the fast-corner reading outside
+the target was not repeated after views-1.

@@ -2,7 +2,7 @@
 
 VIEWS := $(BUILD)/views
 VIEWS_WORK_HOME := $(CURDIR)/$(VIEWS)/flow
-VIEWS_SCRIPTS := $(wildcard views/*.tcl views/*.py) views/views.mk
+VIEWS_SCRIPTS := $(filter-out views/compare_models.tcl views/model_check.py,$(wildcard views/*.tcl views/*.py)) views/views.mk
 VIEWS_REVISIONS := $(TOP) $(TOP)_eco
 VIEWS_MODES := func shift
 VIEWS_CORNERS := slow fast
@@ -84,3 +84,39 @@ $(foreach revision,$(VIEWS_REVISIONS),$(foreach mode,$(VIEWS_MODES),\
 views: $(foreach revision,$(VIEWS_REVISIONS),$(foreach mode,$(VIEWS_MODES),$(VIEWS)/$(revision)/read_back_$(mode).log))
 	@for revision in $(VIEWS_REVISIONS); do ls -l $(VIEWS)/$$revision | grep -v -E ' work$$|^total'; done
 
+# Timing models against flat timing of the same netlist, parasitics and
+# constraints, each corner in sessions of its own
+MODEL_CHECK := $(VIEWS)/model_check
+MODEL_CHECK_THREADS := 4
+model_check_libs_slow := $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(foreach macro,$(OWN_MACROS),$(KIT_SRAM)/lib/$(macro)_slow_1p08V_125C.lib)
+model_check_libs_fast := $(PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $(foreach macro,$(OWN_MACROS),$(KIT_SRAM)/lib/$(macro)_fast_1p32V_m55C.lib)
+MODEL_CHECK_FOLDERS := $(foreach revision,$(VIEWS_REVISIONS),$(foreach mode,$(VIEWS_MODES),\
+  $(foreach corner,$(VIEWS_CORNERS),$(MODEL_CHECK)/$(revision)_$(mode)_$(corner))))
+
+.PHONY: model-check
+
+# $(call model_check_session,revision,mode,corner,side,inputs)
+model_check_session = COMPARE_NAME=$(1) COMPARE_TOP=$(TOP) COMPARE_MODE=$(2) COMPARE_CORNER=$(3) COMPARE_SIDE=$(4) \
+  COMPARE_INPUTS=$(5) \
+  COMPARE_VIEWS=$(CURDIR)/$(VIEWS)/$(1) COMPARE_WORK=$(CURDIR)/$(MODEL_CHECK)/$(1)_$(2)_$(3) \
+  COMPARE_DEF=$(views_results_$(1))/6_final.def COMPARE_LEFS="$(OWN_LEFS)" COMPARE_LIBS="$(model_check_libs_$(3))" \
+  openroad -no_init -no_splash -threads $(MODEL_CHECK_THREADS) -exit views/compare_models.tcl \
+  > $(MODEL_CHECK)/$(1)_$(2)_$(3)/$(4)$(5).log 2>&1 || (tail -20 $(MODEL_CHECK)/$(1)_$(2)_$(3)/$(4)$(5).log; exit 1)
+
+# flat session, which also writes the model's wrapper and port constraints, then
+# the model's with ideal and with driven inputs
+define model_check_corner
+$(MODEL_CHECK)/$(1)_$(2)_$(3)/model_driven.csv: $(VIEWS)/$(1)/read_back_$(2).log views/compare_models.tcl
+	rm -rf $(MODEL_CHECK)/$(1)_$(2)_$(3) && mkdir -p $(MODEL_CHECK)/$(1)_$(2)_$(3)
+	$(call model_check_session,$(1),$(2),$(3),flat)
+	$(call model_check_session,$(1),$(2),$(3),model,ideal)
+	$(call model_check_session,$(1),$(2),$(3),model,driven)
+endef
+
+$(foreach revision,$(VIEWS_REVISIONS),$(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),\
+  $(eval $(call model_check_corner,$(revision),$(mode),$(corner))))))
+
+model-check: $(foreach folder,$(MODEL_CHECK_FOLDERS),$(folder)/model_driven.csv)
+	python3 views/model_check.py $(MODEL_CHECK_FOLDERS) -o $(MODEL_CHECK).csv
