@@ -69,6 +69,37 @@ Port budgets
 Port delays count from the mean clock arrival at the registers, so the tree's
 insertion delay does not eat the budget.
 
+In the shift mode every port, scan_en included, gets 10 ns of the 40 ns shift
+period on the tester's side (see Scan enable).
+
+Output delays read twice
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The clock tree stage reads the constraints a second time once the tree is
+built, so that the budgets count from the tree's mean arrival before timing
+repair. In release 1.0 that second reading made the layout tool warn, for
+every output group, that the outputs' ``-min`` delay lay over their ``-max`` and
+might flatter slacks. It warned only on the second reading and only where an
+output's ``-max`` was given ahead of its ``-min``. With ``-min`` first there is
+no warning, so the outputs now give ``-min`` first.
+
+To see whether any output path had been timed against a wrong delay, we wrote
+out the constraints that the tool keeps after one reading and after the two
+readings of the tree stage, on outline-1's clock tree database with release
+1.0's constraints. Both files had 760 lines and were identical, so every
+output kept exactly one ``-max`` and one ``-min`` delay against the same
+reference register, as after a single reading. The repair after the tree and
+the routed hold repair therefore worked against the intended budgets, and no
+output path was flattered. ``make sdc-reread`` repeats the comparison on the
+current layout and fails when the two differ. It failed as it should on a
+trial copy of the constraints that gave scan_en's ``clk_core`` delay with
+``-add_delay``, where the second reading kept the first reading's ideal-clock
+``-min`` beside the new one.
+
+The second reading still prints one expected warning. scan_en's ``clk_core``
+delay is given without ``-add_delay``, so it removes the first reading's
+delays for the other two clocks, which are given again right after it.
+
 Acquisition latency
 -------------------
 
@@ -246,6 +277,67 @@ raised clk_core insertion to 1.54 to 1.62 ns, so the buffer is only added
 after the tree. In outline-1 every port already drove its own root, and the
 own clock check read 129 ps of skew, 1.371 ns of insertion and SRAM clocks
 0.136 ns ahead of their capture flops.
+
+Scan enable
+-----------
+
+scan_en switches 5,491 scan flops and the test enables of 47 clock gates
+between their functional and scan inputs. It is held low in functional use.
+In the shift mode it is not held, because the tester switches it between the
+shift and capture cycles. It is timed there as an input with the shift port
+budget, a 10 ns input delay against each of the three clocks, each counted
+from that clock's mean register arrival. Because scan_en is free in that mode,
+the registers' functional inputs are also timed at the shift clocks, which
+covers capture at the shift rate. A register also sees the delays given for
+the other two clocks. Those paths are crossings, and the tester holds scan_en
+still for a whole shift period, so they are bounded at 40 ns with no hold
+check.
+
+The layout flow times scan_en at the functional clocks with a 1 ns budget
+against each domain's clock, which is far tighter. Repair therefore builds a
+buffer tree for it and repairs hold at every scan enable against its own
+clock. In the flow the crossing paths keep the 8.333 ns bound of the other
+crossings. Without that bound, clk_smp and clk_reg, which have none of their
+own, were timed on their nearest edges and repair after the tree missed
+setup by 2.3 ns at the clk_reg scan enables.
+
+The own scan enable check (``own-scan-enable``) walks the tree from the port
+on sign-off's parasitics in the shift mode. Insertion counts from the output
+of the port's buffer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, run signoff-5
+     - regen_sync, slow
+     - regen_sync, fast
+     - regen_sync_eco, slow
+     - regen_sync_eco, fast
+   * - buffers, levels, widest net
+     - 1,036, 20, 8
+     - 1,036, 20, 8
+     - 1,036, 20, 8
+     - 1,036, 20, 8
+   * - insertion (ns)
+     - 0.253 to 3.779
+     - 0.119 to 1.539
+     - 0.253 to 3.779
+     - 0.119 to 1.539
+   * - worst transition (ns)
+     - 0.423
+     - 0.173
+     - 0.423
+     - 0.173
+   * - setup slack (ns)
+     - 25.122
+     - 27.922
+     - 25.122
+     - 27.922
+   * - hold slack (ns)
+     - 0.508
+     - 0.192
+     - 0.488
+     - 0.172
 
 Hold margin
 -----------
