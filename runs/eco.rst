@@ -32,6 +32,60 @@ below:
      - eco-3
      - base
 
+Release 1.0.1 layouts
+---------------------
+
+Release 1.0.1 rebuilt the base layout with the new scan_en constraints, and
+the ECO script now holds every net that meets the aimed transition (see Setup
+cost of the transition repair). ``make eco-record`` on the build of the whole
+run signoff-5 (clean checkout of commit 6734794) gave the figures below, from
+its four sign-off runs. The rest of this record describes release 1.0's
+layouts (outline-1 and eco-3).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, signoff-5 build
+     - base
+     - ECO
+   * - hold slack, fast corner, 40 ps (ns)
+     - +0.064 (base40)
+     - +0.064 (eco40)
+   * - hold slack, fast corner, 60 ps (ns)
+     - +0.044 (base60)
+     - +0.044 (eco60)
+   * - setup slack, 250 ps (ns)
+     - +0.872 (base40)
+     - +0.872 (eco60)
+   * - worst transition, slow corner (ns)
+     - 0.895 at ``_50682_/C`` (base60)
+     - 0.895 at ``_50682_/C`` (eco60)
+   * - hold buffers
+     - 358, 0.55% of cell area
+     - 414, 0.62%
+   * - free rows in channels A to D
+     - 63.6, 56.9, 64.1, 71.9%
+     - 63.2, 56.9, 63.8, 71.6%
+   * - cells added, resized, moved, removed
+     -
+     - 61, 19, 4, 0 (0.21% of 38,633)
+
+The rebuilt base already meets the ECO's targets at sign-off, with no hold
+endpoint under 60 ps at the fast corner in either mode and no pin over
+0.9 ns. The worst hold endpoint is an SRAM data input
+(``u_srch_energy.u_se1`` ``A_DIN[13]``, +0.044 ns at 60 ps in both layouts).
+The ECO session's extraction read the worst hold 21 ps better than sign-off
+(+0.065 ns against +0.044 ns), and its global-route estimate put other
+endpoints under its 50 ps aim, which is where its 56 hold buffers went. Setup
+is unchanged by the ECO, against 83 ps lost in eco-3.
+
+The worst transition stands 5 ps under the ECO's limit in both layouts, on a
+net whose estimate in the ECO session was under the 0.72 ns aim, so the
+repair held it. It passes, but with less room than the aim intended, because
+the session's global-route estimate reads that net's slew lower than
+sign-off's extraction. ``make eco-equivalence`` proved the ECO netlist equal to
+the frozen RTL again (see Equivalence).
+
 Base layout at the ECO targets
 ------------------------------
 
@@ -341,6 +395,9 @@ their pins. Its verdict line stands at the end of
 ``build/eco-equivalence.log``. Glitches on clocks and resets are not looked
 for in this proof. The same proof failed, as it should, on a copy of the
 netlist with one hold buffer (``hold11981``) replaced by an inverter.
+On the signoff-5 build it passed again, in 13 s::
+
+    equivalence: PASS .../regen_sync/eco/6_final.functional.v equals the RTL with scan_en at 0
 
 What was not run
 ----------------
