@@ -30,3 +30,14 @@ signoff-4,whole sign-off run from a clean checkout (regen_sync),0.846,0.00,0.034
 signoff-4-eco,whole sign-off run from a clean checkout (regen_sync_eco),0.763,0.00,0.036,0,0,654044,signoff_final.rst
 release-1,release run on signoff-4's build (regen_sync),0.846,0.00,0.034,0,0,653081,signoff_final.rst
 release-1-eco,release run on signoff-4's build (regen_sync_eco),0.763,0.00,0.036,0,0,654044,signoff_final.rst
+drc-full-1,sign-off DRC with the extra rules (outline-1),-,-,-,-,0,653081,drc_full.rst
+drc-full-1-eco,sign-off DRC with the extra rules (eco-3),-,-,-,-,0,654044,drc_full.rst
+scan-try-1,sign-off timing group on outline-1 with scan_en timed in shift (false paths between domains),0.846,0.00,0.034,-,-,653081,scan_enable.rst
+scan-try-2,sign-off timing group on outline-1 with scan_en timed in shift (40 ns bound between domains),0.846,0.00,0.034,-,-,653081,scan_enable.rst
+rebuild-2,clock tree with scan_en delays on every clock and no bound between clk_smp and clk_reg,-2.266,-805.8,-,-,-,-,scan_enable.rst
+eco-4,sign-off slack electrical and frozen of the ECO with held nets (on outline-1),0.846,0.00,0.041,-,-,-,eco.rst
+views-3,hand-off views from sign-off's parasitics (signoff-4 layouts),-,-,-,-,-,-,views.rst
+model-check-1,timing models against flat timing (views-3),-,-,-,-,-,-,views.rst
+scan-1,sign-off timing and electrical of rebuild-3 (regen_sync),0.872,0.00,0.064,-,-,655349,scan_enable.rst
+signoff-5,whole sign-off run from a clean checkout (regen_sync),0.872,0.00,0.064,0,0,655349,signoff_101.rst
+signoff-5-eco,whole sign-off run from a clean checkout (regen_sync_eco),0.872,0.00,0.044,0,0,655813,signoff_101.rst

@@ -26,6 +26,75 @@ The ECO revision printed the same parasitics lines from its own run's folder
 (``build/signoff/regen_sync_eco``). The ECO netlist has 132 cells more than the
 base, which is the number of cells that the ECO added.
 
+Release 1.0.1 build
+-------------------
+
+On the build of the whole run signoff-5 (clean checkout of commit 6734794,
+then the views scripts of commit 0620bf5, which change no layout input) we
+ran ``make views`` again (run views-4, 5 min 2 s, beside other runs) and
+``make model-check`` (run model-check-2, 21 min 45 s). Each revision's SPEF
+at each corner was copied from its own signoff-5 run, and the read-back passed
+for both revisions and modes::
+
+    views: slow parasitics from .../build/signoff/regen_sync/parasitics/slow_1p08V_125C.spef
+    views: fast parasitics from .../build/signoff/regen_sync/parasitics/fast_1p32V_m40C.spef
+    views: regen_sync func read back with 238 ports, 38628 cells and 3 clocks
+    views: regen_sync shift read back with 238 ports, 38628 cells and 3 clocks
+    views: regen_sync_eco func read back with 238 ports, 38689 cells and 3 clocks
+    views: regen_sync_eco shift read back with 238 ports, 38689 cells and 3 clocks
+    model_check: PASS 880 figures within 20 ps
+
+The shift models carry setup and hold arcs from scan_en to each of the three
+clocks, and the func models carry none, since scan_en is held there. The
+clk_core minimum period of the func models is 6.863 ns at the slow corner in
+both revisions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision, mode, corner (model-check-2)
+     - figures
+     - largest difference, ideal inputs (ps)
+     - largest difference, driven inputs (ps)
+   * - regen_sync func slow
+     - 104
+     - −1.3 (sts_* max)
+     - +17.6 (scan_in[4] hold)
+   * - regen_sync func fast
+     - 104
+     - −0.9 (scan_out[2] min)
+     - +10.8 (scan_in[4] hold)
+   * - regen_sync shift slow
+     - 116
+     - −1.4 (sts_* max)
+     - +17.6 (scan_in[4] hold)
+   * - regen_sync shift fast
+     - 116
+     - −0.9 (scan_out[2] min)
+     - +10.8 (scan_in[4] hold)
+   * - regen_sync_eco func slow
+     - 104
+     - −1.3 (scan_out[9] max)
+     - +17.5 (scan_in[4] hold)
+   * - regen_sync_eco func fast
+     - 104
+     - −0.8 (scan_out[2] min)
+     - −11.7 (scan_in[4] setup)
+   * - regen_sync_eco shift slow
+     - 116
+     - −1.4 (sts_* max)
+     - +17.5 (scan_in[4] hold)
+   * - regen_sync_eco shift fast
+     - 116
+     - −0.8 (scan_out[2] min)
+     - −11.6 (scan_in[4] setup)
+
+The scan_en figures in the shift mode differ by at most 3.1 ps. The largest
+differences have the cause found in model-check-1 below: the scan_in[4] port
+net is the block's longest, and the model lumps it into the pin's capacitance.
+The sections below describe views-3 and model-check-1 on the layouts of
+release 1.0.
+
 Parasitics
 ----------
 
