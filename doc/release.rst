@@ -1,26 +1,67 @@
-regen-sync release 1.0
-======================
+regen-sync release 1.0.1
+========================
 
-Release 1.0 hands regen-sync to chip integration in two revisions built from
-the same RTL. ``regen_sync`` goes to the engineering shuttle and
-``regen_sync_eco`` to production. The ECO revision holds 60 ps of hold
-uncertainty at the fast corner and 0.9 ns of transition on every net, which
-it reaches by a scripted repair of the base revision's routed database. The
-RTL has not changed since it was frozen at commit 7841a9f.
+Release 1.0.1 hands over both revisions again, from the same frozen RTL as
+release 1.0. ``regen_sync`` goes to the engineering shuttle and
+``regen_sync_eco`` to production. The changes are in the constraints, the ECO
+script, the hand-off views and the checks around them, so both layouts were
+rebuilt.
 
-The release stands on commit 0224e00. A whole ``make signoff`` run on a clean
-checkout of it (signoff-4) rebuilt both revisions and passed both, with every
+The release stands on commit 6734794. A whole ``make signoff`` run on a clean
+checkout of it (signoff-5) rebuilt both revisions and passed both, with every
 own check passing, and the release runs on the same build gave::
+
+    SIGNOFF PASS regen_sync: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS regen_sync_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+Sign-off's DRC with the kit's extra rules passed on both layouts
+(drc-full-2 and drc-full-2-eco), and on the layouts of release 1.0 before
+them. The README gives every target against its figure for both revisions,
+and the run record "Whole sign-off of release 1.0.1 (signoff-5)" gives the
+checks and the worst paths.
+
+Changes in 1.0.1
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - reason
+   * - scan_en is timed in the shift mode as a tester input, with the shift
+       port budget against each of the three clocks, and the functional
+       inputs are timed at the shift clocks as well. The flow bounds scan_en
+       between domains like the other crossings.
+     - Both sign-off modes held scan_en, so its tree to the 5,491 scan flops
+       and 47 clock gates was never judged and the models had no arc on it.
+   * - Each output's ``-min`` delay is given ahead of its ``-max``.
+     - The clock tree stage's second reading of the constraints warned that
+       the outputs' delays might flatter slacks. The kept constraints were
+       the same as after one reading, so no path had been flattered.
+   * - The ECO's transition repair holds every net that meets the aimed
+       transition.
+     - It had sized drivers down on nets at the fanout limit, two of them on
+       the worst setup path, and cost 83 ps of setup. The ECO now keeps the
+       base's setup slack.
+   * - ``make views`` takes each corner's parasitics from sign-off's
+       extraction of the same DEF, and ``make model-check`` compares every
+       timing model with flat timing.
+     - The views of release 1.0 carried the layout session's own extraction.
+   * - ``make drc-full`` runs sign-off's DRC with the kit's extra rules, and
+       the own checks gained the scan_en tree.
+     - The extra rules had not run on the final outline.
+
+Release 1.0
+-----------
+
+Release 1.0 stood on commit 0224e00. The whole run signoff-4 on a clean
+checkout of it passed both revisions, and its release runs gave::
 
     SIGNOFF PASS regen_sync: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
     SIGNOFF PASS regen_sync_eco: 30 passed; not applicable: lock, rebuilt, levels, faults
 
-The README gives every target against its figure for both revisions, and the
-run record "Whole sign-off of both revisions (signoff-4)" gives the checks,
-the worst paths and what limits them.
-
 Changes since RTL freeze
-------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1

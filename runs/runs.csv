@@ -41,3 +41,10 @@ model-check-1,timing models against flat timing (views-3),-,-,-,-,-,-,views.rst
 scan-1,sign-off timing and electrical of rebuild-3 (regen_sync),0.872,0.00,0.064,-,-,655349,scan_enable.rst
 signoff-5,whole sign-off run from a clean checkout (regen_sync),0.872,0.00,0.064,0,0,655349,signoff_101.rst
 signoff-5-eco,whole sign-off run from a clean checkout (regen_sync_eco),0.872,0.00,0.044,0,0,655813,signoff_101.rst
+release-2,release run on signoff-5's build (regen_sync),0.872,0.00,0.064,0,0,655349,signoff_101.rst
+release-2-eco,release run on signoff-5's build (regen_sync_eco),0.872,0.00,0.044,0,0,655813,signoff_101.rst
+eco-record-2,ECO record on signoff-5's build (base40 base60 eco60 eco40),0.872,0.00,0.044,-,-,655813,eco.rst
+views-4,hand-off views on signoff-5's build,-,-,-,-,-,-,views.rst
+model-check-2,timing models against flat timing (views-4),-,-,-,-,-,-,views.rst
+drc-full-2-eco,sign-off DRC with the extra rules (signoff-5 ECO layout),-,-,-,-,0,655813,drc_full.rst
+drc-full-2,sign-off DRC with the extra rules (signoff-5 base layout),-,-,-,-,0,655349,drc_full.rst

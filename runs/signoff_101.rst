@@ -15,10 +15,22 @@ took 54 minutes, beside the two extra-rule DRC runs, and exited 0::
     SIGNOFF PASS regen_sync_eco: 30 passed; not applicable: rebuilt, levels, faults, record
 
 The lock check ran and passed at both revisions. The record check is not
-applicable to a run that writes the record (``runs/signoff.csv``). The base
-layout's DEF is the same byte for byte as the one built in the working folder
-from the same commit, and the GDS holds the same shapes (only the GDS header's
-date differs), so the extra-rule DRC runs of that build stand for this one.
+applicable to a run that writes the record (``runs/signoff.csv``). Both revisions'
+DEFs are the same byte for byte as the ones built in the working folder from
+the same commit, and their GDS files hold the same cells and shapes (KLayout's
+layout comparison, run from a scratch script; only the GDS header's date
+differs), so the extra-rule DRC runs of that build stand for this one.
+
+Release runs
+------------
+
+The release runs of the sign-off command (``--release``) on the same build,
+each with four cores and a folder of its own, passed both revisions. They
+shared the machine with the views, the ECO record and the extra-rule DRC runs,
+and took about 40 minutes each::
+
+    SIGNOFF PASS regen_sync: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS regen_sync_eco: 31 passed; not applicable: rebuilt, levels, faults
 
 Own checks
 ----------

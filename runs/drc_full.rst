@@ -1,0 +1,91 @@
+DRC with the kit's extra rules
+==============================
+
+The sign-off and release runs of a block over 10,000 cells leave the kit's
+extra DRC rules out, and so do our working runs (``extra_rules = false``),
+because those rules run on one core for well over an hour. ``make drc-full``
+runs sign-off's DRC of both revisions once with them, each revision in a
+folder of its own (``build/signoff/drc_full_base`` and ``drc_full_eco``), from a
+copy of each configuration in which only ``extra_rules`` is set. Density is
+not checked in either kind of run, because the block carries no metal fill.
+
+Release 1.0 layouts
+-------------------
+
+The final layouts of release 1.0 (outline-1 and eco-3, rebuilt by signoff-4)
+had never been through the extra rules. We ran them first, as runs
+drc-full-1 and drc-full-1-eco, side by side with four threads each on the
+build of signoff-4. Both passed with no marker::
+
+    PASS  drc          3 of 3 items passed, 6119 s
+        pass gds/wires: 0 shapes of the database are missing from the GDS
+        pass gds/cells: 0 cells differ between the GDS and the database
+        pass deck: ran 862 KLayout rules; markers in build/signoff/drcfull_regen_sync/drc
+        note: density was not checked
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - layout
+     - rules
+     - markers
+     - time
+   * - drc-full-1
+     - outline-1 (regen_sync)
+     - 862
+     - 0
+     - 1 h 42 min
+   * - drc-full-1-eco
+     - eco-3 (regen_sync_eco)
+     - 862
+     - 0
+     - 1 h 41 min
+   * - signoff-5, for comparison
+     - rebuild of this release, working deck
+     - 590
+     - 0
+     - 20 min
+
+The extra rules add 272 rules to the 590 of the working deck. The runs shared
+the machine with a whole sign-off run, so their times are longer than on a
+quiet machine.
+
+Release 1.0.1 layouts
+---------------------
+
+``make drc-full`` then ran on the layouts of release 1.0.1, built in the
+working folder from commit 6734794 (runs drc-full-2 and drc-full-2-eco, four
+threads each, beside the whole run signoff-5 and its release runs). Their DEFs
+are the same byte for byte as signoff-5's, and their GDS files hold the same
+cells and shapes, so the runs stand for the released layouts. Both passed with
+no marker::
+
+    PASS  drc          3 of 3 items passed, 6570 s
+        pass gds/wires: 0 shapes of the database are missing from the GDS
+        pass gds/cells: 0 cells differ between the GDS and the database
+        pass deck: ran 862 KLayout rules; markers in .../build/signoff/drc_full_base/drc
+        note: density was not checked
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - layout
+     - rules
+     - markers
+     - time
+   * - drc-full-2
+     - signoff-5 (regen_sync)
+     - 862
+     - 0
+     - 1 h 50 min
+   * - drc-full-2-eco
+     - signoff-5 (regen_sync_eco)
+     - 862
+     - 0
+     - 1 h 47 min
+
+No rule fired, so nothing was changed in the flow or the ECO script for DRC.
+Density was not checked, because the block carries no metal fill and the
+chip's fill run owns it.

@@ -14,51 +14,66 @@ eleven SRAM macros.
 
 ## Status
 
-Release 1.0 stands on commit 0224e00. Both revisions are signed off: one
+Release 1.0.1 stands on commit 6734794. Both revisions are signed off: one
 `make signoff SIGNOFF_ARGS=--record` run on a clean checkout of that commit
-(run signoff-4) rebuilt every stage from the RTL to GDS, ECO included, and gave
+(run signoff-5) rebuilt every stage from the RTL to GDS, ECO included, and gave
 SIGNOFF PASS at `regen_sync` and at `regen_sync_eco`, with every own check
 passing. The release runs of the sign-off command (`--release`) then passed
-both revisions on the same build. The figures below come from those runs
-(`runs/signoff.csv`, `runs/signoff_final.rst`). Later commits add records,
-documents, pictures and the equivalence job's verdict line, none of which is
-an input of the layout or the sign-off runs. The base revision
-(`regen_sync`) goes to the engineering shuttle and the ECO revision
-(`regen_sync_eco`, 60 ps hold uncertainty and 0.9 ns transitions, made by a
-script on the base's routed database) to production. Nothing is open in
-`signoff/pending`. The RTL has been frozen since commit 7841a9f, and
-`doc/release.rst` lists what changed after it. `doc/integration.rst` is
-written for the chip team.
+both revisions on the same build, and sign-off's DRC with the kit's extra
+rules passed on both layouts (`make drc-full`). The figures below come from
+those runs (`runs/signoff.csv`, `runs/signoff_101.rst`, `runs/drc_full.rst`).
+Later commits add the views' use of sign-off's parasitics, the model check,
+CI's own sign-off folders, records, documents and pictures, none of which is
+an input of the layout or the sign-off runs. The views (views-4) and the model
+check (model-check-2) ran with them on the same build. The base revision (`regen_sync`) goes to
+the engineering shuttle and the ECO revision (`regen_sync_eco`, 60 ps hold
+uncertainty and 0.9 ns transitions, made by a script on the base's routed
+database) to production. Nothing is open in `signoff/pending`. The RTL has
+been frozen since commit 7841a9f, and `doc/release.rst` lists what changed in
+each release. `doc/integration.rst` is written for the chip team.
 
-The kit's extra DRC rules and the density check are left out of the sign-off
-and release runs, as the command does above 10,000 cells. The extra rules
-passed on the earlier twelve-lane layout of signoff-2 and were not run on this
-outline. The block carries no metal fill.
+Release 1.0.1 times scan_en in the shift mode as a tester input with the
+shift port budget, so its tree is judged by sign-off and the shift models
+carry its arcs. The hand-off parasitics are sign-off's own extraction, and
+every timing model agrees with flat timing of the same netlist within
+17.6 ps (`make model-check`). The layout tool's warning that the outputs'
+delays might flatter slacks, printed when the clock tree stage read the
+constraints a second time, is gone, and the constraints it kept were shown to
+be those of a single reading (physical plan, Output delays read twice).
+
+Left open, with their reasons in the documents: the density check, because
+the block carries no metal fill and the chip's fill run owns density; the
+ECO's worst transition, 5 ps under its 0.9 ns limit on a net that the ECO's
+own estimate read under its aim (ECO record); the scan inputs' models, which
+read hold up to 17.6 ps better than flat timing (integration notes); and the
+mutant survivors listed in the verification plan.
 
 | target | limit | base (`regen_sync`) | ECO (`regen_sync_eco`) | source |
 |---|---|---|---|---|
-| core clock | 120 MHz (8.333 ns), 250 ps setup uncertainty, 5% OCV | setup slack +0.846 ns | +0.763 ns | sign-off, signoff-4 |
-| hold | 40 ps base, 60 ps ECO, fast corner | +0.034 ns | +0.036 ns | sign-off, signoff-4 |
-| max transition | 1.2 ns base, 0.9 ns ECO | met | met, worst 0.862 ns | sign-off electrical check, signoff-4 and eco60 |
-| port budgets | samples 40 ns, register port 10.4 ns, bus 3.8 ns, status 3.3 ns | met | met | sign-off, signoff-4 |
-| outline | die at most 2,500,000 um² | 1,869.60 x 1,335.60 um, 2,497,038 um² | same | sign-off goals, signoff-4 |
-| utilization | 56% within half a point | 56.04% | 56.08% | own outline check, signoff-4 and ECO record |
+| core clock | 120 MHz (8.333 ns), 250 ps setup uncertainty, 5% OCV | setup slack +0.872 ns | +0.872 ns | sign-off, signoff-5 |
+| hold | 40 ps base, 60 ps ECO, fast corner | +0.064 ns | +0.044 ns | sign-off, signoff-5 |
+| max transition | 1.2 ns base, 0.9 ns ECO | met, worst 0.895 ns | met, worst 0.895 ns | sign-off electrical check, signoff-5 and ECO record |
+| port budgets | samples 40 ns, register port 10.4 ns, bus 3.8 ns, status 3.3 ns; every port 10 ns in shift, scan_en included | met | met | sign-off, signoff-5 |
+| scan_en tree | timed in the shift mode | 1,036 buffers, insertion up to 3.78 ns, hold slack +0.19 ns | hold slack +0.17 ns | own scan enable check, signoff-5 |
+| outline | die at most 2,500,000 um² | 1,869.60 x 1,335.60 um, 2,497,038 um² | same | sign-off goals, signoff-5 |
+| utilization | 56% within half a point | 56.14% | 56.15% | own outline check and sign-off, signoff-5 |
 | aspect | 1.4:1 within 0.5% | die 1.3998 | same | own outline check |
 | size | about 30,000 cells, ceiling 60,000 | 31,967 synthesized cells, 30,421 logic cells | same netlist | sign-off size check |
 | lanes | 12 to 20 | 12 | 12 | bench |
-| search pass | at most 1,030 cycles a group | 22,573 cycles in 22 groups (1,026) | same RTL | bench, signoff-4 |
-| acquisition latency | at most 4,096 core cycles | 2,396 to 2,418 | same RTL | bench, signoff-4 |
-| hold buffers | under 8% of cell area | 0.48% | 0.58% | own check, ECO record |
-| free rows in channels A to D | at least 15% each | 64.0, 56.6, 65.1, 72.9% | 63.7, 56.6, 64.2, 72.5% | own channel check, ECO record |
-| clk_core skew, insertion | under 150 ps, under 1.5 ns | 129 ps, 1.371 ns | clock tree unchanged | own clock check, signoff-4 |
-| SRAM clock against its capture flops | no later | at least 136 ps earlier | unchanged | own clock check, signoff-4 |
-| static IR drop | within 3% per rail | 0.055% (0.665 mV) | 0.056% (0.666 mV) | sign-off, signoff-4 |
-| power | reported | 21.85 mW on the workload | 21.86 mW | sign-off, signoff-4 |
+| search pass | at most 1,030 cycles a group | 22,573 cycles in 22 groups (1,026) | same RTL | bench, signoff-5 |
+| acquisition latency | at most 4,096 core cycles | 2,396 to 2,418 | same RTL | bench, signoff-5 |
+| hold buffers | under 8% of cell area | 0.55% | 0.62% | own check, ECO record |
+| free rows in channels A to D | at least 15% each | 63.6, 56.9, 64.1, 71.9% | 63.2, 56.9, 63.8, 71.6% | own channel check, ECO record |
+| clk_core skew, insertion | under 150 ps, under 1.5 ns | 140 ps, 1.361 ns | clock tree unchanged | own clock check, signoff-5 |
+| SRAM clock against its capture flops | no later | at least 125 ps earlier | unchanged | own clock check, signoff-5 |
+| static IR drop | within 3% per rail | 0.050% (0.599 mV) | 0.050% (0.599 mV) | sign-off, signoff-5 |
+| power | reported | 21.56 mW on the workload | 21.56 mW | sign-off, signoff-5 |
 | layers | signals on Metal1 to Metal5, nothing on TopMetal2 | met | met | sign-off routing check, own TopMetal2 check |
-| DRC, LVS | clean | clean | clean | sign-off, signoff-4 |
+| DRC, LVS | clean | clean, extra rules too | clean, extra rules too | sign-off, signoff-5, drc-full-2 |
 | coverage | 90% of lines and branches | 99.2% and 98.8% (98.0% and 97.1% by the sign-off bench alone) | same | sign-off coverage check |
 | mutants | 26 of 30, and 14 of 20 in control | 27 of 30, 19 of 20 | same | sign-off mutants check |
-| ECO disturbance | at most 4% of instances | | 0.39% (149 of 38,252) | ECO script and [frozen] check |
+| ECO disturbance | at most 4% of instances | | 0.21% (80 changes to 38,633 instances) | ECO script and [frozen] check |
+| timing models | within 20 ps of flat timing | largest difference 17.6 ps | 17.5 ps | `make model-check`, model-check-2 |
 
 The placement by unit and the routing congestion of the channels are in
 `runs/regen_sync_placed.png` and `runs/regen_sync_congestion.png`.
@@ -92,7 +107,10 @@ SG13G2 kit in `$PDK_ROOT`, OpenROAD-flow-scripts in `$FLOW_HOME`, and the
 | `make place`, `make gds` | the layout to placement, or to the final GDS |
 | `make signoff` | rebuilds every stage from a clean checkout to GDS, ECO included, and runs the sign-off command on both revisions and the own checks (`SIGNOFF_ARGS=--record` records the figures) |
 | `make eco`, `make eco-record`, `make eco-equivalence` | the ECO revision on the routed base, its before-and-after figures, and its equivalence proof against the RTL |
-| `make views` | the hand-off views of both revisions into `build/views/` (GDS, LEF abstract, Liberty at the slow and fast corners, netlists, SPEF, resolved SDC by mode), read back in a fresh session |
+| `make views` | the hand-off views of both revisions into `build/views/` (GDS, LEF abstract, Liberty at the slow and fast corners, netlists, sign-off's SPEF, resolved SDC by mode), read back in a fresh session; it needs the sign-off runs of `make signoff` |
+| `make model-check` | each timing model against flat timing of the same netlist, parasitics and constraints |
+| `make drc-full` | sign-off's DRC of both revisions with the kit's extra rules (over an hour on one core each) |
+| `make sdc-reread` | the constraints kept after the clock tree stage's two readings, against one reading |
 | `make pictures` | the three layout pictures under `runs/` (needs ImageMagick) |
 | `make routed-timing` | setup and hold of the routed base on the layout session's own extraction |
 | `python3 -m pytest model/test_model.py` | the reference model's own checks |
