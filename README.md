@@ -28,8 +28,9 @@ an input of the layout or the sign-off runs. The views (views-4) and the model
 check (model-check-2) ran with them on the same build. The base revision (`regen_sync`) goes to
 the engineering shuttle and the ECO revision (`regen_sync_eco`, 60 ps hold
 uncertainty and 0.9 ns transitions, made by a script on the base's routed
-database) to production. Nothing is open in `signoff/pending`. The RTL has
-been frozen since commit 7841a9f, and `doc/release.rst` lists what changed in
+database) to production. Release 1.0.1 had nothing open. Release 1.1 (in work) adds a
+workload power goal of 19.4 mW at both revisions, open in `tb/pending` until met.
+The RTL of release 1.0.1 was frozen at commit 7841a9f, and `doc/release.rst` lists what changed in
 each release. `doc/integration.rst` is written for the chip team.
 
 Release 1.0.1 times scan_en in the shift mode as a tester input with the
@@ -83,14 +84,14 @@ The placement by unit and the routing congestion of the channels are in
 | folder | contents |
 |---|---|
 | `rtl/` | the RTL, one module per file; `regen_sync.sv` is the top |
-| `tb/`, `tests/` | the top-level testbench, unit benches, and generated test cases |
+| `tb/`, `tests/` | the top-level testbench (locked), its list of open items (`tb/pending`), unit benches, and generated test cases |
 | `model/` | the bit-accurate reference model and the case generator |
 | `constraints/` | constraints by mode (`func`, `shift`) |
 | `flow/` | floorplan, macro and pin placement, power grid, scan, clock tree and routing settings |
 | `scripts/` | the project's own checks of the placed and routed design |
 | `eco/` | the ECO script, its make include and its record helpers |
 | `views/` | the hand-off views and their read-back |
-| `signoff/` | the sign-off configuration, the locked limits and the open items (`pending`) |
+| `signoff/` | the sign-off configuration and the locked limits |
 | `doc/` | specification, interface, physical plan, integration notes, design review, verification plan and release note |
 | `runs/` | the table of runs and a record of each run that decided something |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
