@@ -13,7 +13,7 @@ FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 FLOW_SCRIPTS := $(filter-out flow/picture.tcl,$(wildcard flow/*.tcl flow/*.sdc)) flow/config.mk tools/tools.mk
 SDC := constraints/regen_sync_func.sdc constraints/regen_sync_shift.sdc
 
-.PHONY: all synth unit-counts floorplan place cts route gds routed-timing sdc-reread drc-full signoff check-place equivalence check-floorplan ci-flow early ci clean FORCE
+.PHONY: all synth unit-counts floorplan place cts route gds routed-timing sdc-reread drc-full signoff check-place equivalence equivalence-release check-floorplan ci-flow early ci clean FORCE
 all: place
 
 # A stage is redone when the content of its inputs changes, not their dates: each
@@ -137,10 +137,21 @@ equivalence: $(RESULTS)/3_place.def
 	  > $(BUILD)/equivalence.log 2>&1 || (tail -20 $(BUILD)/equivalence.log; exit 1)
 	grep '^equivalence:' $(BUILD)/equivalence.log
 
+# the same netlist against the RTL of release 1.0.1, which the power measures of
+# release 1.1 must not change at any output (the commit is that release's)
+EQUIVALENCE_RELEASE ?= 6734794
+EQUIVALENCE_RELEASE_DIR := $(BUILD)/equivalence_release
+equivalence-release: $(RESULTS)/3_place.def
+	rm -rf $(EQUIVALENCE_RELEASE_DIR) && mkdir -p $(EQUIVALENCE_RELEASE_DIR)/ref
+	git archive $(EQUIVALENCE_RELEASE) rtl design.json | tar -x -C $(EQUIVALENCE_RELEASE_DIR)/ref
+	$(call equivalence,$(TOP),$(RESULTS)/3_place.functional.v,$(BUILD)/synth/stages,$(EQUIVALENCE_RELEASE_DIR)/work,$$(python3 -c 'import json; print(" ".join("$(EQUIVALENCE_RELEASE_DIR)/ref/" + f for f in json.load(open("$(EQUIVALENCE_RELEASE_DIR)/ref/design.json"))["files"]))')) \
+	  > $(EQUIVALENCE_RELEASE_DIR)/equivalence.log 2>&1 || (tail -20 $(EQUIVALENCE_RELEASE_DIR)/equivalence.log; exit 1)
+	grep '^equivalence:' $(EQUIVALENCE_RELEASE_DIR)/equivalence.log
+
 check-floorplan: $(RESULTS)/3_place.def
 	python3 scripts/check_floorplan.py $(RESULTS)/3_place.def flow/config.mk
 
-ci-flow: check-place equivalence check-floorplan
+ci-flow: check-place equivalence equivalence-release check-floorplan
 
 # Partial runs write to folders of their own, because a run empties its folder and
 # build/signoff/NAME holds the whole run's parasitics, which the views take.

@@ -10,6 +10,7 @@
 module acq_ctrl (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   // commands and configuration
   input  logic         start_cmd,
@@ -94,6 +95,30 @@ module acq_ctrl (
   logic [8:0]  timing_delta;
   logic        stop;
   logic        lost;
+  logic [8:0]  next_early_low;
+  logic [8:0]  next_early_high;
+  logic [8:0]  next_timing_hyp;
+  logic        control_load;
+  logic        path_load;
+  logic        sum_load;
+  logic        control_clk;
+  logic        path_clk;
+  logic        sum_clk;
+
+  // true when a + b == sum modulo 2^32
+  // The carry into each bit follows from a, b and sum, and it must be the
+  // carry out of the bit below, with none into bit 0.
+  function automatic logic adds_up(
+    input logic [31:0] a,
+    input logic [31:0] b,
+    input logic [31:0] sum
+  );
+    logic [31:0] carry;
+    logic [30:0] carry_out;
+    carry     = a ^ b ^ sum;
+    carry_out = (a[30:0] & b[30:0]) | (a[30:0] & carry[30:0]) | (b[30:0] & carry[30:0]);
+    return !carry[0] && carry_out == carry[31:1];
+  endfunction
 
   assign hyp[0] = path_hyp[8:0];
   assign hyp[1] = path_hyp[17:9];
@@ -110,8 +135,37 @@ module acq_ctrl (
   // is idle and tl_valid low whenever a new tl_go comes.
   assign tl_cancel = (current == LOAD) && stop;
 
+  // gate of the configuration, the sequence state and its outputs
+  // The pulse terms keep the gate open for the cycle that clears each pulse.
+  // The gate is also open in reset, so that the simulator resets these flops
+  // when the reset is low from power-up and never falls.
+  assign control_load = !rst_n
+                      | start_cmd
+                      | (busy & stop)
+                      | (current == WAIT && samples_ready)
+                      | srch_done
+                      | (current == PATHS)
+                      | msg_good
+                      | msg_bad
+                      | tl_loaded
+                      | (current > DRAIN)
+                      | srch_start
+                      | fing_start
+                      | fing_stop
+                      | tl_go
+                      | acq_start
+                      | acq_done
+                      | smp_abort;
+
+  clk_gate u_control_gate (
+    .clk         (clk),
+    .enable      (control_load),
+    .test_enable (scan_en),
+    .gclk        (control_clk)
+  );
+
   // configuration copied at START
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       search_only <= 1'b0;
       coh_len     <= 2'd2;
@@ -137,40 +191,62 @@ module acq_ctrl (
   assign samples_ready = !distance[15] && distance > DWELL_SPAN;
 
   // earliest valid path, in two stages
-  always_ff @(posedge clk) begin
+  assign next_early_low  = path_valid[0] && (!path_valid[1] || hyp[0] < hyp[1]) ? hyp[0] : hyp[1];
+  assign next_early_high = path_valid[2] && (!path_valid[3] || hyp[2] < hyp[3]) ? hyp[2] : hyp[3];
+  assign next_timing_hyp = valid_low && (!valid_high || early_low < early_high) ? early_low : early_high;
+
+  // These stages have no load condition, so their gate opens whenever a next
+  // value differs from the held one, which happens only when the kept paths move.
+  assign path_load = (valid_low != (path_valid[0] | path_valid[1]))
+                   | (valid_high != (path_valid[2] | path_valid[3]))
+                   | (early_low != next_early_low)
+                   | (early_high != next_early_high)
+                   | (timing_hyp != next_timing_hyp);
+
+  clk_gate u_path_gate (
+    .clk         (clk),
+    .enable      (path_load),
+    .test_enable (scan_en),
+    .gclk        (path_clk)
+  );
+
+  always_ff @(posedge path_clk) begin
     valid_low  <= path_valid[0] | path_valid[1];
     valid_high <= path_valid[2] | path_valid[3];
-    if (path_valid[0] && (!path_valid[1] || hyp[0] < hyp[1])) begin
-      early_low <= hyp[0];
-    end else begin
-      early_low <= hyp[1];
-    end
-    if (path_valid[2] && (!path_valid[3] || hyp[2] < hyp[3])) begin
-      early_high <= hyp[2];
-    end else begin
-      early_high <= hyp[3];
-    end
+    early_low  <= next_early_low;
+    early_high <= next_early_high;
   end
 
-  always_ff @(posedge clk) begin
-    if (valid_low && (!valid_high || early_low < early_high)) begin
-      timing_hyp <= early_low;
-    end else begin
-      timing_hyp <= early_high;
-    end
+  always_ff @(posedge path_clk) begin
+    timing_hyp <= next_timing_hyp;
   end
 
   assign timing_delta = timing_hyp - 9'd128;
 
   // finger base and timing chip, one adder per cycle while PATHS counts
-  always_ff @(posedge clk) begin
+  // As for the path stages, the gate opens when a sum differs from its held
+  // value, in the few cycles after pilot, end_chip or timing_hyp change. The
+  // two wide sums are checked without a carry chain, because an adder and a
+  // compare in series do not fit ahead of the gate.
+  assign sum_load = (frame_offset != pilot - end_chip[14:0])
+                  | !adds_up(end_chip, {17'd0, frame_offset}, base_sum)
+                  | !adds_up(base_sum, {{24{timing_delta[8]}}, timing_delta[8:1]}, timing_sum);
+
+  clk_gate u_sum_gate (
+    .clk         (clk),
+    .enable      (sum_load),
+    .test_enable (scan_en),
+    .gclk        (sum_clk)
+  );
+
+  always_ff @(posedge sum_clk) begin
     frame_offset <= pilot - end_chip[14:0];
     base_sum     <= end_chip + {17'd0, frame_offset};
     timing_sum   <= base_sum + {{24{timing_delta[8]}}, timing_delta[8:1]};
   end
 
   // sequence
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       current      <= IDLE;
       dwell        <= '0;

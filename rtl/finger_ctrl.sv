@@ -10,6 +10,7 @@
 module finger_ctrl (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         fing_start,
   input  logic         fing_stop,
   input  logic [31:0]  fing_base,
@@ -67,6 +68,10 @@ module finger_ctrl (
   logic [15:0] symbol_frame;
   logic        issue;
   logic        period_end;
+  logic        burst_load;
+  logic        symbol_load;
+  logic        burst_clk;
+  logic        symbol_clk;
 
   for (genvar f = 0; f < 4; f++) begin : g_reach
     assign hyp[f]   = fing_hyp[9 * f +: 9];
@@ -107,8 +112,20 @@ module finger_ctrl (
       next_finger = 2'd3;
   end
 
+  // gate of the burst state and outputs
+  // Both gates are also open in reset, so that the simulator resets their flops
+  // when the reset is low from power-up and never falls.
+  assign burst_load = !rst_n | fing_start | fing_stop | burst_go | (running & !issuing & ready) | issue;
+
+  clk_gate u_burst_gate (
+    .clk         (clk),
+    .enable      (burst_load),
+    .test_enable (scan_en),
+    .gclk        (burst_clk)
+  );
+
   // bursts
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge burst_clk or negedge rst_n) begin
     if (!rst_n) begin
       running     <= 1'b0;
       period      <= '0;
@@ -173,8 +190,25 @@ module finger_ctrl (
     end
   end
 
+  // gate of the symbol outputs
+  // The finger, index and frame copy their sources every cycle, so the gate
+  // also opens whenever a source differs from its copy.
+  assign symbol_load = !rst_n
+                     | (burst_done & done_tag)
+                     | fsym_valid
+                     | (fsym_finger != done_lane)
+                     | (fsym_index != symbol_index)
+                     | (fsym_frame != symbol_frame);
+
+  clk_gate u_symbol_gate (
+    .clk         (clk),
+    .enable      (symbol_load),
+    .test_enable (scan_en),
+    .gclk        (symbol_clk)
+  );
+
   // symbols
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge symbol_clk or negedge rst_n) begin
     if (!rst_n) begin
       fsym_valid  <= 1'b0;
       fsym_finger <= '0;
@@ -188,7 +222,7 @@ module finger_ctrl (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge symbol_clk) begin
     if (burst_done && done_tag) begin
       fsym_pilot_i <= fing_pilot_i;
       fsym_pilot_q <= fing_pilot_q;

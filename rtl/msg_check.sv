@@ -8,6 +8,7 @@
 module msg_check (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        fing_start,
 
@@ -147,12 +148,26 @@ module msg_check (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Frame registers and last slot. The enable leaves out the window compare, which
+  // is too deep for the gate, so the gate opens for every released bit outside HOLD.
+  logic slot_load;
+  logic slot_clk;
+
+  assign slot_load = !rst_n || dbit_valid && (state != HOLD);
+
+  clk_gate u_slot_gate (
+    .clk         (clk),
+    .enable      (slot_load),
+    .test_enable (scan_en),
+    .gclk        (slot_clk)
+  );
+
+  always_ff @(posedge slot_clk) begin
     if (dbit_valid && in_window)
       frame_slot[write_slot][dbit_index] <= dbit;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge slot_clk or negedge rst_n) begin
     if (!rst_n)
       last_slot <= 2'd0;
     else if (dbit_valid && in_window)
@@ -193,8 +208,48 @@ module msg_check (
   assign crc_done = (state == UNSHIFT) && (remaining[4:0] == 5'd0);
   assign crc_pass = (crc == CRC_RESIDUE) && (msg_type == 8'd1);
 
+  // Field registers
+  logic head_load;
+  logic head_clk;
+
+  assign head_load = !rst_n || consume;
+
+  clk_gate u_head_gate (
+    .clk         (clk),
+    .enable      (head_load),
+    .test_enable (scan_en),
+    .gclk        (head_clk)
+  );
+
+  // Message span, CRC and frame count
+  logic message_load;
+  logic message_clk;
+
+  assign message_load = !rst_n || consume || (state == MEASURE) || (state == UNSHIFT);
+
+  clk_gate u_message_gate (
+    .clk         (clk),
+    .enable      (message_load),
+    .test_enable (scan_en),
+    .gclk        (message_clk)
+  );
+
+  // Sequence, slot bookkeeping, flush and result pulses. The pulses are in the
+  // enable so that their registers also clear in the cycle after a pulse.
+  logic control_load;
+  logic control_clk;
+
+  assign control_load = fing_start || dbit_valid || dframe_done || message_load || msg_good || msg_bad;
+
+  clk_gate u_control_gate (
+    .clk         (clk),
+    .enable      (control_load),
+    .test_enable (scan_en),
+    .gclk        (control_clk)
+  );
+
   // Sequence
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= HUNT;
     end else if (fing_start) begin
@@ -220,7 +275,7 @@ module msg_check (
   end
 
   // Slot bookkeeping
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       slot_full <= 3'd0;
     end else if (fing_start || crc_done) begin
@@ -233,7 +288,7 @@ module msg_check (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       base_slot <= 2'd0;
       next_frame <= 16'd0;
@@ -249,7 +304,7 @@ module msg_check (
   end
 
   // Message span
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge message_clk or negedge rst_n) begin
     if (!rst_n) begin
       remaining <= '0;
       flush_frame <= '0;
@@ -274,7 +329,7 @@ module msg_check (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n)
       flush_valid <= 1'b0;
     else if (fing_start || crc_done)
@@ -285,7 +340,7 @@ module msg_check (
 
   // The flag is set a frame ahead to keep the compare out of the CRC path. The
   // first frame is never the last one, because a message has at least four.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge message_clk) begin
     if (start_message)
       last_frame <= 1'b0;
     else if ((state == CHECK) && frame_ready)
@@ -298,7 +353,7 @@ module msg_check (
       crc_step[i] = ^(crc & STATE_MATRIX[i]) ^ ^(message_bits & DATA_MATRIX[i]);
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge message_clk) begin
     if (start_message)
       crc <= CRC_INIT;
     else if ((state == CHECK) && frame_ready)
@@ -308,7 +363,7 @@ module msg_check (
   end
 
   // Field registers, message bit 0 at the top, cleared by the core reset
-  always_ff @(posedge clk) begin
+  always_ff @(posedge message_clk) begin
     if (start_message)
       frame_count <= 3'd0;
     else if ((state == CHECK) && frame_ready && (frame_count != 3'd6))
@@ -317,7 +372,7 @@ module msg_check (
 
   // Fields past the end of a short message read 0. Frames 0 to 3 are always
   // loaded, so only the bits of frames 4 and 5 are cleared.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge head_clk or negedge rst_n) begin
     if (!rst_n) begin
       head <= '0;
     end else begin
@@ -348,7 +403,7 @@ module msg_check (
   assign cdma_freq = head[10:0];
 
   // Result pulses
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       msg_good <= 1'b0;
       msg_bad <= 1'b0;

@@ -9,6 +9,7 @@
 module peak_sort (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         srch_start,
   input  logic         srch_last,
   input  logic [7:0]   thresh,
@@ -91,10 +92,24 @@ module peak_sort (
 
   // kept list
   logic clear;
+  logic list_load;
+  logic list_clk;
 
   assign clear = srch_start && srch_last;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The list and the last candidate hold between candidates. The gate opens on
+  // every candidate, kept or not, so the deep insert decision stays out of its
+  // enable.
+  assign list_load = !rst_n || clear || cand_valid;
+
+  clk_gate u_list_gate (
+    .clk         (clk),
+    .enable      (list_load),
+    .test_enable (scan_en),
+    .gclk        (list_clk)
+  );
+
+  always_ff @(posedge list_clk or negedge rst_n) begin
     if (!rst_n)
       list <= '{default: '0};
     else if (clear)
@@ -103,7 +118,7 @@ module peak_sort (
       list <= updated;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge list_clk or negedge rst_n) begin
     if (!rst_n) begin
       last_kept <= 1'b0;
       last_slot <= '0;
@@ -124,10 +139,22 @@ module peak_sort (
   logic [3:0]  bit_count;
   logic [39:0] limit;
   logic [7:0]  factor;
+  logic        valid_load;
+  logic        valid_clk;
 
   assign bound = limit[39:8] + 32'(limit[7:0] != 8'd0);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // open from the search start through the product and the done pulse
+  assign valid_load = !rst_n || srch_start || dwell_end || bit_count != 4'd0 || measuring || srch_done;
+
+  clk_gate u_valid_gate (
+    .clk         (clk),
+    .enable      (valid_load),
+    .test_enable (scan_en),
+    .gclk        (valid_clk)
+  );
+
+  always_ff @(posedge valid_clk or negedge rst_n) begin
     if (!rst_n) begin
       last_dwell <= 1'b0;
       measuring  <= 1'b0;

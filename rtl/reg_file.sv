@@ -11,6 +11,7 @@ module reg_file #(
 ) (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   // register crossing
   input  logic         req_level,
@@ -115,6 +116,11 @@ module reg_file #(
   logic        clear_loaded;
   logic        clear_crc_fail;
   logic        clear_smp_aborted;
+  logic        frame_end;
+  logic        access_load;
+  logic        status_load;
+  logic        access_clk;
+  logic        status_clk;
 
   // request from the register port
   sync_2ff u_req (
@@ -137,16 +143,28 @@ module reg_file #(
     end
   end
 
+  // gate of the answer, the commands and the configuration
+  // Both gates are also open in reset, so that the simulator resets their flops
+  // when the reset is low from power-up and never falls.
+  assign access_load = !rst_n | access | start_cmd | abort_cmd;
+
+  clk_gate u_access_gate (
+    .clk         (clk),
+    .enable      (access_load),
+    .test_enable (scan_en),
+    .gclk        (access_clk)
+  );
+
   // The answer has no reset, so a core reset cannot change it while the
   // register port may still be copying it.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge access_clk) begin
     if (access && !held_wr) begin
       answer <= read_value;
     end
   end
 
   // control
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge access_clk or negedge rst_n) begin
     if (!rst_n) begin
       start_cmd <= 1'b0;
       abort_cmd <= 1'b0;
@@ -156,7 +174,7 @@ module reg_file #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge access_clk or negedge rst_n) begin
     if (!rst_n) begin
       search_only <= 1'b0;
       coh_len     <= 2'd2;
@@ -170,7 +188,7 @@ module reg_file #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge access_clk or negedge rst_n) begin
     if (!rst_n) begin
       pilot_coarse <= '0;
     end else if (write && held_addr == ADDR_PILOT_COARSE) begin
@@ -178,7 +196,7 @@ module reg_file #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge access_clk or negedge rst_n) begin
     if (!rst_n) begin
       thresh <= 8'd64;
     end else if (write && held_addr == ADDR_THRESH) begin
@@ -186,7 +204,7 @@ module reg_file #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge access_clk or negedge rst_n) begin
     if (!rst_n) begin
       soft_shift <= 4'd7;
     end else if (write && held_addr == ADDR_SOFT_SHIFT) begin
@@ -194,13 +212,40 @@ module reg_file #(
     end
   end
 
+  // gate of the status flags, counters and pins
+  // The pins copy the flags every cycle, so the gate also opens whenever a
+  // pin differs from its flag.
+  assign frame_end = fsym_valid && fsym_index == 7'd127;
+
+  assign status_load = !rst_n
+                     | write
+                     | acq_start
+                     | acq_done
+                     | smp_abort
+                     | msg_good
+                     | msg_bad
+                     | tl_loaded
+                     | frame_end
+                     | (sts_busy != busy)
+                     | (sts_done != done)
+                     | (sts_msg_good != good)
+                     | (sts_loaded != loaded)
+                     | (sts_irq != (irq_enable & (done | loaded | crc_fail | smp_aborted)));
+
+  clk_gate u_status_gate (
+    .clk         (clk),
+    .enable      (status_load),
+    .test_enable (scan_en),
+    .gclk        (status_clk)
+  );
+
   // status flags, a set in the same cycle as a clear wins
   assign clear_done        = write && held_addr == ADDR_STATUS && held_wdata[1];
   assign clear_loaded      = write && held_addr == ADDR_STATUS && held_wdata[3];
   assign clear_crc_fail    = write && held_addr == ADDR_STATUS && held_wdata[4];
   assign clear_smp_aborted = write && held_addr == ADDR_STATUS && held_wdata[5];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge status_clk or negedge rst_n) begin
     if (!rst_n) begin
       done <= 1'b0;
     end else if (acq_done) begin
@@ -210,7 +255,7 @@ module reg_file #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge status_clk or negedge rst_n) begin
     if (!rst_n) begin
       loaded <= 1'b0;
     end else if (tl_loaded) begin
@@ -220,7 +265,7 @@ module reg_file #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge status_clk or negedge rst_n) begin
     if (!rst_n) begin
       crc_fail <= 1'b0;
     end else if (msg_bad) begin
@@ -230,7 +275,7 @@ module reg_file #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge status_clk or negedge rst_n) begin
     if (!rst_n) begin
       smp_aborted <= 1'b0;
     end else if (smp_abort) begin
@@ -240,7 +285,7 @@ module reg_file #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge status_clk or negedge rst_n) begin
     if (!rst_n) begin
       good <= 1'b0;
     end else if (msg_good) begin
@@ -251,7 +296,7 @@ module reg_file #(
   end
 
   // counters
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge status_clk or negedge rst_n) begin
     if (!rst_n) begin
       frames <= '0;
     end else if (fsym_valid && fsym_index == 7'd127) begin
@@ -261,7 +306,7 @@ module reg_file #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge status_clk or negedge rst_n) begin
     if (!rst_n) begin
       crc_errors <= '0;
     end else if (msg_bad) begin
@@ -304,7 +349,7 @@ module reg_file #(
   end
 
   // status pins, one cycle after the STATUS bits
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge status_clk or negedge rst_n) begin
     if (!rst_n) begin
       sts_busy     <= 1'b0;
       sts_done     <= 1'b0;

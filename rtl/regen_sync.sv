@@ -272,6 +272,7 @@ module regen_sync #(
   reg_file #(.LANES(LANES)) u_reg_file (
     .clk          (clk_core),
     .rst_n        (core_rst_n),
+    .scan_en      (scan_en),
     .req_level    (req_level),
     .held_wr      (held_wr),
     .held_addr    (held_addr),
@@ -326,6 +327,7 @@ module regen_sync #(
   acq_ctrl u_acq_ctrl (
     .clk             (clk_core),
     .rst_n           (core_rst_n),
+    .scan_en         (scan_en),
     .start_cmd       (start_cmd),
     .abort_cmd       (abort_cmd),
     .search_only_cfg (search_only_cfg),
@@ -424,6 +426,7 @@ module regen_sync #(
   peak_sort u_peak_sort (
     .clk         (clk_core),
     .rst_n       (core_rst_n),
+    .scan_en     (scan_en),
     .srch_start  (srch_start),
     .srch_last   (srch_last),
     .thresh      (thresh),
@@ -440,6 +443,7 @@ module regen_sync #(
   finger_ctrl u_finger_ctrl (
     .clk          (clk_core),
     .rst_n        (core_rst_n),
+    .scan_en      (scan_en),
     .fing_start   (fing_start),
     .fing_stop    (fing_stop),
     .fing_base    (fing_base),
@@ -558,6 +562,7 @@ module regen_sync #(
   msg_check u_msg_check (
     .clk           (clk_core),
     .rst_n         (core_rst_n),
+    .scan_en       (scan_en),
     .fing_start    (fing_start),
     .dbit_valid    (dbit_valid),
     .dbit          (dbit),

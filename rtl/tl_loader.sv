@@ -150,7 +150,43 @@ module tl_loader (
   assign handover = (state == CATCHUP) && (pending == 6'd0) && !chip_tick && !tl_go && !tl_cancel;
   assign transfer = tl_valid && tl_ready;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Sequence, pending chips and chip offset
+  logic offset_load;
+  logic offset_clk;
+
+  assign offset_load = !rst_n || tl_go || (state != IDLE);
+
+  clk_gate u_offset_gate (
+    .clk         (clk),
+    .enable      (offset_load),
+    .test_enable (scan_en),
+    .gclk        (offset_clk)
+  );
+
+  // Jump registers, exponent and step count
+  logic state_enable;
+  logic power_enable;
+  logic state_clk;
+  logic power_clk;
+
+  assign state_enable = (state == EXPONENT) || ((state == JUMP) && exponent[0]) || catchup_step;
+  assign power_enable = (state == EXPONENT) || (state == JUMP);
+
+  clk_gate u_state_gate (
+    .clk         (clk),
+    .enable      (state_enable),
+    .test_enable (scan_en),
+    .gclk        (state_clk)
+  );
+
+  clk_gate u_power_gate (
+    .clk         (clk),
+    .enable      (power_enable),
+    .test_enable (scan_en),
+    .gclk        (power_clk)
+  );
+
+  always_ff @(posedge offset_clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
     end else if (tl_cancel) begin
@@ -178,7 +214,7 @@ module tl_loader (
   end
 
   // Chips since L0 not yet applied. The tick at the tl_go edge is already in rx_chip.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge offset_clk or negedge rst_n) begin
     if (!rst_n)
       pending <= 6'd0;
     else if (tl_go)
@@ -190,7 +226,7 @@ module tl_loader (
   // Offset of the current chip from the valid instant, modulo 2^31. rx_chip is
   // taken alone at tl_go, because the counter's path into an adder was the
   // longest of the core.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge offset_clk or negedge rst_n) begin
     if (!rst_n)
       chip_offset <= '0;
     else if (tl_go)
@@ -204,7 +240,7 @@ module tl_loader (
   end
 
   // Exponent x^(offset mod 2^42 - 1), taken one bit per jump cycle
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge power_clk or negedge rst_n) begin
     if (!rst_n)
       exponent <= '0;
     else if (state == EXPONENT)
@@ -213,7 +249,7 @@ module tl_loader (
       exponent <= {exponent[31], exponent[31:1]};
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge power_clk or negedge rst_n) begin
     if (!rst_n)
       step_count <= '0;
     else if (state == EXPONENT)
@@ -221,29 +257,6 @@ module tl_loader (
     else if (state == JUMP)
       step_count <= step_count + 6'd1;
   end
-
-  // Jump registers on their own gated clocks
-  logic state_enable;
-  logic power_enable;
-  logic state_clk;
-  logic power_clk;
-
-  assign state_enable = (state == EXPONENT) || ((state == JUMP) && exponent[0]) || catchup_step;
-  assign power_enable = (state == EXPONENT) || (state == JUMP);
-
-  clk_gate u_state_gate (
-    .clk         (clk),
-    .enable      (state_enable),
-    .test_enable (scan_en),
-    .gclk        (state_clk)
-  );
-
-  clk_gate u_power_gate (
-    .clk         (clk),
-    .enable      (power_enable),
-    .test_enable (scan_en),
-    .gclk        (power_clk)
-  );
 
   // After 42 squarings the power is x^(2^42) = x again, so catch-up steps reuse the multiplier.
   always_ff @(posedge state_clk or negedge rst_n) begin
@@ -269,7 +282,20 @@ module tl_loader (
 
   assign rolls_at_handover = {sys_time[34:0], 1'b0} + sys_time + {{20{chip_offset[30]}}, chip_offset[30:15]};
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Bus registers, loaded at handover and stepped per chip once shown
+  logic bus_load;
+  logic bus_clk;
+
+  assign bus_load = !rst_n || (state == CATCHUP) || (shown && chip_tick);
+
+  clk_gate u_bus_gate (
+    .clk         (clk),
+    .enable      (bus_load),
+    .test_enable (scan_en),
+    .gclk        (bus_clk)
+  );
+
+  always_ff @(posedge bus_clk or negedge rst_n) begin
     if (!rst_n) begin
       tl_lc_state <= '0;
       tl_sys_time <= '0;
@@ -286,14 +312,14 @@ module tl_loader (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge bus_clk or negedge rst_n) begin
     if (!rst_n)
       tl_pilot_pn <= '0;
     else if (handover)
       tl_pilot_pn <= pilot_pn;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge bus_clk or negedge rst_n) begin
     if (!rst_n)
       shown <= 1'b0;
     else if (handover)

@@ -14,6 +14,9 @@ RUN = +verilator+rand+reset+2 +verilator+seed+$(SEED)
 
 IO_RTL := $(ROOT)/rtl/sync_2ff.sv $(ROOT)/rtl/reset_sync.sv
 
+# the clock gate wrapper with the kit's cell model
+GATE := $(ROOT)/rtl/clk_gate.sv $(CELLS)/sg13g2_udp.v $(CELLS)/sg13g2_stdcell.v
+
 .PHONY: all lint wrappers sample_path reg_path acq_ctrl
 all: wrappers sample_path reg_path acq_ctrl
 
@@ -24,8 +27,8 @@ sample_path: $(BUILD)/sample_path/Vsample_path_tb
 	$< $(RUN) | tee $(BUILD)/sample_path_air.log | grep -q "TEST PASS"
 	$< $(RUN) +smp_period=20833 +valid_every=1 | tee $(BUILD)/sample_path_fast.log | grep -q "TEST PASS"
 
-$(BUILD)/reg_path/Vreg_path_tb: $(IO_RTL) $(ROOT)/rtl/reg_port.sv $(ROOT)/rtl/reg_file.sv $(ROOT)/tests/unit/io/reg_path_tb.sv
-	$(VERILATOR) --Mdir $(BUILD)/reg_path --top-module reg_path_tb $^
+$(BUILD)/reg_path/Vreg_path_tb: $(IO_RTL) $(ROOT)/rtl/reg_port.sv $(ROOT)/rtl/reg_file.sv $(GATE) $(ROOT)/tests/unit/io/reg_path_tb.sv
+	$(VERILATOR) -DFUNCTIONAL --Mdir $(BUILD)/reg_path --top-module reg_path_tb $^
 
 reg_path: $(BUILD)/reg_path/Vreg_path_tb
 	$< $(RUN) | tee $(BUILD)/reg_path.log | grep -q "TEST PASS"
@@ -40,8 +43,8 @@ $(BUILD)/wrappers/Vwrappers_tb: $(IO_RTL) $(ROOT)/rtl/sram_sp.sv $(ROOT)/rtl/clk
 wrappers: $(BUILD)/wrappers/Vwrappers_tb
 	$< $(RUN) | tee $(BUILD)/wrappers.log | grep -q "TEST PASS"
 
-$(BUILD)/acq_ctrl/Vacq_ctrl_tb: $(ROOT)/rtl/acq_ctrl.sv $(ROOT)/tests/unit/io/acq_ctrl_tb.sv
-	$(VERILATOR) --Mdir $(BUILD)/acq_ctrl --top-module acq_ctrl_tb $^
+$(BUILD)/acq_ctrl/Vacq_ctrl_tb: $(ROOT)/rtl/acq_ctrl.sv $(GATE) $(ROOT)/tests/unit/io/acq_ctrl_tb.sv
+	$(VERILATOR) -DFUNCTIONAL --Mdir $(BUILD)/acq_ctrl --top-module acq_ctrl_tb $^
 
 acq_ctrl: $(BUILD)/acq_ctrl/Vacq_ctrl_tb
 	$< $(RUN) | tee $(BUILD)/acq_ctrl.log | grep -q "TEST PASS"
@@ -54,7 +57,8 @@ lint:
 	for unit in $(IO_UNITS); do \
 		files=$(ROOT)/rtl/$$unit.sv; \
 		test $$unit = sync_2ff || files="$(ROOT)/rtl/sync_2ff.sv $$files"; \
-		verilator --lint-only -Wall $(ROOT)/tests/unit/io/lint.vlt $$files --top-module $$unit || exit 1; \
+		case $$unit in reg_file|acq_ctrl) files="$$files $(GATE)";; esac; \
+		verilator --lint-only -Wall -DFUNCTIONAL $(ROOT)/tests/unit/io/lint.vlt $$files --top-module $$unit || exit 1; \
 	done
 	for size in 512:32 256:32 256:16 64:64; do \
 		verilator --lint-only -Wall -DFUNCTIONAL $(ROOT)/tests/unit/io/lint.vlt $(ROOT)/rtl/sram_sp.sv $(KIT_MODELS) \

@@ -120,6 +120,7 @@ module reg_path_tb;
   reg_file #(.LANES(LANES)) u_reg_file (
     .clk          (clk_core),
     .rst_n        (core_rst_n),
+    .scan_en      (1'b0),
     .req_level    (req_level),
     .held_wr      (held_wr),
     .held_addr    (held_addr),

@@ -8,6 +8,7 @@ module msg_check_tb;
 
   logic        clk;
   logic        rst_n;
+  logic        scan_en = 1'b0;
   logic        fing_start;
   logic        dbit_valid;
   logic        dbit;
@@ -136,21 +137,23 @@ module msg_check_tb;
   int frame_now;
   int flush_seen;
 
-  // One bit per cycle from bit 31 down, then dframe_done with dbit_valid low
+  // One bit per cycle from bit 31 down, then dframe_done with dbit_valid low.
+  // Inputs change on the falling edge. The simulator lets a change made at the
+  // rising edge reach plain flops at that edge but gated ones only at the next.
   task automatic release_frame(input int number);
     logic [31:0] frame;
     frame = stream.exists(number) ? stream[number] : 32'd0;
     for (int j = 31; j >= 0; j--) begin
-      @(posedge clk);
+      @(negedge clk);
       dbit_valid <= 1'b1;
       dbit <= frame[j];
       dbit_frame <= 16'(number);
       dbit_index <= 5'(j);
     end
-    @(posedge clk);
+    @(negedge clk);
     dbit_valid <= 1'b0;
     dframe_done <= 1'b1;
-    @(posedge clk);
+    @(negedge clk);
     dframe_done <= 1'b0;
   endtask
 
@@ -220,9 +223,9 @@ module msg_check_tb;
   end
 
   task automatic restart(input int number);
-    @(posedge clk);
+    @(negedge clk);
     fing_start <= 1'b1;
-    @(posedge clk);
+    @(negedge clk);
     fing_start <= 1'b0;
     stream.delete();
     stream_first = number;

@@ -8,7 +8,7 @@ rtl=$root/rtl
 here=$root/tests/unit/loader
 status=0
 
-verilator --lint-only -Wall "$rtl/msg_check.sv"
+verilator --lint-only -Wall -Wno-DECLFILENAME --top-module msg_check "$rtl/msg_check.sv" "$here/clk_gate_standin.sv"
 verilator --lint-only -Wall -Wno-DECLFILENAME --top-module tl_loader "$rtl/tl_loader.sv" "$here/clk_gate_standin.sv"
 
 for bench in tl_loader msg_check; do

@@ -172,6 +172,7 @@ module bank_tb #(
   finger_ctrl u_finger_ctrl (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .fing_start   (fing_start),
     .fing_stop    (fing_stop),
     .fing_base    (fing_base),

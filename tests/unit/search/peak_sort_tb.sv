@@ -22,6 +22,7 @@ module peak_sort_tb;
   peak_sort dut (
     .clk         (clk),
     .rst_n       (rst_n),
+    .scan_en     (1'b0),
     .srch_start  (srch_start),
     .srch_last   (srch_last),
     .thresh      (thresh),
