@@ -67,9 +67,31 @@ proc report_eco {stage} {
 }
 
 # before, with extracted parasitics
+proc worst_slew {net} {
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+        set slew [get_property [get_pins [$iterm getName /]] slew_max]
+        set worst [expr {max($worst, $slew)}]
+    }
+    foreach bterm [$net getBTerms] {
+        set slew [get_property [get_ports [$bterm getName]] slew_max]
+        set worst [expr {max($worst, $slew)}]
+    }
+    return $worst
+}
 define_process_corner -ext_model_index 0 X
 extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
 report_eco before
+
+# Each net's slew on the routed wires. The global-route estimate that repair runs on
+# read one net 0.72 ns that sign-off's extraction put at 0.895 ns, so a net goes to
+# the repair when either reading is over the aim.
+set extracted_slew [dict create]
+foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+        dict set extracted_slew [$net getName] [worst_slew $net]
+    }
+}
 
 # Repair runs on global-route estimates, so the base design is routed globally
 # once more to give every net its guides.
@@ -90,36 +112,88 @@ set slew_aim [expr {0.9 * (100 - $slew_margin) / 100.0}]
 # Nets that meet the aimed slew are held while the transition repair runs. It takes
 # every net at exactly the kit's fanout limit of eight for a violation and resizes
 # its driver for the load, which made buffers that setup repair had sized up smaller.
-proc worst_slew {net} {
-    set worst 0.0
-    foreach iterm [$net getITerms] {
-        set slew [get_property [get_pins [$iterm getName /]] slew_max]
-        set worst [expr {max($worst, $slew)}]
-    }
-    foreach bterm [$net getBTerms] {
-        set slew [get_property [get_ports [$bterm getName]] slew_max]
-        set worst [expr {max($worst, $slew)}]
-    }
-    return $worst
-}
 set held {}
 set over 0
+set extraction_over {}
+set gap 0.0
+set gap_net ""
 foreach net [$block getNets] {
     if {[$net isSpecial] || [$net isDoNotTouch]} {
         continue
     }
-    if {[worst_slew $net] > $slew_aim} {
+    set estimated [worst_slew $net]
+    set extracted 0.0
+    if {[dict exists $extracted_slew [$net getName]]} {
+        set extracted [dict get $extracted_slew [$net getName]]
+    }
+    if {$extracted - $estimated > $gap} {
+        set gap [expr {$extracted - $estimated}]
+        set gap_net [$net getName]
+    }
+    if {$extracted > $slew_aim} {
+        lappend extraction_over $net [expr {max(0.0, $extracted - $estimated)}]
+    }
+    if {max($estimated, $extracted) > $slew_aim} {
         incr over
         continue
     }
     $net setDoNotTouch 1
     lappend held $net
 }
+puts [format "eco: largest slew read over the estimate by extraction %.3f ns, on %s" $gap $gap_net]
 puts [format "eco: %d nets over %.2f ns for transition repair, %d held" $over $slew_aim [llength $held]]
 repair_design -slew_margin $slew_margin
 foreach net $held {
     $net setDoNotTouch 0
 }
+
+# The repair reads its estimate, which read some nets up to 0.19 ns under the
+# extraction. So each net that the extraction reads over the aim is checked again
+# after the repair, on its estimate plus the gap measured on it before. A driver
+# that is still short takes the next stronger size of its function, or a buffer
+# beside it where the kit has none, up to three steps a net.
+set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
+set strengthened 0
+foreach {net gap} $extraction_over {
+    for {set step 0} {$step < 3} {incr step} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            break
+        }
+        set predicted [expr {[worst_slew $net] + $gap}]
+        if {$predicted <= $slew_aim} {
+            break
+        }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        set stronger ""
+        if {[regexp {^(sg13g2_\w+)_(\d+)$} $master -> function size]} {
+            foreach candidate {2 4 8 16} {
+                if {$candidate > $size && [get_lib_cells -quiet */${function}_$candidate] ne ""} {
+                    set stronger ${function}_$candidate
+                    break
+                }
+            }
+        }
+        if {$stronger ne ""} {
+            replace_cell [get_cells [$inst getName]] $stronger
+            puts [format "eco: %s read %.3f ns, driver %s %s to %s" [$net getName] $predicted [$inst getName] $master $stronger]
+        } else {
+            lassign [$inst getLocation] x y
+            set buffer [insert_buffer -net [get_nets -of_objects [get_pins [$driver getName /]]] \
+                -buffer_cell sg13g2_buf_4 -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+                -buffer_name slew_buffer -net_name slew_net]
+            puts [format "eco: %s read %.3f ns, buffer %s after %s" [$net getName] $predicted [$buffer getName] [$inst getName]]
+            foreach iterm [$buffer getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set net [$iterm getNet]
+                }
+            }
+        }
+        incr strengthened
+    }
+}
+puts "eco: $strengthened drivers strengthened or buffered after the transition repair"
 
 repair_timing -hold -hold_margin 0.05 -setup_margin 0.0 -skip_pin_swap
 
