@@ -400,3 +400,78 @@ TopMetal2 belongs to the chip and holds no shape of the block. Static IR drop
 is judged with the chip's TopMetal2 straps taken as one VDD/VSS pair every
 150 um, which feed the TopMetal1 straps only where they cross, and must stay
 within 3% per rail.
+
+Workload power
+--------------
+
+The power goal is 19.4 mW on the sign-off workload (the bench's
+``+test=workload`` run, 3.33 ms at 120 MHz, typical corner). Release 1.0.1
+drew 21.56 mW there (signoff-5), and almost all of it was clocking. A scan flop
+(``sg13g2_sdfrbpq_1``) that sees every clk_core edge costs about 5.1 uW even
+when its data stands still, and its share of the leaf tree adds about 2 uW.
+The logic between the registers drew only 0.37 mW and the eleven SRAMs
+0.036 mW. The full table is in the power record (``runs/power_101.rst``).
+
+.. list-table:: Release 1.0.1 on the workload (signoff-5)
+   :header-rows: 1
+
+   * - group
+     - mW
+   * - registers (sequential)
+     - 14.72
+   * - clock network (tree buffers and gates)
+     - 6.44
+   * - logic (combinational)
+     - 0.37
+   * - SRAMs
+     - 0.036
+   * - internal / switching / leakage
+     - 17.58 / 3.97 / 0.009
+
+Of the 5,491 registers, 2,764 were clocked on every clk_core edge, and nearly
+all of them held their value in more than 99% of the cycles. The 47 clock gates
+of release 1.0.1 covered the correlator lanes, open in about 11% of the cycles,
+and the decoder's datapaths, which the workload never opens. So the measures follow the registers that
+are clocked every cycle but hold. We estimated each one's saving as the power
+that the table gives its registers and their clock branches, less the gates
+that it adds.
+
+.. list-table:: Measures and their savings
+   :header-rows: 1
+
+   * - measure
+     - registers
+     - estimate from the table (mW)
+     - measured (mW)
+   * - synthesis turns plain enables (no reset) into gates, 80 gates
+     - 368
+     - about 2.5 (368 x 7 uW)
+     - 1.51 (power-1, same RTL)
+   * - RTL gates on the held banks of msg_check, acq_ctrl, peak_sort,
+       finger_ctrl, reg_file and tl_loader, 15 gates
+     - 1,431
+     - about 9.6 (the six units' rows)
+     - 9.23 (power-1 to power-3)
+
+The gates that synthesis infers leave out registers with an asynchronous reset,
+which are most of the control units' banks, so those got gates in the RTL.
+Every gate's enable covers each cycle in which its bank can load, so every
+register's next state is that of release 1.0.1, and the placed netlist is
+proved equal to release 1.0.1's RTL (``make equivalence-release``). Gates in
+front of registers with an asynchronous reset also open while the reset is
+held. That changes nothing in silicon, but the bench holds the core reset low
+from power-up, and a simulator resets such a register only on an edge.
+
+Three candidates were judged from the table and not taken. The SRAM enables
+are already asserted only for real accesses (the sample buffer reads in 3% of
+the cycles and writes in 0.3%). Note that sign-off's figure for the SRAMs is
+low, because its power analysis treats each enable as independent of the
+others and so multiplies the duties of A_MEN and A_REN; at 36 pJ a read, the
+sample buffer's reads alone come to about 0.5 mW. Cell sizing can recover
+little, because all logic draws 0.37 mW. The clock tree's leaf level is set by
+the fanout limit of eight, and the branches behind a shut gate draw nothing, so
+the tree's cost now follows the gates.
+
+With both measures the block draws about 10.8 mW (power-3, trial layout), half of
+release 1.0.1, and 74.9% of the registers sit behind one of 142 gates. The
+release figures are in the release note.
