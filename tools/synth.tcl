@@ -35,9 +35,6 @@ set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
 
-# Registers that hold for many cycles get clock gates where their enables allow.
-set_clock_gating -cells sg13g2_slgcp_1 -min_bits 4
-
 # A count by unit keeps every module apart, which the real netlist doesn't.
 if {$netlist eq "units"} {
     set_keep_hierarchy -all
