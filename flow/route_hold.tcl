@@ -7,8 +7,20 @@ extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
 set routed_hold [sta::worst_slack -min]
 puts [format "route_hold: routed hold WNS %.3f ns, setup WNS %.3f ns" $routed_hold [sta::worst_slack -max]]
 
+# scan_en's nets into the enable pins are free from here on, so that this hold
+# repair and the ECO's can pad them.
+set block [ord::get_db_block]
+foreach net [$block getNets] {
+    if {![string match scan_en_L* [$net getName]]} continue
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getName] eq "SCE"} {
+            unset_dont_touch [get_nets [$net getName]]
+            break
+        }
+    }
+}
+
 if {$routed_hold < $routed_margin} {
-    set block [ord::get_db_block]
     set before [dict create]
     foreach inst [$block getInsts] {
         dict set before [$inst getName] [[$inst getMaster] getName]
