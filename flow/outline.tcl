@@ -67,6 +67,12 @@ if {$height < $column_height} {
 }
 set height [expr {round($height / $row_height) * $row_height}]
 set width [expr {round((($height + 2 * $margin_y) * $aspect - 2 * $margin_x) / $site_width) * $site_width}]
+
+# The die area is a ceiling: over it, the core loses rows until the die fits.
+while {($width + 2 * $margin_x) * ($height + 2 * $margin_y) > $::env(FLOORPLAN_DIE_LIMIT)} {
+    set height [expr {$height - $row_height}]
+    set width [expr {round((($height + 2 * $margin_y) * $aspect - 2 * $margin_x) / $site_width) * $site_width}]
+}
 set height [format %.2f $height]
 set width [format %.2f $width]
 set margin_x [format %.2f $margin_x]
