@@ -14,7 +14,7 @@ layout = $(LAYOUT) -no_init -threads $(THREADS) -exit $(1)
 # The stock flow's OpenROAD steps run in the layout tool. Its tree builder trades
 # skew for slack unless bounded, so the tree's arguments carry a skew limit.
 FLOW_TOOL := OPENROAD_EXE=$(LAYOUT) NUM_CORES=$(THREADS) \
-             CTS_ARGS="-sink_clustering_size 8 -max_skew 0.08"
+             CTS_ARGS="-sink_clustering_size 8 -max_skew 0.08 -sink_clustering_buffer {sg13g2_buf_4 sg13g2_buf_8} -buf_list {sg13g2_inv_8 sg13g2_inv_16 sg13g2_buf_8 sg13g2_buf_16}"
 
 # equivalence of the flow's last netlist with the RTL, scan held off:
 # $(call equivalence,top,netlist,synthesis stages,folder,sources)
