@@ -64,5 +64,8 @@ export HOLD_SLACK_MARGIN = 0.04
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
+# cell sizing gives back drive strength off the critical paths, keeping this much setup slack
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/recover_area.tcl
+export RECOVER_SETUP_MARGIN = 0.4
 export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route_hold.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

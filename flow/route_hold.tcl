@@ -1,7 +1,8 @@
 # Hold on the routed wires. Routing leaves a few SRAM data inputs up to 60 ps worse
-# than global route's estimate, and sign-off reads 21 to 27 ps less than this
-# extraction, so endpoints under 35 ps here are repaired.
-set routed_margin 0.035
+# than global route's estimate, and sign-off reads 21 to 28 ps less than this
+# extraction on them, so endpoints under 60 ps here are repaired, which leaves sign-off
+# about 30 ps above the base revision's 40 ps uncertainty.
+set routed_margin 0.06
 define_process_corner -ext_model_index 0 X
 extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
 set routed_hold [sta::worst_slack -min]
