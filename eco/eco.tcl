@@ -154,6 +154,7 @@ foreach net $held {
 # beside it where the kit has none, up to three steps a net.
 set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
 set strengthened 0
+set slew_kept {}
 foreach {net gap} $extraction_over {
     for {set step 0} {$step < 3} {incr step} {
         set driver [$net getFirstOutput]
@@ -177,6 +178,7 @@ foreach {net gap} $extraction_over {
         }
         if {$stronger ne ""} {
             replace_cell [get_cells [$inst getName]] $stronger
+            lappend slew_kept [$inst getName]
             puts [format "eco: %s read %.3f ns, driver %s %s to %s" [$net getName] $predicted [$inst getName] $master $stronger]
         } else {
             lassign [$inst getLocation] x y
@@ -184,6 +186,7 @@ foreach {net gap} $extraction_over {
                 -buffer_cell sg13g2_buf_4 -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
                 -buffer_name slew_buffer -net_name slew_net]
             puts [format "eco: %s read %.3f ns, buffer %s after %s" [$net getName] $predicted [$buffer getName] [$inst getName]]
+            lappend slew_kept [$buffer getName]
             foreach iterm [$buffer getITerms] {
                 if {[$iterm isOutputSignal]} {
                     set net [$iterm getNet]
@@ -195,7 +198,16 @@ foreach {net gap} $extraction_over {
 }
 puts "eco: $strengthened drivers strengthened or buffered after the transition repair"
 
+# The hold repair may size cells down, and took one strengthened driver back to its
+# old size in a trial (net10406, buf_2 to buf_1, which sign-off then read at 0.916 ns),
+# so the strengthened drivers and new buffers are held while it runs.
+foreach name $slew_kept {
+    set_dont_touch [get_cells $name]
+}
 repair_timing -hold -hold_margin 0.05 -setup_margin 0.0 -skip_pin_swap
+foreach name $slew_kept {
+    unset_dont_touch [get_cells $name]
+}
 
 # Only new and resized cells may move: every other cell is locked while they are
 # legalized, then released again.
