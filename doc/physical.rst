@@ -207,6 +207,21 @@ check holds the routed figure to 56% within half a point and the die's aspect
 to 1.4 within 0.5%. An earlier allowance of 15% in place of the measured growth
 left the block at 54.65%.
 
+Release 1.1's clock gates and their enables add cells, and at 56% the rule
+asked for a die of 2,511,820 um², over the ceiling of 2,500,000 um². The
+outline script then takes rows off the core, keeping 1.4:1, until the die
+fits: 1,870.08 x 1,335.60 um (2,497,678 um²) around a core of 2,426,466 um².
+With that core the routed cells may take at most about 664,500 um² before the
+utilization passes 56.5%. The clock tree that release 1.1 needs (section
+Clocks) has about 5,000 um² more than the builder's own, so the flow gives
+area back after global route: cells off the critical paths are sized down and
+buffers that no limit needs come out, down to 0.4 ns of setup slack on the
+global route's estimate. That took 4,128 um² off in run tree-9, and sign-off
+read 0.477 ns of setup slack on the routed block, which is the margin kept
+for the ECO revision and later changes (the ECO's hold buffers moved setup by
+nothing measurable in release 1.0.1). The clock tree record lists the trials
+of this step and of the other area measures that were tried.
+
 Floorplan
 ---------
 
@@ -276,7 +291,23 @@ clk_reg buffer four times and put an inverter ahead of the clk_core one, which
 raised clk_core insertion to 1.54 to 1.62 ns, so the buffer is only added
 after the tree. In outline-1 every port already drove its own root, and the
 own clock check read 129 ps of skew, 1.371 ns of insertion and SRAM clocks
-0.136 ns ahead of their capture flops.
+0.136 ns ahead of their capture flops. A port with more than eight loads first
+has them split by position into groups of at most eight, each behind a branch
+buffer, so that its root stays within the fanout limit.
+
+From release 1.1, 62 clock gates stand in front of 3,745 of the 5,080 clk_core
+flops, and a gated flop's clock passes one more cell and the gate's own branch.
+The tree builder balances on placement estimates, which read those branches
+faster than routing made them, most of all where a weak cell drove a long
+wire. With the builder's own choice of cells the gated flops came last and the
+own clock check read 181 ps of skew and 1.492 ns of insertion (run tree-1 in
+the clock tree record). The tree is therefore built from inv_8, inv_16, buf_8
+and buf_16 only, with buf_4 or buf_8 at the leaves by their load. The strong
+inverters take a level at about half a buffer's delay, and no one- or
+two-drive stage is left behind a gate. In run tree-9 the own clock check read
+109 ps of skew and 1.302 ns of insertion, with the SRAM clocks at least
+0.127 ns ahead of their capture flops. The clock tree record lists the nine
+trials.
 
 Scan enable
 -----------
@@ -344,8 +375,8 @@ Hold margin
 
 The base revision is held to its own target, which is no negative hold slack
 with 40 ps of uncertainty at the fast corner. Its estimates and sign-off's
-extraction disagree, so the flow repairs with some margin. We measured the
-gaps on three routed layouts of the current outline and on signoff-3.
+extraction disagree, so the flow repairs with some margin. The gaps were
+measured on three routed layouts of the current outline and on signoff-3.
 
 .. list-table::
    :header-rows: 1
@@ -390,6 +421,12 @@ outline-1 the routed extraction read +0.041 ns, so no routed repair was
 needed. In run hold-0.07r (0.07 at global route, routed repair to 40 ps), the
 routed repair took four endpoints from +0.010 ns with 72 buffers, and the
 extraction read +0.083 ns afterwards.
+
+In release 1.1 the routed extraction of run tree-9 read +0.047 ns with no
+routed repair, and sign-off +0.019 ns, at the path metric memories' and the
+sample buffer's A_DIN pins: 28 ps under the extraction. The routed repair
+therefore now takes every endpoint under 60 ps. On the same layout it added
+113 buffers, the extraction read +0.082 ns, and sign-off +0.076 ns.
 
 Power grid
 ----------

@@ -56,3 +56,121 @@ flow keeps 0.08 ns, which meets both aims with 0.61 ns of setup slack left.
 The first row is the only one on the 16-lane netlist. The setup and hold
 figures are sign-off's, with extracted parasitics, over both modes and all
 three corners.
+
+Release 1.1: the tree behind the clock gates
+--------------------------------------------
+
+Release 1.1 puts 62 clock gates in front of 3,745 of the 5,080 clk_core
+flops. With the tree settings above (the tree builder's own choice of cells,
+buf_4 at the leaves), the own clock check read 0.181 ns of skew and 1.492 ns
+of insertion (run tree-1), against 0.150 and 1.5. The gated flops came last:
+the builder balanced the tree on placement estimates that read its branches
+behind the gates faster than routing made them, and those branches ran
+through one- and two-drive stages (a gate, then inv_2, inv_2 and a buf_4
+leaf) on long wires, where estimate and extraction differ most.
+
+Each trial below was taken from the same netlist to GDS. The arrivals are the
+earliest and latest clk_core flop clock pins at the slow corner on the flow's
+own extraction, with the constraints' derate; the own clock check reads
+sign-off's extraction, which put the latest register 0.08 to 0.09 ns later and
+the skew within 0.02 ns of these figures. Utilization is the own outline
+check's (cells and macros over the core, 56% within half a point).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - tree cells; leaves; other
+     - arrivals (ns)
+     - own clock check
+     - utilization
+   * - tree-1
+     - the builder's own; buf_4
+     - 1.215 to 1.397
+     - skew 0.181, insertion 1.492
+     - 56.46%
+   * - tree-2
+     - buf_4, buf_8, buf_16; buf_4
+     - 1.278 to 1.425
+     -
+     - 56.41%
+   * - tree-3
+     - the builder's own without inverters; buf_4
+     - 1.304 to 1.506
+     -
+     - 56.45%
+   * - tree-4
+     - buf_4, buf_8, buf_16; buf_8
+     - 1.261 to 1.391
+     -
+     - 56.71%
+   * - tree-5
+     - tree-4 with the area recovery after global route
+     - 1.260 to 1.401
+     - skew 0.122, insertion 1.482
+     - 56.53%
+   * - tree-6
+     - tree-5, tree built without timing
+     - 1.363 to 1.492
+     -
+     - over 56.5%
+   * - tree-7
+     - tree-5, non-default rules on every level
+     - 1.265 to 1.387
+     -
+     - over 56.5%
+   * - tree-8
+     - inv_8, inv_16, buf_8, buf_16; buf_8; area recovery
+     - 1.142 to 1.241
+     - skew 0.104, insertion 1.328
+     - 56.49%
+   * - tree-9
+     - inv_8, inv_16, buf_8, buf_16; buf_4 or buf_8 by load; area recovery
+     - 1.091 to 1.211
+     - skew 0.109, insertion 1.302
+     - 56.33%
+
+Strong inverters take a level at about half a buffer's delay, and without the
+one- and two-drive cells no weak stage is left behind a gate, so tree-8 and
+tree-9 clock the latest register 0.16 to 0.19 ns earlier than tree-1 to
+tree-7. The flow keeps tree-9. Two trials with commands of the layout tool's
+own (a rebalancing of the routed tree, and estimates made from the extraction
+rules before the tree is built) did not help, and are described in the tools
+notes. The trials ran at four threads, and the flow's own run of tree-9 at
+eight threads gave the same arrivals to the picosecond.
+
+The area recovery after global route (physical plan, Area and outline) came
+from the same trials: with buf_8 at every leaf the tree has about 5,000 um2
+more than tree-1, which the 56.5% ceiling of the outline does not leave room
+for. Trials of the recovery itself:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - setting
+     - cells before and after (um2)
+     - setup slack at global route, routed (ns)
+   * - area-1
+     - 0.4 ns kept, pins and logic left as they are
+     - 669,060 to 664,843
+     - 0.551, 0.535
+   * - area-2
+     - 0.3 ns kept
+     - 669,060 to 664,745
+     - 0.475, 0.386
+   * - area-3
+     - 0.4 ns kept, logic rebuilt as well
+     - 669,060 to 664,294
+     - 0.516, 0.504
+   * - area-4
+     - 0.3 ns kept, logic rebuilt as well
+     - 669,060 to 664,470
+     - 0.467, 0.452
+
+A lower margin bought almost no area, and rebuilding logic would make the
+equivalence proofs slower for 550 um2, so the flow keeps 0.4 ns and the logic
+as synthesized. Also tried, on tree-8: a hold margin of 0.03 ns in place of
+0.04 at global route (area-5, more cells than with 0.04, 56.56%), and the
+synthesis at high effort (area-6, 2,380 um2 less synthesized area, but its
+tree spread the registers from 1.154 to 1.317 ns); neither was kept.
