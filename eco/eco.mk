@@ -36,9 +36,15 @@ eco_record_eco60 := signoff/$(TOP)_eco.toml -D build=$(BUILD) --only slack,elect
 eco_record_eco40 := signoff/$(TOP).toml -D layout=eco --only slack,electrical
 
 .PHONY: eco-record eco-equivalence
+# base60 is the base layout at the ECO's limits, the state that the ECO repairs:
+# from release 1.1 some of its transitions are over 0.9 ns, so its run may end in
+# SIGNOFF FAIL, and the record reads its figures all the same. Any other end of
+# that run, and a failure of the other three, stops the record.
 $(ECO_RECORD)/%/report.json:
 	mkdir -p $(ECO_RECORD)
-	signoff run $(eco_record_$*) --out $(ECO_RECORD)/$* > $(ECO_RECORD)/$*.log 2>&1 || (cat $(ECO_RECORD)/$*.log; exit 1)
+	signoff run $(eco_record_$*) --out $(ECO_RECORD)/$* > $(ECO_RECORD)/$*.log 2>&1 \
+	  || { [ "$*" = base60 ] && grep -q '^SIGNOFF FAIL' $(ECO_RECORD)/$*.log && [ -f $@ ]; } \
+	  || (cat $(ECO_RECORD)/$*.log; exit 1)
 	tail -3 $(ECO_RECORD)/$*.log
 
 # Every hold endpoint of the base layout under 60 ps, on sign-off's fast parasitics,
