@@ -52,6 +52,8 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_enable_tree.tcl
 export PLACE_DENSITY = 0.62
+# input port buffers at their pins, before detailed placement
+export POST_RESIZE_TCL = $(FLOW_DIR)/port_buffers.tcl
 export SKIP_REPORT_METRICS = 1
 
 # clock tree: the kit's fanout limit of eight binds the leaves
