@@ -216,9 +216,10 @@ utilization passes 56.5%. The clock tree that release 1.1 needs (section
 Clocks) has about 5,000 um² more than the builder's own, so the flow gives
 area back after global route: cells off the critical paths are sized down and
 buffers that no limit needs come out, down to 0.4 ns of setup slack on the
-global route's estimate. That took 4,128 um² off in run tree-9, and sign-off
-read 0.477 ns of setup slack on the routed block, which is the margin kept
-for the ECO revision and later changes (the ECO's hold buffers moved setup by
+global route's estimate. That took 4,128 um² off in run tree-9 and 2,921 um²
+on the release layout, where sign-off read 0.547 ns of setup slack (signoff-7,
+56.37% utilization), which is the margin kept for the ECO revision and later
+changes (the ECO's hold buffers moved setup by
 nothing measurable in release 1.0.1). The clock tree record lists the trials
 of this step and of the other area measures that were tried.
 
@@ -270,6 +271,18 @@ Pins are on the west edge for samples, on the east edge for the timing-load
 bus and status, and on the south edge for the register port, clocks, resets
 and scan.
 
+Each input port's buffer stands at its pin. Placement puts such a buffer near
+the port's loads, and on release 1.1's first layout scan_in[1]'s buffer stood
+1,122 um from its pin. A timing model takes the wire of a port's net as pin
+capacitance alone, so the model then read hold at that port 27.8 ps better
+than flat timing, over the 20 ps that the models are held to (run
+model-check-3). From release 1.1 the flow moves every input buffer that stands
+more than 30 um from its pin to the pin, after placement's repair and before
+detailed placement, and the long wire then lies behind the buffer, where
+repair sizes its driver. 32 buffers moved, the port nets became 18 to 34 um
+long, and the model check passed every figure within 8.5 ps (run
+model-check-4).
+
 Clocks
 ------
 
@@ -306,13 +319,15 @@ and buf_16 only, with buf_4 or buf_8 at the leaves by their load. The strong
 inverters take a level at about half a buffer's delay, and no one- or
 two-drive stage is left behind a gate. In run tree-9 the own clock check read
 109 ps of skew and 1.302 ns of insertion, with the SRAM clocks at least
-0.127 ns ahead of their capture flops. The clock tree record lists the nine
-trials.
+0.127 ns ahead of their capture flops. On the release layout (signoff-7),
+whose placement the input port buffers changed a little, it read 123 ps and
+1.422 ns, with the SRAM clocks at least 0.123 ns ahead. The clock tree record
+lists the nine trials.
 
 Scan enable
 -----------
 
-scan_en switches 5,491 scan flops and the test enables of 47 clock gates
+scan_en switches 5,493 scan flops and the test enables of 62 clock gates
 between their functional and scan inputs. It is held low in functional use.
 In the shift mode it is not held, because the tester switches it between the
 shift and capture cycles. It is timed there as an input with the shift port
@@ -332,6 +347,16 @@ crossings. Without that bound, clk_smp and clk_reg, which have none of their
 own, were timed on their nearest edges and repair after the tree missed
 setup by 2.3 ns at the clk_reg scan enables.
 
+From release 1.1 the flow builds scan_en's tree itself on the final global
+placement, in place of placement's own buffering of it as one more
+high-fanout net, which had strung 1,036 buffers in 20 levels. The enables are
+split by recursive bisection across the longer side into groups of at most
+eight, each group gets one buffer at its middle, and the same is done level
+by level up to one buffer at the port. Leaves are buf_2 where the placement
+estimate keeps their slew under 0.3 ns, larger where it does not. The tree is
+held against repair until the routed hold repair (the scan enable record,
+Release 1.1).
+
 The own scan enable check (``own-scan-enable``) walks the tree from the port
 on sign-off's parasitics in the shift mode. Insertion counts from the output
 of the port's buffer.
@@ -339,36 +364,39 @@ of the port's buffer.
 .. list-table::
    :header-rows: 1
 
-   * - figure, run signoff-5
+   * - figure, run signoff-7
      - regen_sync, slow
      - regen_sync, fast
      - regen_sync_eco, slow
      - regen_sync_eco, fast
    * - buffers, levels, widest net
-     - 1,036, 20, 8
-     - 1,036, 20, 8
-     - 1,036, 20, 8
-     - 1,036, 20, 8
+     - 798, 7, 8
+     - 798, 7, 8
+     - 798, 7, 8
+     - 798, 7, 8
    * - insertion (ns)
-     - 0.253 to 3.779
-     - 0.119 to 1.539
-     - 0.253 to 3.779
-     - 0.119 to 1.539
+     - 1.297 to 2.048
+     - 0.521 to 0.786
+     - 1.297 to 2.048
+     - 0.521 to 0.786
    * - worst transition (ns)
-     - 0.423
-     - 0.173
-     - 0.423
-     - 0.173
+     - 0.509
+     - 0.189
+     - 0.509
+     - 0.189
    * - setup slack (ns)
-     - 25.122
-     - 27.922
-     - 25.122
-     - 27.922
+     - 26.209
+     - 28.424
+     - 26.209
+     - 28.424
    * - hold slack (ns)
-     - 0.508
-     - 0.192
-     - 0.488
-     - 0.172
+     - 1.538
+     - 0.582
+     - 1.518
+     - 0.562
+
+Release 1.0.1's tree (signoff-5) reached its enables from 0.253 to 3.779 ns at
+the slow corner, with 0.192 ns of hold slack at the fast one.
 
 Hold margin
 -----------
@@ -468,10 +496,10 @@ The logic between the registers drew only 0.37 mW and the eleven SRAMs
 Of the 5,491 registers, 2,764 were clocked on every clk_core edge, and nearly
 all of them held their value in more than 99% of the cycles. The 47 clock gates
 of release 1.0.1 covered the correlator lanes, open in about 11% of the cycles,
-and the decoder's datapaths, which the workload never opens. So the measures follow the registers that
-are clocked every cycle but hold. We estimated each one's saving as the power
-that the table gives its registers and their clock branches, less the gates
-that it adds.
+and the decoder's datapaths, which the workload never opens. So the measures
+follow the registers that are clocked every cycle but hold. Each one's saving
+was estimated as the power that the table gives its registers and their clock
+branches, less the gates that it adds.
 
 .. list-table:: Measures and their savings
    :header-rows: 1
@@ -483,7 +511,7 @@ that it adds.
    * - synthesis turns plain enables (no reset) into gates, 80 gates
      - 368
      - about 2.5 (368 x 7 uW)
-     - 1.51 (power-1, same RTL)
+     - 1.51 (power-1, same RTL); not kept
    * - RTL gates on the held banks of msg_check, acq_ctrl, peak_sort,
        finger_ctrl, reg_file and tl_loader, 15 gates
      - 1,431
@@ -499,16 +527,30 @@ front of registers with an asynchronous reset also open while the reset is
 held. That changes nothing in silicon, but the bench holds the core reset low
 from power-up, and a simulator resets such a register only on an edge.
 
+The gates from synthesis were taken out again. The tree builder placed their
+80 small branches at the leaf level, the registers behind them came last, and
+clk_core's insertion rose to 1.735 ns and its skew to 185 ps. The RTL gates
+alone meet the goal with room to spare, so the 1.5 mW was not worth a tree
+that misses its targets.
+
 Three candidates were judged from the table and not taken. The SRAM enables
 are already asserted only for real accesses (the sample buffer reads in 3% of
 the cycles and writes in 0.3%). Note that sign-off's figure for the SRAMs is
 low, because its power analysis treats each enable as independent of the
 others and so multiplies the duties of A_MEN and A_REN; at 36 pJ a read, the
 sample buffer's reads alone come to about 0.5 mW. Cell sizing can recover
-little, because all logic draws 0.37 mW. The clock tree's leaf level is set by
-the fanout limit of eight, and the branches behind a shut gate draw nothing, so
-the tree's cost now follows the gates.
+little power, because all logic draws 0.37 mW; the sizing that the flow does
+after global route is there for the outline's area (section Area and outline).
+The clock tree's leaf level is set by the fanout limit of eight, and the
+branches behind a shut gate draw nothing, so the tree's cost now follows the
+gates.
 
-With both measures the block draws about 10.8 mW (power-3, trial layout), half of
-release 1.0.1, and 74.9% of the registers sit behind one of 142 gates. The
-release figures are in the release note.
+The clock tree of release 1.1 (section Clocks) is built from stronger cells
+than the builder's own choice, which costs clock power. Trial power-3, with
+the builder's own cells and the synthesis gates as well (142 gates), drew
+10.82 mW; the flow as committed, with the RTL gates alone and the new tree
+(signoff-7), draws 12.52 mW. Of that,
+the clock network draws 4.48 mW and the registers 7.63 mW, against 6.44 and
+14.72 mW in release 1.0.1, and 3,745 of the 5,493 registers (68.2%) sit behind
+one of 62 gates. The release figures are in the power record and the release
+note.

@@ -399,6 +399,48 @@ The survivors that remain:
 Mutants 21, 23 and 27 change no output, but the proof did not finish within
 its time on the whole design.
 
+Release 1.1
+~~~~~~~~~~~
+
+Release 1.1's clock gates moved the draw. The sign-off mutants check of the
+whole run signoff-7 caught 26 of the 30 (86.7%, the bar is 85%) and 19 of the
+20 in control logic (95%, the bar is 70%), with three and two more proved
+equivalent. By the design's own bench alone, which is what binds at a release,
+it caught 23 of 30 (76.7%) and 19 of 20, so the release runs fail the mutants
+check. The locked bench cannot take a new test, and neither the design nor the
+draw is changed to remove a survivor, so this stays open.
+
+.. list-table:: Caught only by a bench beside the locked one
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - caught by
+   * - 0
+     - ``shown`` stuck at 1 in the loader's chip-phase step, so the bus's
+       chip phase moves during the catch-up before the first load
+     - the directed bench's fading case, which checks the timing-load bus at
+       0 in every cycle before its first load
+   * - 1
+     - bit 1 of the finger index stuck at 0 in finger_ctrl's burst chip
+     - ``test=fading,abort=load`` of the directed runs (a second bench entry
+       of the same testbench, which does not count at a release)
+   * - 28
+     - peak_sort's list without its reset
+     - the directed bench's register check after power-up
+
+None of the sign-off runs of the locked bench, which alone count at a
+release, failed on these three. Why the locked bench caught release 1.0.1's
+draw and not these places was not analysed further.
+
+The survivors of the whole run are 18, 21, 23 and 27 in the first draw and
+100 in control logic. Mutants 21, 23 and 27 are those of release 1.0.1 above.
+Mutant 18 holds u_sv0's read data register open in every cycle
+(``read_q`` stuck at 1); it is new in the draw and has not been analysed, so
+it stands as a listed survivor. Mutant 100 inverts the FIFO's ``!empty`` term
+in the read data's load, the change of control survivor 99 of release 1.0.1
+above.
+
 Checks seen to fail
 -------------------
 

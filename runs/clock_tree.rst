@@ -174,3 +174,11 @@ as synthesized. Also tried, on tree-8: a hold margin of 0.03 ns in place of
 0.04 at global route (area-5, more cells than with 0.04, 56.56%), and the
 synthesis at high effort (area-6, 2,380 um2 less synthesized area, but its
 tree spread the registers from 1.154 to 1.317 ns); neither was kept.
+
+The input port buffers that release 1.1 then moved to their pins (physical
+plan, Floorplan) changed the placement a little, and with it the tree: on the
+release layout (signoff-7) the own clock check reads 123 ps of skew and
+1.422 ns of insertion with the same settings, against 109 ps and 1.302 ns on
+tree-9. The builder's result moves by that much with small changes of the
+placement, so the release keeps 27 ps of skew and 78 ps of insertion in hand,
+not the margins of tree-9.

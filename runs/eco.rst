@@ -32,6 +32,72 @@ below:
      - eco-3
      - base
 
+Release 1.1 layouts
+-------------------
+
+Release 1.1 rebuilt the base layout with clock gates, a new clock tree, the
+area recovery after global route and input port buffers at their pins, and
+the ECO script now reads each net's slew on the routed extraction as well as
+on its estimate. ``make eco-record`` on the build of the whole run signoff-7
+(clean checkout of commit 30439b2) gave the figures below, from its four
+sign-off runs (run eco-record-4).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, signoff-7 build
+     - base
+     - ECO
+   * - hold slack, fast corner, 40 ps (ns)
+     - +0.074 (base40)
+     - +0.074 (eco40)
+   * - hold slack, fast corner, 60 ps (ns)
+     - +0.054 (base60)
+     - +0.054 (eco60)
+   * - setup slack, 250 ps (ns)
+     - +0.547 (base40)
+     - +0.547 (eco60)
+   * - worst transition, slow corner, 0.9 ns limit (ns)
+     - 0.946 at ``_51760_/D``, 10 pins over (base60)
+     - 0.796 at ``rebuffer5405/A``, none over (eco60)
+   * - hold buffers
+     - 378, 0.54% of cell area
+     - 388, 0.55%
+   * - free rows in channels A to D
+     - 63.9, 57.4, 64.2, 68.8%
+     - 63.8, 57.4, 64.0, 68.8%
+   * - cells added, resized, moved, removed
+     -
+     - 18, 13, 2, 0 (0.08% of 38,327)
+
+The area recovery sizes cells down to 0.4 ns of setup slack, so the base now
+has 10 pins over the ECO's 0.9 ns transition limit (worst 0.946 ns); the base
+run at the ECO's limits (base60) fails its electrical check for them, and the
+record reads that run's figures all the same. The ECO repairs them: none is
+over the limit in eco60. Hold at 60 ps is met on both layouts, and its worst
+endpoint is the scan input of chain 8 at the clk_smp reset synchronizer's
+first flop (+0.054 ns), which the ECO's own extraction read above its 50 ps
+aim. Setup is unchanged by the ECO. The [frozen] check found no change to the
+clock tree, pins, ports, outline, logic or the supply layers.
+
+Transition margin
+~~~~~~~~~~~~~~~~~
+
+In release 1.0.1 the ECO's worst transition stood at 0.895 ns, 5 ps under
+the limit, on a net that the ECO's global-route estimate read under its aim.
+The ECO now reads each net's slew both on that estimate and on the routed
+extraction of its own session, and repairs every net over 0.72 ns by either
+reading. The gap between the two readings was measured on each net before the
+repair: at most 0.193 ns in a trial on an earlier base of this release, 0.262
+and 0.268 ns on the bases of signoff-6 and signoff-7 (net5380 in signoff-7).
+Drivers of nets that the extraction read over the aim are then strengthened
+until their estimate plus their own gap is under 0.72 ns, and they are held
+through the hold repair, which had sized one of them back in a trial
+(net10406, where sign-off then read 0.916 ns). Sign-off's extraction read that
+net 0.12 ns, or 15%, above the session's own extraction. The aim of 0.72 ns is
+20% under the limit, which covers both gaps measured here; on signoff-7 the
+worst transition is 0.796 ns, 0.104 ns under the limit.
+
 Release 1.0.1 layouts
 ---------------------
 

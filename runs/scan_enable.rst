@@ -80,3 +80,60 @@ fails on any figure that the timer leaves undefined. It failed as it should on
 outline-1 with the functional constraints, where scan_en is held::
 
     scan_enable: FAIL no arrival_max_rise at input5157/X
+
+Release 1.1: a designed tree
+----------------------------
+
+The tree of release 1.0.1 was what timing-driven placement and repair made of
+scan_en as one more high-fanout net: 1,036 buffers in 20 levels, with
+insertion from 0.253 to 3.779 ns at the slow corner (signoff-5). Fanout 8
+alone needs about 790 buffers in 5 levels for 5,555 enables. From release 1.1
+the flow builds the tree itself on the final global placement
+(``flow/scan_enable_tree.tcl``): placement's own buffers on scan_en are taken
+out, the enables are split by recursive bisection across the longer side
+into groups of at most eight, each group gets one buffer at its middle, and
+the same is done level by level up to one buffer at the port. Leaves are
+buf_2 where the placement estimate keeps their slew under 0.3 ns, larger
+where it does not (routing added about 0.2 ns to that estimate in the
+trials). The tree is held against repair until the routed hold repair, which
+may then pad an enable's net.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (own scan enable check, sign-off's parasitics)
+     - signoff-5 (release 1.0.1), slow
+     - signoff-5, fast
+     - signoff-7 (release 1.1), slow
+     - signoff-7, fast
+   * - enables, buffers, levels, widest net
+     - 5,538, 1,036, 20, 8
+     - 5,538, 1,036, 20, 8
+     - 5,555, 798, 7, 8
+     - 5,555, 798, 7, 8
+   * - insertion (ns)
+     - 0.253 to 3.779
+     - 0.119 to 1.539
+     - 1.297 to 2.048
+     - 0.521 to 0.786
+   * - worst transition (ns)
+     - 0.423
+     - 0.173
+     - 0.509
+     - 0.189
+   * - setup slack (ns)
+     - 25.122
+     - 27.922
+     - 26.209
+     - 28.424
+   * - hold slack (ns)
+     - 0.508
+     - 0.192
+     - 1.538
+     - 0.582
+
+The release 1.1 figures are those of the whole run signoff-7. The spread of
+insertion fell from 3.5 ns to 0.75 ns at the slow corner, and hold at the
+enables has more than a nanosecond at the slow corner and 0.58 ns at the fast
+one, since no enable is now reached through a short branch. The tree's 798 cells take
+7,914 um² of the layout's cell area.
