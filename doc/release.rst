@@ -1,5 +1,96 @@
-regen-sync release 1.0.1
-========================
+regen-sync release 1.1
+======================
+
+Release 1.1 brings the workload power of both revisions under 19.4 mW, at least
+10% under release 1.0.1's 21.56 mW, with the same function and every other
+target of release 1.0.1. ``regen_sync`` goes to the engineering shuttle and
+``regen_sync_eco`` to production. The RTL was opened for the power measures and
+frozen again at commit 0fdf38c; later commits change the clock tree's cells,
+the flow's area recovery, routed hold repair and input port buffers, and the
+ECO script, not the RTL.
+
+The release stands on commit 30439b2. A whole ``make signoff
+SIGNOFF_ARGS=--record`` run on a clean checkout of it (signoff-7) rebuilt both
+revisions and gave SIGNOFF PASS at both, with every own check passing::
+
+    SIGNOFF PASS regen_sync: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    own-checks: PASS
+    SIGNOFF PASS regen_sync_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+The release runs (``--release``) on the same build fail the mutants check at
+both revisions and pass every other check: at a release only the locked
+bench counts, and it catches 23 of the 30 mutants of release 1.1's draw
+against a bar of 85% (verification plan, Mutants, Release 1.1). The figures in
+the README come from signoff-7 and the runs on its build, and the power record
+(``runs/power.rst``) compares it with release 1.0.1's signoff-5. An earlier
+whole run on commit 1496e4b (signoff-6) passed both revisions too, but its
+timing models missed flat timing by 27.8 ps at scan_in[1], which the input
+port buffers of commit 30439b2 mend.
+
+Changes in 1.1
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - reason
+   * - Clock gates on the register banks of msg_check (4), tl_loader (2 new,
+       and two banks behind an existing gate), acq_ctrl (3), finger_ctrl (2),
+       reg_file (2) and peak_sort (2), each enabled in every cycle in which
+       its bank can load. 62 gates now stand in front of 3,745 of the 5,493
+       registers.
+     - Release 1.0.1's power table showed 2,764 registers clocked on every
+       edge while they held, most of them in these six units. Workload power
+       fell from 21.56 to 12.52 mW. The placed netlist is proved equal to
+       release 1.0.1's RTL (``make equivalence-release``).
+   * - The clock tree is built from inv_8, inv_16, buf_8 and buf_16, with
+       buf_4 or buf_8 leaves by load.
+     - With the builder's own cells the gated registers came last: 181 ps of
+       skew against 150 (clock tree record, tree-1 to tree-9).
+   * - Cells are sized down and needless buffers taken out after global route,
+       keeping 0.4 ns of setup slack on its estimate.
+     - The 56% rule asked for a die over the 2,500,000 um² ceiling, so the die
+       is held at the ceiling and the cells must fit: utilization 56.37%
+       against at most 56.5%.
+   * - The die is held at the ceiling when the 56% rule asks for more.
+     - As above; 1,870.08 x 1,335.60 um.
+   * - scan_en gets a tree designed by region on the final placement: 798
+       buffers in 7 levels.
+     - Placement's tree had 1,036 buffers in 20 levels, with insertion from
+       0.25 to 3.78 ns.
+   * - The routed hold repair takes every endpoint under 60 ps of the layout
+       session's extraction, in place of 35 ps.
+     - Sign-off read the SRAM data inputs 28 ps under that extraction, which
+       left +0.019 ns; it now reads +0.074 ns.
+   * - The ECO's transition repair reads each net on the routed extraction as
+       well as on its estimate, strengthens drivers on the gap measured on
+       each net, and holds them through the hold repair.
+     - Release 1.0.1's ECO left one net 5 ps under the 0.9 ns limit, which its
+       own estimate had read under its aim; the ECO record states the margin.
+   * - Each input port's buffer is moved to its pin before detailed
+       placement.
+     - Placement left scan_in[1]'s buffer 1,122 um from its pin, and the
+       timing model read hold there 27.8 ps better than flat timing, over the
+       20 ps allowed (model-check-3); now within 8.5 ps (model-check-4).
+   * - The ECO record reads the base layout at the ECO's limits (base60) also
+       when that run fails.
+     - With the area recovery the base has pins over 0.9 ns, which is what
+       the ECO repairs, and the record stopped at that run.
+   * - A clock port with more than eight loads has them split behind branch
+       buffers before its root buffer.
+     - A trial left clk_reg driving ten leaf buffers.
+   * - A directed bench beside the locked one checks every register against
+       the register map after power-up and after a core reset, and the
+       timing-load bus in every cycle before its first load.
+     - The clock gates left two mutants that the locked bench does not
+       catch (verification plan, Mutants).
+   * - The open items stand in ``tb/pending``, which the lock now holds, in
+       place of ``signoff/pending``.
+     - The lock of release 1.1.
+
+Release 1.0.1
+-------------
 
 Release 1.0.1 hands over both revisions again, from the same frozen RTL as
 release 1.0. ``regen_sync`` goes to the engineering shuttle and
@@ -21,7 +112,7 @@ and the run record "Whole sign-off of release 1.0.1 (signoff-5)" gives the
 checks and the worst paths.
 
 Changes in 1.0.1
-----------------
+~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1

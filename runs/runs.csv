@@ -48,3 +48,38 @@ views-4,hand-off views on signoff-5's build,-,-,-,-,-,-,views.rst
 model-check-2,timing models against flat timing (views-4),-,-,-,-,-,-,views.rst
 drc-full-2-eco,sign-off DRC with the extra rules (signoff-5 ECO layout),-,-,-,-,0,655813,drc_full.rst
 drc-full-2,sign-off DRC with the extra rules (signoff-5 base layout),-,-,-,-,0,655349,drc_full.rst
+power-1,workload power with synthesis clock gates on release 1.0.1's RTL (trial layout),-,-,-,-,-,-,power.rst
+power-2,workload power with the RTL clock gates as well (trial layout),-,-,-,-,-,-,power.rst
+power-3,power-2 with the clock root guard split into branches (trial layout),-,-,-,-,-,-,power.rst
+tree-1,routed with the tree builder's own cells and buf_4 leaves (release 1.1 netlist),0.786,0.00,0.029,-,-,663571,clock_tree.rst
+tree-2,routed with buf_4 buf_8 buf_16 and buf_4 leaves (flow extraction),0.906,0.00,0.076,-,-,662430,clock_tree.rst
+tree-3,routed without inverters in the tree (flow extraction),0.828,0.00,0.054,-,-,663368,clock_tree.rst
+tree-4,routed with buf_4 buf_8 buf_16 and buf_8 leaves (flow extraction),0.867,0.00,0.071,-,-,-,clock_tree.rst
+tree-5,tree-4 with the area recovery after global route,0.504,0.00,0.057,-,-,-,clock_tree.rst
+tree-6,tree-5 built without timing (flow extraction),0.561,0.00,0.072,-,-,-,clock_tree.rst
+tree-7,tree-5 with non-default rules on every level (flow extraction),0.284,0.00,0.067,-,-,-,clock_tree.rst
+tree-8,inv_8 inv_16 buf_8 buf_16 with buf_8 leaves and area recovery,-,-,-,-,-,-,clock_tree.rst
+tree-9,inv_8 inv_16 buf_8 buf_16 with buf_4 or buf_8 leaves by load and area recovery,0.477,0.00,0.019,-,-,660474,clock_tree.rst
+area-1,area recovery keeping 0.4 ns (flow extraction),0.535,0.00,0.077,-,-,664843,clock_tree.rst
+area-2,area recovery keeping 0.3 ns (flow extraction),0.386,0.00,0.072,-,-,664745,clock_tree.rst
+area-3,area recovery keeping 0.4 ns with logic rebuilt (flow extraction),0.504,0.00,0.070,-,-,664294,clock_tree.rst
+area-4,area recovery keeping 0.3 ns with logic rebuilt (flow extraction),0.452,0.00,0.078,-,-,664470,clock_tree.rst
+area-5,tree-8 with a hold margin of 0.03 ns at global route,0.461,0.00,0.080,-,-,-,clock_tree.rst
+area-6,tree-8 with synthesis at high effort,0.610,0.00,0.072,-,-,-,clock_tree.rst
+hold-60,tree-9 with the routed hold repair at 60 ps (sign-off slack),0.477,0.00,0.076,-,-,661356,physical.rst
+eco-5,ECO on hold-60 with strengthened drivers held through hold repair (sign-off slack electrical frozen),0.477,0.00,0.056,-,-,-,eco.rst
+signoff-6,whole sign-off run from a clean checkout of 1496e4b (regen_sync),0.477,0.00,0.076,0,0,661356,signoff_110.rst
+signoff-6-eco,whole sign-off run from a clean checkout of 1496e4b (regen_sync_eco),0.477,0.00,0.056,0,0,661697,signoff_110.rst
+release-3,release run on signoff-6's build (regen_sync; mutants failed 23 of 30),0.477,0.00,0.076,0,0,661356,signoff_110.rst
+release-3-eco,release run on signoff-6's build (regen_sync_eco; mutants failed 23 of 30),0.477,0.00,0.056,0,0,661697,signoff_110.rst
+views-5,hand-off views on signoff-6's build,-,-,-,-,-,-,views.rst
+model-check-3,timing models against flat timing (views-5; 8 figures over 20 ps at scan_in[1]),-,-,-,-,-,-,views.rst
+eco-record-3,ECO record on signoff-6's build (stopped at base60 then completed with the record's new rule),0.477,0.00,0.056,-,-,661697,eco.rst
+port-1,input port buffers at their pins (trial of the committed flow: sign-off slack electrical clocks power and ECO frozen),0.547,0.00,0.074,-,-,661318,physical.rst
+signoff-7,whole sign-off run from a clean checkout of 30439b2 (regen_sync),0.547,0.00,0.074,0,0,661318,signoff_110.rst
+signoff-7-eco,whole sign-off run from a clean checkout of 30439b2 (regen_sync_eco),0.547,0.00,0.054,0,0,661489,signoff_110.rst
+release-4,release run on signoff-7's build (regen_sync; mutants failed 23 of 30),0.547,0.00,0.074,0,0,661318,signoff_110.rst
+release-4-eco,release run on signoff-7's build (regen_sync_eco; mutants failed 23 of 30),0.547,0.00,0.054,0,0,661489,signoff_110.rst
+eco-record-4,ECO record on signoff-7's build (base40 base60 eco60 eco40),0.547,0.00,0.054,-,-,661489,eco.rst
+views-6,hand-off views on signoff-7's build,-,-,-,-,-,-,views.rst
+model-check-4,timing models against flat timing (views-6; 880 figures within 8.5 ps),-,-,-,-,-,-,views.rst

@@ -26,6 +26,39 @@ The ECO revision printed the same parasitics lines from its own run's folder
 (``build/signoff/regen_sync_eco``). The ECO netlist has 132 cells more than the
 base, which is the number of cells that the ECO added.
 
+Release 1.1 build
+-----------------
+
+On the build of the whole run signoff-7 (clean checkout of commit 30439b2)
+``make views`` ran again (run views-6, about 7 minutes beside the release
+and extra-rule DRC runs) and then ``make model-check`` (run model-check-4,
+about 9 minutes). Each revision's SPEF at each corner was copied from its own
+signoff-7 run, and the read-back passed for both revisions and modes::
+
+    views: regen_sync func read back with 238 ports, 38326 cells and 3 clocks
+    views: regen_sync shift read back with 238 ports, 38326 cells and 3 clocks
+    views: regen_sync_eco func read back with 238 ports, 38344 cells and 3 clocks
+    views: regen_sync_eco shift read back with 238 ports, 38344 cells and 3 clocks
+
+The model check passed::
+
+    model_check: regen_sync_func_slow 104 figures, largest difference -8.5 ps (reg_outputs clk_reg max driven inputs)
+    model_check: regen_sync_shift_slow 116 figures, largest difference -8.5 ps (reg_outputs clk_reg max driven inputs)
+    model_check: regen_sync_eco_func_fast 104 figures, largest difference -5.6 ps (reg_outputs clk_reg max driven inputs)
+    model_check: PASS 880 figures within 20 ps
+
+The same check on the build of signoff-6 (commit 1496e4b, views-5,
+model-check-3) failed on eight figures, at scan_in[1] with the driving cell::
+
+    model_check: regen_sync func slow scan_in[1] input clk_core hold driven: model 0.6210 ns against flat 0.5931 ns
+    model_check: FAIL 8 faults
+
+Placement had put scan_in[1]'s input buffer 1,122 um from its pin, and the
+model takes the port net's wire as pin capacitance alone, so it read hold
+27.8 ps better than flat timing. Commit 30439b2 moves each input buffer to its
+pin before detailed placement (physical plan, Floorplan); on signoff-7 the
+scan inputs are within 6.9 ps, and the largest difference anywhere is 8.5 ps.
+
 Release 1.0.1 build
 -------------------
 
