@@ -212,9 +212,10 @@ asked for a die of 2,511,820 um², over the ceiling of 2,500,000 um². The
 outline script then takes rows off the core, keeping 1.4:1, until the die
 fits: 1,870.08 x 1,335.60 um (2,497,678 um²) around a core of 2,426,466 um².
 With that core the routed cells may take at most about 664,500 um² before the
-utilization passes 56.5%. The clock tree that release 1.1 needs (section
-Clocks) has about 5,000 um² more than the builder's own, so the flow gives
-area back after global route: cells off the critical paths are sized down and
+utilization passes 56.5%. The clock trees that met the skew and insertion
+targets in the trials (section Clocks) had 1,400 to 5,300 um² more cells than
+the builder's own, and even before them the cells stood at 56.46%, so the
+flow gives area back after global route: cells off the critical paths are sized down and
 buffers that no limit needs come out, down to 0.4 ns of setup slack on the
 global route's estimate. That took 4,128 um² off in run tree-9 and 2,921 um²
 on the release layout, where sign-off read 0.547 ns of setup slack (signoff-7,
@@ -454,7 +455,9 @@ In release 1.1 the routed extraction of run tree-9 read +0.047 ns with no
 routed repair, and sign-off +0.019 ns, at the path metric memories' and the
 sample buffer's A_DIN pins: 28 ps under the extraction. The routed repair
 therefore now takes every endpoint under 60 ps. On the same layout it added
-113 buffers, the extraction read +0.082 ns, and sign-off +0.076 ns.
+113 buffers, the extraction read +0.082 ns, and sign-off +0.076 ns. On the
+release layout (signoff-7) the routed extraction read +0.036 ns before the
+repair, which added 79 buffers, and sign-off read +0.074 ns.
 
 Power grid
 ----------

@@ -17,6 +17,11 @@ revisions and gave SIGNOFF PASS at both, with every own check passing::
     own-checks: PASS
     SIGNOFF PASS regen_sync_eco: 30 passed; not applicable: rebuilt, levels, faults, record
 
+Sign-off's DRC with the kit's extra rules found no marker on either layout
+(drc-full-4 and drc-full-4-eco), ``make views`` built and read back every view
+of both revisions (views-6), and ``make model-check`` found every timing model
+within 8.5 ps of flat timing (model-check-4).
+
 The release runs (``--release``) on the same build fail the mutants check at
 both revisions and pass every other check: at a release only the locked
 bench counts, and it catches 23 of the 30 mutants of release 1.1's draw

@@ -89,3 +89,38 @@ no marker::
 No rule fired, so nothing was changed in the flow or the ECO script for DRC.
 Density was not checked, because the block carries no metal fill and the
 chip's fill run owns it.
+
+Release 1.1 layouts
+-------------------
+
+``make drc-full`` on the build of the whole run signoff-7 (clean checkout of
+commit 30439b2) ran both revisions side by side, beside the release runs,
+views and ECO record of that build. Both passed with no marker::
+
+    PASS  drc          3 of 3 items passed, 4360 s
+        pass gds/wires: 0 shapes of the database are missing from the GDS
+        pass gds/cells: 0 cells differ between the GDS and the database
+        pass deck: ran 862 KLayout rules; markers in .../build/signoff/drc_full_base/drc
+        note: density was not checked
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - layout
+     - rules
+     - markers
+     - time
+   * - drc-full-4
+     - signoff-7 (regen_sync)
+     - 862
+     - 0
+     - 1 h 13 min
+   * - drc-full-4-eco
+     - signoff-7 (regen_sync_eco)
+     - 862
+     - 0
+     - 1 h 13 min
+
+A run on signoff-6's layouts (drc-full-3) was stopped unfinished when the
+input port buffers changed the layout, and gave no result.

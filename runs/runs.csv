@@ -83,3 +83,5 @@ release-4-eco,release run on signoff-7's build (regen_sync_eco; mutants failed 2
 eco-record-4,ECO record on signoff-7's build (base40 base60 eco60 eco40),0.547,0.00,0.054,-,-,661489,eco.rst
 views-6,hand-off views on signoff-7's build,-,-,-,-,-,-,views.rst
 model-check-4,timing models against flat timing (views-6; 880 figures within 8.5 ps),-,-,-,-,-,-,views.rst
+drc-full-4,sign-off DRC with the extra rules (signoff-7 base layout),-,-,-,-,0,661318,drc_full.rst
+drc-full-4-eco,sign-off DRC with the extra rules (signoff-7 ECO layout),-,-,-,-,0,661489,drc_full.rst

@@ -14,67 +14,69 @@ eleven SRAM macros.
 
 ## Status
 
-Release 1.0.1 stands on commit 6734794. Both revisions are signed off: one
+Release 1.1 stands on commit 30439b2. Both revisions are signed off: one
 `make signoff SIGNOFF_ARGS=--record` run on a clean checkout of that commit
-(run signoff-5) rebuilt every stage from the RTL to GDS, ECO included, and gave
+(run signoff-7) rebuilt every stage from the RTL to GDS, ECO included, and gave
 SIGNOFF PASS at `regen_sync` and at `regen_sync_eco`, with every own check
-passing. The release runs of the sign-off command (`--release`) then passed
-both revisions on the same build, and sign-off's DRC with the kit's extra
-rules passed on both layouts (`make drc-full`). The figures below come from
-those runs (`runs/signoff.csv`, `runs/signoff_101.rst`, `runs/drc_full.rst`).
-Later commits add the views' use of sign-off's parasitics, the model check,
-CI's own sign-off folders, records, documents and pictures, none of which is
-an input of the layout or the sign-off runs. The views (views-4) and the model
-check (model-check-2) ran with them on the same build. The base revision (`regen_sync`) goes to
-the engineering shuttle and the ECO revision (`regen_sync_eco`, 60 ps hold
-uncertainty and 0.9 ns transitions, made by a script on the base's routed
-database) to production. Release 1.0.1 had nothing open. Release 1.1 (in work) adds a
-workload power goal of 19.4 mW at both revisions, open in `tb/pending` until met.
-The RTL of release 1.0.1 was frozen at commit 7841a9f, and `doc/release.rst` lists what changed in
-each release. `doc/integration.rst` is written for the chip team.
+passing. The workload power fell from 21.56 mW (release 1.0.1) to 12.52 mW at
+both revisions, against the goal of at most 19.4 mW. The figures below come from that run and the runs on its build named
+in the table (`runs/signoff.csv`, `runs/signoff_110.rst`, `runs/power.rst`).
+Later commits add records and documents only.
 
-Release 1.0.1 times scan_en in the shift mode as a tester input with the
-shift port budget, so its tree is judged by sign-off and the shift models
-carry its arcs. The hand-off parasitics are sign-off's own extraction, and
-every timing model agrees with flat timing of the same netlist within
-17.6 ps (`make model-check`). The layout tool's warning that the outputs'
-delays might flatter slacks, printed when the clock tree stage read the
-constraints a second time, is gone, and the constraints it kept were shown to
-be those of a single reading (physical plan, Output delays read twice).
+What release 1.1 changed: clock gates on the register banks of six control
+units that held between events (RTL frozen again at commit 0fdf38c, and proved
+equal to release 1.0.1's RTL by `make equivalence-release`), a clock tree of
+strong inverters and buffers, cell area given back after global route so that
+the cells fit the die's ceiling, a designed scan_en tree, a routed hold repair
+at 60 ps, input port buffers at their pins, and an ECO that holds its
+strengthened drivers (`doc/release.rst`). Release 1.0.1 stands on commit
+6734794, from which `make signoff` rebuilds it. The base revision
+(`regen_sync`) goes to the engineering shuttle and the ECO revision
+(`regen_sync_eco`, 60 ps hold uncertainty and 0.9 ns transitions, made by a
+script on the base's routed database) to production. `doc/integration.rst` is
+written for the chip team.
 
-Left open, with their reasons in the documents: the density check, because
-the block carries no metal fill and the chip's fill run owns density; the
-ECO's worst transition, 5 ps under its 0.9 ns limit on a net that the ECO's
-own estimate read under its aim (ECO record); the scan inputs' models, which
-read hold up to 17.6 ps better than flat timing (integration notes); and the
-mutant survivors listed in the verification plan.
+Open:
+
+- The release runs (`--release`), which count the locked bench alone, fail
+  the mutants check at both revisions: that bench catches 23 of the 30 drawn
+  mutants on release 1.1's RTL, against a bar of 85%. The directed bench beside
+  it brings the whole run to 26 of 30, which passes. The locked bench can take
+  no new test, and neither the design nor the draw is changed to remove a
+  survivor (verification plan, Mutants, Release 1.1). Every other check of
+  the release runs passed (29 at `regen_sync`, 30 at `regen_sync_eco`;
+  `runs/signoff_110.rst`).
+- The density check, because the block carries no metal fill and the chip's
+  fill run owns density.
+- The mutant survivors listed in the verification plan (18, 21, 23, 27 and
+  control 100); mutant 18 is new in release 1.1's draw and not analysed.
 
 | target | limit | base (`regen_sync`) | ECO (`regen_sync_eco`) | source |
 |---|---|---|---|---|
-| core clock | 120 MHz (8.333 ns), 250 ps setup uncertainty, 5% OCV | setup slack +0.872 ns | +0.872 ns | sign-off, signoff-5 |
-| hold | 40 ps base, 60 ps ECO, fast corner | +0.064 ns | +0.044 ns | sign-off, signoff-5 |
-| max transition | 1.2 ns base, 0.9 ns ECO | met, worst 0.895 ns | met, worst 0.895 ns | sign-off electrical check, signoff-5 and ECO record |
-| port budgets | samples 40 ns, register port 10.4 ns, bus 3.8 ns, status 3.3 ns; every port 10 ns in shift, scan_en included | met | met | sign-off, signoff-5 |
-| scan_en tree | timed in the shift mode | 1,036 buffers, insertion up to 3.78 ns, hold slack +0.19 ns | hold slack +0.17 ns | own scan enable check, signoff-5 |
-| outline | die at most 2,500,000 um² | 1,869.60 x 1,335.60 um, 2,497,038 um² | same | sign-off goals, signoff-5 |
-| utilization | 56% within half a point | 56.14% | 56.15% | own outline check and sign-off, signoff-5 |
-| aspect | 1.4:1 within 0.5% | die 1.3998 | same | own outline check |
-| size | about 30,000 cells, ceiling 60,000 | 31,967 synthesized cells, 30,421 logic cells | same netlist | sign-off size check |
+| workload power | at most 19.4 mW (release 1.1) | 12.52 mW | 12.52 mW | sign-off, signoff-7 |
+| core clock | 120 MHz (8.333 ns), 250 ps setup uncertainty, 5% OCV | setup slack +0.547 ns | +0.547 ns | sign-off, signoff-7 |
+| hold | 40 ps base, 60 ps ECO, fast corner | +0.074 ns | +0.054 ns | sign-off, signoff-7 |
+| max transition | 1.2 ns base, 0.9 ns ECO | met | met, worst 0.796 ns | sign-off electrical check, signoff-7 and ECO record |
+| port budgets | samples 40 ns, register port 10.4 ns, bus 3.8 ns, status 3.3 ns; every port 10 ns in shift, scan_en included | met | met | sign-off, signoff-7 |
+| scan_en tree | timed in the shift mode | 798 buffers in 7 levels, insertion 1.297 to 2.048 ns, hold slack +0.582 ns (fast) | same tree, hold slack +0.562 ns (fast) | own scan enable check, signoff-7 |
+| outline | die at most 2,500,000 um² | 1,870.08 x 1,335.60 um, 2,497,678 um² | same | sign-off goals, signoff-7 |
+| utilization | 56% within half a point | 56.37% | 56.37% | own outline check and sign-off, signoff-7 |
+| aspect | 1.4:1 within 0.5% | die 1.4002 | same | own outline check |
+| size | about 30,000 cells, ceiling 60,000 | 32,485 synthesized cells | same netlist | sign-off size check |
 | lanes | 12 to 20 | 12 | 12 | bench |
-| search pass | at most 1,030 cycles a group | 22,573 cycles in 22 groups (1,026) | same RTL | bench, signoff-5 |
-| acquisition latency | at most 4,096 core cycles | 2,396 to 2,418 | same RTL | bench, signoff-5 |
-| hold buffers | under 8% of cell area | 0.55% | 0.62% | own check, ECO record |
-| free rows in channels A to D | at least 15% each | 63.6, 56.9, 64.1, 71.9% | 63.2, 56.9, 63.8, 71.6% | own channel check, ECO record |
-| clk_core skew, insertion | under 150 ps, under 1.5 ns | 140 ps, 1.361 ns | clock tree unchanged | own clock check, signoff-5 |
-| SRAM clock against its capture flops | no later | at least 125 ps earlier | unchanged | own clock check, signoff-5 |
-| static IR drop | within 3% per rail | 0.050% (0.599 mV) | 0.050% (0.599 mV) | sign-off, signoff-5 |
-| power | reported | 21.56 mW on the workload | 21.56 mW | sign-off, signoff-5 |
+| search pass | at most 1,030 cycles a group | 22,573 cycles in 22 groups (1,026) | same RTL | bench, signoff-7 |
+| acquisition latency | at most 4,096 core cycles | 2,396 to 2,418 | same RTL | bench, signoff-7 |
+| hold buffers | under 8% of cell area | 0.54% | 0.55% | own check, ECO record |
+| free rows in channels A to D | at least 15% each | 63.9, 57.4, 64.2, 68.8% | 63.8, 57.4, 64.0, 68.8% | own channel check, ECO record |
+| clk_core skew, insertion | under 150 ps, under 1.5 ns | 123 ps, 1.422 ns | clock tree unchanged | own clock check, signoff-7 |
+| SRAM clock against its capture flops | no later | at least 123 ps earlier | unchanged | own clock check, signoff-7 |
+| static IR drop | within 3% per rail | 0.048% (0.577 mV) | 0.049% (0.592 mV) | sign-off, signoff-7 |
 | layers | signals on Metal1 to Metal5, nothing on TopMetal2 | met | met | sign-off routing check, own TopMetal2 check |
-| DRC, LVS | clean | clean, extra rules too | clean, extra rules too | sign-off, signoff-5, drc-full-2 |
-| coverage | 90% of lines and branches | 99.2% and 98.8% (98.0% and 97.1% by the sign-off bench alone) | same | sign-off coverage check |
-| mutants | 26 of 30, and 14 of 20 in control | 27 of 30, 19 of 20 | same | sign-off mutants check |
-| ECO disturbance | at most 4% of instances | | 0.21% (80 changes to 38,633 instances) | ECO script and [frozen] check |
-| timing models | within 20 ps of flat timing | largest difference 17.6 ps | 17.5 ps | `make model-check`, model-check-2 |
+| DRC, LVS | clean | clean, extra rules too | clean, extra rules too | sign-off, signoff-7, drc-full-4 |
+| coverage | 90% of lines and branches | 99.0% and 97.6% (98.0% and 96.0% by the locked bench alone) | same | sign-off coverage check |
+| mutants | 85% of 30, and 70% of 20 in control | 26 of 30 (23 by the locked bench alone), 19 of 20 | same | sign-off mutants check |
+| ECO disturbance | at most 4% of instances | | 0.08% (18 added, 13 resized, 2 moved, of 38,327 instances) | ECO script and [frozen] check |
+| timing models | within 20 ps of flat timing | largest difference 8.5 ps | 8.5 ps | `make model-check`, model-check-4 |
 
 The placement by unit and the routing congestion of the channels are in
 `runs/regen_sync_placed.png` and `runs/regen_sync_congestion.png`.
