@@ -4,6 +4,7 @@
     "rtl/sync_2ff.sv",
     "rtl/reset_sync.sv",
     "rtl/clk_gate.sv",
+    "rtl/rev_bit.sv",
     "rtl/sram_sp.sv",
     "rtl/smp_in.sv",
     "rtl/cdc_fifo.sv",

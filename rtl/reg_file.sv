@@ -99,6 +99,8 @@ module reg_file #(
   localparam logic [13:0] ADDR_FRAMES       = 14'h019;
   localparam logic [13:0] ADDR_CRC_ERRORS   = 14'h01A;
 
+  localparam logic [15:0] REVISION = 16'd1;
+
   logic        req_sync;
   logic        access;
   logic        write;
@@ -121,6 +123,16 @@ module reg_file #(
   logic        status_load;
   logic        access_clk;
   logic        status_clk;
+  logic [15:0] revision;
+
+  // revision field, one tie pair a bit
+  for (genvar bit_index = 0; bit_index < 16; bit_index++) begin : g_rev
+    rev_bit #(
+      .VALUE (REVISION[bit_index])
+    ) u_rev (
+      .value (revision[bit_index])
+    );
+  end
 
   // request from the register port
   sync_2ff u_req (
@@ -318,7 +330,7 @@ module reg_file #(
   always_comb begin
     read_value = '0;
     case (held_addr)
-      ADDR_CAP:          read_value = {16'd1, 4'd0, 4'd4, 8'(LANES)};
+      ADDR_CAP:          read_value = {revision, 4'd0, 4'd4, 8'(LANES)};
       ADDR_CTRL:         read_value = {15'd0, irq_enable, 4'd0, dwells, 2'd0, coh_len, 1'b0, search_only, 2'd0};
       ADDR_STATUS:       read_value = {20'd0, state, 2'd0, smp_aborted, crc_fail, loaded, good, done, busy};
       ADDR_PILOT_COARSE: read_value = {17'd0, pilot_coarse};
