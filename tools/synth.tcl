@@ -46,6 +46,10 @@ read_sdc -read_dir /opt/signoff $constraints
 # Keep every clock gate of clk_gate, also one whose enable turns out constant.
 set_dont_touch [get_cells -hierarchical *.u_cell]
 
+# Keep both tie cells of every revision bit, so that a metal change can move
+# the bit's net from one to the other.
+set_dont_touch [get_cells -hierarchical {*.u_rev.u_high *.u_rev.u_low}]
+
 if {$netlist eq "units"} {
     synthesize -effort medium
     stat
