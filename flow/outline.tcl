@@ -87,3 +87,11 @@ puts [format "outline: core %.2f x %.2f um, utilization %.1f%%" $width $height \
 puts [format "outline: die %.2f x %.2f um, %.0f um2, aspect %.4f" [expr {$width + 2 * $margin_x}] \
     [expr {$height + 2 * $margin_y}] [expr {($width + 2 * $margin_x) * ($height + 2 * $margin_y)}] \
     [expr {($width + 2 * $margin_x) / ($height + 2 * $margin_y)}]]
+
+# The revision field's tie pairs stay as synthesized, one pair a bit, so the tie
+# repair that follows leaves them alone.
+foreach inst [$block getInsts] {
+    if {[regexp {\.u_rev\.u_(high|low)$} [$inst getName]]} {
+        $inst setDoNotTouch 1
+    }
+}
