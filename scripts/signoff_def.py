@@ -1,4 +1,4 @@
-"""DEF and LEF reading shared by the outline and hold buffer scripts."""
+"""DEF and LEF reading shared by the own layout checks."""
 
 import re
 
@@ -11,7 +11,7 @@ def lef_masters(paths):
     """Size (um) and class of every macro and site in the LEF files."""
     masters = {}
     for path in paths:
-        name = None
+        name = pin = None
         with open(path) as lef:
             for line in lef:
                 words = line.split()
@@ -22,6 +22,13 @@ def lef_masters(paths):
                     masters[name]["size"] = (float(words[1]), float(words[3]))
                 elif name and len(words) >= 2 and words[0] == "CLASS":
                     masters[name]["class"] = " ".join(words[1:]).rstrip(" ;")
+                elif name and len(words) == 2 and words[0] == "PIN":
+                    pin = words[1]
+                    masters[name].setdefault("pins", {})[pin] = {"direction": "", "use": "SIGNAL"}
+                elif name and pin and len(words) >= 2 and words[0] in ("DIRECTION", "USE"):
+                    masters[name]["pins"][pin][words[0].lower()] = words[1]
+                elif words[:1] == ["END"]:
+                    pin = None
     if not masters:
         raise Unreadable(f"no macros in {paths}")
     return masters
@@ -97,3 +104,62 @@ def placed_box(design, entry, size):
         width, height = height, width
     x, y = entry["place"][0] / scale, entry["place"][1] / scale
     return (x, y, x + width, y + height)
+
+
+def signal_pins(master):
+    """Signal pins of a LEF macro and their directions."""
+    return {pin: entry["direction"] for pin, entry in master.get("pins", {}).items()
+            if entry["use"] not in ("POWER", "GROUND")}
+
+
+def lef_via_layers(paths):
+    """Layers of every fixed via in the LEF files, bottom to top as written."""
+    vias = {}
+    for path in paths:
+        name = None
+        with open(path) as lef:
+            for line in lef:
+                words = line.split()
+                if len(words) >= 2 and words[0].upper() == "VIA" and words[-1] != ";":
+                    name = words[1]
+                    vias[name] = []
+                elif name and len(words) >= 2 and words[0] == "LAYER":
+                    vias[name].append(words[1])
+                elif name and words[:2] == ["END", name]:
+                    name = None
+    return vias
+
+
+def statements(path, sections):
+    """Section name and words of every statement in the named DEF sections, in file order."""
+    section = None
+    statement = []
+    with open(path) as text:
+        for line in text:
+            words = line.split()
+            if not words:
+                continue
+            if section is None:
+                if words[0] in sections and len(words) >= 2:
+                    section = words[0]
+                continue
+            if words[0] == "END" and len(words) == 2 and words[1] == section and not statement:
+                section = None
+                continue
+            statement.extend(words)
+            if words[-1] == ";":
+                yield section, statement
+                statement = []
+    if section is not None:
+        raise Unreadable(f"{path} ends inside {section}")
+
+
+def connections(words):
+    """Instance (or PIN) and pin pairs of a NETS statement, up to its first option."""
+    pairs = []
+    at = 2
+    while at < len(words) and words[at] == "(":
+        close = words.index(")", at)
+        pairs.append((words[at + 1].replace("\\", ""), words[at + 2]))
+        at = close + 1
+    return pairs, at
