@@ -10,9 +10,25 @@ OWN_DEFAULT_GOAL := $(.DEFAULT_GOAL)
 TOP ?= regen_sync
 BUILD ?= build
 RESULTS ?= $(CURDIR)/$(BUILD)/flow/results/ihp-sg13g2/$(TOP)/base
-SIGNOFF_OUT ?= $(BUILD)/signoff/$(TOP)
-OWN := $(BUILD)/own
 OWN_THREADS := 4
+
+# Level whose layout the checks read: base, eco or meco. Each level has its flow
+# variant, sign-off run and output folder; the ECO's constraints serve the meco too.
+OWN_LEVEL ?= base
+own_design_base := $(TOP)
+own_design_eco := $(TOP)_eco
+own_design_meco := $(TOP)_meco
+own_constraints_base := $(TOP)
+own_constraints_eco := $(TOP)_eco
+own_constraints_meco := $(TOP)_eco
+ifeq ($(own_design_$(OWN_LEVEL)),)
+$(error OWN_LEVEL is base, eco or meco, not '$(OWN_LEVEL)')
+endif
+OWN_RESULTS := $(if $(filter base,$(OWN_LEVEL)),$(RESULTS),$(abspath $(RESULTS)/../$(OWN_LEVEL)))
+OWN_DEF := $(OWN_RESULTS)/6_final.def
+OWN_CONSTRAINTS = constraints/$(own_constraints_$(OWN_LEVEL))_$(1).sdc
+SIGNOFF_OUT ?= $(BUILD)/signoff/$(own_design_$(OWN_LEVEL))
+OWN := $(BUILD)/own$(if $(filter-out base,$(OWN_LEVEL)),_$(OWN_LEVEL))
 
 KIT_SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 KIT_CELLS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell
@@ -26,8 +42,8 @@ OWN_MEMORY_MODELS := $(foreach macro,$(OWN_MACROS),$(KIT_SRAM)/verilog/$(macro).
 OWN_SPEF = $(SIGNOFF_OUT)/parasitics/$(1).spef
 
 OWN_CHECKS := own-scan own-x-reset own-outline own-channels own-hold-buffers own-clock own-clock-slew own-topmetal2 \
-              own-scan-enable
-.PHONY: own-checks $(OWN_CHECKS)
+              own-scan-enable own-spares
+.PHONY: own-checks $(OWN_CHECKS) own-spares-fault
 
 # every check runs, and the target fails at the end if any of them did
 own-checks:
@@ -41,7 +57,7 @@ own-checks:
 # scan shift through every chain of the routed netlist
 own-scan:
 	@mkdir -p $(OWN)/scan
-	python3 scripts/signoff_scan.py $(RESULTS)/6_final.v --work $(OWN)/scan --threads $(OWN_THREADS) \
+	python3 scripts/signoff_scan.py $(OWN_RESULTS)/6_final.v --work $(OWN)/scan --threads $(OWN_THREADS) \
 	  --liberty $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib --memory-models $(OWN_MEMORY_MODELS)
 
 # no control output unknown after reset, in the four-state simulator
@@ -53,48 +69,64 @@ own-x-reset:
 
 # utilization and aspect of the outline
 own-outline:
-	python3 scripts/signoff_outline.py $(RESULTS)/6_final.def --lef $(OWN_LEFS)
+	python3 scripts/signoff_outline.py $(OWN_DEF) --lef $(OWN_LEFS)
 
 # rows left free in the SRAM channels for later hold buffers
 own-channels:
-	python3 scripts/signoff_channels.py $(RESULTS)/6_final.def --lef $(OWN_LEFS)
+	python3 scripts/signoff_channels.py $(OWN_DEF) --lef $(OWN_LEFS)
 
 # hold repair's buffers against the cell area
 own-hold-buffers:
-	python3 scripts/signoff_hold_buffers.py $(RESULTS)/6_final.def --lef $(OWN_LEFS)
+	python3 scripts/signoff_hold_buffers.py $(OWN_DEF) --lef $(OWN_LEFS)
 
 # clk_core insertion, skew and the SRAM clock rule at the slow corner
 own-clock:
 	@mkdir -p $(OWN)/clock
-	OWN_DEF=$(RESULTS)/6_final.def OWN_SPEF=$(call OWN_SPEF,slow_1p08V_125C) OWN_CORNER=slow \
-	  OWN_SDC=constraints/regen_sync_func.sdc \
+	OWN_DEF=$(OWN_DEF) OWN_SPEF=$(call OWN_SPEF,slow_1p08V_125C) OWN_CORNER=slow \
+	  OWN_SDC=$(call OWN_CONSTRAINTS,func) \
 	  openroad -no_init -no_splash -threads $(OWN_THREADS) -exit scripts/signoff_clock.tcl > $(OWN)/clock/run.log 2>&1; \
 	  grep '^clock:' $(OWN)/clock/run.log; grep -q '^clock: PASS' $(OWN)/clock/run.log
 
 # slew on every clock tree pin
 own-clock-slew:
-	python3 scripts/signoff_clock_slew.py $(RESULTS)/6_final.def --work $(OWN)/clock_slew --threads $(OWN_THREADS) \
-	  --mode func=constraints/regen_sync_func.sdc --mode shift=constraints/regen_sync_shift.sdc \
+	python3 scripts/signoff_clock_slew.py $(OWN_DEF) --work $(OWN)/clock_slew --threads $(OWN_THREADS) \
+	  --mode func=$(call OWN_CONSTRAINTS,func) --mode shift=$(call OWN_CONSTRAINTS,shift) \
 	  --spef slow=$(call OWN_SPEF,slow_1p08V_125C) --spef typ=$(call OWN_SPEF,typ_1p20V_25C) \
 	  --spef fast=$(call OWN_SPEF,fast_1p32V_m40C)
 
-# scan_en's buffer tree in the shift mode, at the slow and fast corners; the ECO
-# revision's own run sets OWN_REVISION=_eco and its layout and parasitics
-OWN_REVISION ?=
-SCAN_ENABLE_DEF ?= $(RESULTS)/6_final.def
+# scan_en's buffer tree in the shift mode, at the slow and fast corners
 own-scan-enable:
-	@mkdir -p $(OWN)/scan_enable$(OWN_REVISION)
+	@mkdir -p $(OWN)/scan_enable
 	@status=0; for corner in slow_1p08V_125C fast_1p32V_m40C; do \
-	  log=$(OWN)/scan_enable$(OWN_REVISION)/$$corner.log; \
-	  OWN_DEF=$(SCAN_ENABLE_DEF) OWN_SPEF=$(SIGNOFF_OUT)/parasitics/$$corner.spef OWN_CORNER=$${corner%%_*} \
-	    OWN_SDC=constraints/$(TOP)$(OWN_REVISION)_shift.sdc \
+	  log=$(OWN)/scan_enable/$$corner.log; \
+	  OWN_DEF=$(OWN_DEF) OWN_SPEF=$(call OWN_SPEF,$$corner) OWN_CORNER=$${corner%%_*} \
+	    OWN_SDC=$(call OWN_CONSTRAINTS,shift) \
 	    openroad -no_init -no_splash -threads $(OWN_THREADS) -exit scripts/signoff_scan_enable.tcl > $$log 2>&1; \
 	  grep '^scan_enable:' $$log; grep -q '^scan_enable: PASS' $$log || status=1; \
 	done; exit $$status
 
 # nothing on TopMetal2, and its wide-line spacing
 own-topmetal2:
-	python3 scripts/signoff_topmetal2.py $(RESULTS)/6_final.gds \
+	python3 scripts/signoff_topmetal2.py $(OWN_RESULTS)/6_final.gds \
 	  --layer-map $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
+
+# spare islands: count, contents, reach over the logic and ties; at the meco some
+# spares are wired into the design
+own_spares_options_meco := --allow-used
+SPARES_DEF ?= $(OWN_DEF)
+own-spares:
+	python3 scripts/signoff_spares.py $(SPARES_DEF) --lef $(OWN_LEFS) $(own_spares_options_$(OWN_LEVEL))
+
+# The same check on a copy of the layout without one island must fail.
+SPARES_FAULT_ISLAND ?= 09
+SPARES_FAULT_DEF := $(OWN)/faults/spares_without_$(SPARES_FAULT_ISLAND).def
+own-spares-fault:
+	@mkdir -p $(OWN)/faults
+	python3 scripts/spares_fault.py $(SPARES_DEF) $(SPARES_FAULT_DEF) --island $(SPARES_FAULT_ISLAND)
+	@if python3 scripts/signoff_spares.py $(SPARES_FAULT_DEF) --lef $(OWN_LEFS) $(own_spares_options_$(OWN_LEVEL)) \
+	    > $(OWN)/faults/spares.log; then \
+	  tail -n 3 $(OWN)/faults/spares.log; echo "spares fault: FAIL the check passed without spare_$(SPARES_FAULT_ISLAND)"; exit 1; \
+	fi; grep -E '^spares: [0-9]+ logic cells|^spares: (PASS|FAIL)' $(OWN)/faults/spares.log; \
+	echo "spares fault: PASS the check failed without spare_$(SPARES_FAULT_ISLAND)"
 
 .DEFAULT_GOAL := $(OWN_DEFAULT_GOAL)
