@@ -14,6 +14,7 @@ SHIFT_HIGH = ["scan_en", "test_mode", "rst_core_n", "rst_smp_n", "rst_reg_n"]
 SHIFT_PERIOD_NS = 40
 PATTERN_BITS = 256
 SKIPPED_CELLS = re.compile(r"sg13g2_(fill|decap)_")
+SPARE_FLOP = re.compile(r"spare_\d\d_flop$")
 BUFFERS = re.compile(r"sg13g2_(buf|dlygate)")
 INVERTERS = re.compile(r"sg13g2_inv_")
 CLOCK_GATES = re.compile(r"sg13g2_s?lgcp_")
@@ -222,7 +223,7 @@ def trace_chains(design, drivers, sinks, nets):
         clocks = {clock_of(flop) for flop in members}
         if clocks != {clock}:
             raise Failure(f"chain {index} is clocked by {sorted(str(c) for c in clocks)}, not {clock}")
-        chains.append((clock, len(members)))
+        chains.append((clock, len(members), [flop for flop in members if SPARE_FLOP.match(flop)]))
     missing = flops - seen
     if missing:
         raise Failure(f"{len(missing)} scan flops on no chain, such as {sorted(missing)[0]}")
@@ -360,7 +361,7 @@ def main():
                     skipping = not line.rstrip().endswith(";")
                     continue
                 copy.write(line)
-        cycles = max(length for _, length in chains) + PATTERN_BITS
+        cycles = max(length for _, length, _ in chains) + PATTERN_BITS
         bench = os.path.join(work, "scan_tb.sv")
         write_bench(bench, design, cycles)
         inputs, outputs = simulate(arguments, work, netlist_copy, bench, model_files)
@@ -369,20 +370,24 @@ def main():
 
         # each pattern must come out after exactly its chain's length
         misses = []
-        for index, (clock, length) in enumerate(chains):
+        for index, (clock, length, spares) in enumerate(chains):
             shifted = latency(inputs, outputs, index, length, cycles)
             seen = "no match" if shifted is None else f"out after {shifted}"
-            print(f"scan: chain {index} {clock} {length} flops, {seen}")
+            through = f", spares {' '.join(spares)}" if spares else ""
+            print(f"scan: chain {index} {clock} {length} flops, {seen}{through}")
             if shifted != length:
                 misses.append(index)
         domains = defaultdict(int)
-        for clock, _ in chains:
+        for clock, _, _ in chains:
             domains[clock] += 1
         summary = ", ".join(f"{count} {clock}" for clock, count in domains.items())
-        lengths = [length for _, length in chains]
+        lengths = [length for _, length, _ in chains]
+        spare_count = sum(len(spares) for _, _, spares in chains)
+        print(f"scan: {spare_count} spare flops shifted through, on "
+              f"{sum(1 for _, _, spares in chains if spares)} chains")
         if misses:
             raise Failure(f"chains {misses} did not shift their pattern through their length")
-        print(f"scan: PASS {len(chains)} chains ({summary}), {sum(lengths)} flops, "
+        print(f"scan: PASS {len(chains)} chains ({summary}), {sum(lengths)} flops ({spare_count} spares), "
               f"each pattern out after its length of {min(lengths)} to {max(lengths)}")
         return 0
     except (Failure, OSError, ValueError, KeyError, IndexError) as problem:
