@@ -234,7 +234,7 @@ def main():
     if problems:
         for problem in problems[:SHOWN]:
             print(f"spares: {problem}")
-        print(f"spares: FAIL {summary}, {len(problems)} faults")
+        print(f"spares: FAIL {summary}, {len(problems)} fault{'' if len(problems) == 1 else 's'}")
         return 1
     print(f"spares: PASS {summary}")
     return 0
