@@ -22,15 +22,18 @@ set common {
 set even_extra {and2 sg13g2_and2_1 mux2 sg13g2_mux2_1 flop sg13g2_sdfrbpq_1}
 set odd_extra {or2 sg13g2_or2_1 xor2 sg13g2_xor2_1}
 
-# Staggered lattice: five rows 308 um apart, four islands a row 491.5 um apart,
-# odd rows shifted east by 258 um. Fitted to the placed logic of release 1.1 so
-# that every logic cell is within 300 um (Manhattan) of an island.
+# Staggered lattice: five rows 292.8 um apart, of five and four islands 404.1 um
+# apart, the rows of four shifted east by 166.4 um. Fitted to the placed logic of
+# this release's first build, so that every logic cell lies within about 280 um
+# (Manhattan) of an island, against the 300 um reach; points over a macro go to
+# the nearest free row.
 set lattice {}
 for {set row 0} {$row < 5} {incr row} {
-    set shift [expr {$row % 2 ? 258.0 : 0.0}]
-    for {set column 0} {$column < 4} {incr column} {
-        lappend lattice [list [expr {$core_x + 258.4 + $shift + $column * 491.5}] \
-                              [expr {$core_y + 10.0 + $row * 308.0}]]
+    set shift [expr {$row % 2 ? 166.4 : 0.0}]
+    set count [expr {$row % 2 ? 4 : 5}]
+    for {set column 0} {$column < $count} {incr column} {
+        lappend lattice [list [expr {$core_x + 184.6 + $shift + $column * 404.1}] \
+                              [expr {$core_y - 19.1 + $row * 292.8}]]
     }
 }
 
