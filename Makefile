@@ -179,5 +179,6 @@ clean:
 # the own sign-off checks and the ECO revision
 include scripts/checks.mk
 include eco/eco.mk
+include eco/meco.mk
 include views/views.mk
 include runs/pictures.mk
