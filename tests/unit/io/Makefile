@@ -17,8 +17,8 @@ IO_RTL := $(ROOT)/rtl/sync_2ff.sv $(ROOT)/rtl/reset_sync.sv
 # the clock gate wrapper with the kit's cell model
 GATE := $(ROOT)/rtl/clk_gate.sv $(CELLS)/sg13g2_udp.v $(CELLS)/sg13g2_stdcell.v
 
-.PHONY: all lint wrappers sample_path reg_path acq_ctrl
-all: wrappers sample_path reg_path acq_ctrl
+.PHONY: all lint wrappers sample_path reg_path acq_ctrl start_edge start_edge_meco
+all: wrappers sample_path reg_path acq_ctrl start_edge
 
 $(BUILD)/sample_path/Vsample_path_tb: $(IO_RTL) $(ROOT)/rtl/smp_in.sv $(ROOT)/rtl/cdc_fifo.sv $(ROOT)/tests/unit/io/sample_path_tb.sv
 	$(VERILATOR) --Mdir $(BUILD)/sample_path --top-module sample_path_tb $^
@@ -48,6 +48,24 @@ $(BUILD)/acq_ctrl/Vacq_ctrl_tb: $(ROOT)/rtl/acq_ctrl.sv $(GATE) $(ROOT)/tests/un
 
 acq_ctrl: $(BUILD)/acq_ctrl/Vacq_ctrl_tb
 	$< $(RUN) | tee $(BUILD)/acq_ctrl.log | grep -q "TEST PASS"
+
+# START against the end of an acquisition, at revision 1 of the register map and
+# at revision 2 in the copy that make meco-src patches
+start_edge_rtl = $(1)/sync_2ff.sv $(1)/rev_bit.sv $(1)/reg_file.sv $(1)/acq_ctrl.sv
+
+$(BUILD)/start_edge/Vstart_edge_tb: $(call start_edge_rtl,$(ROOT)/rtl) $(GATE) $(ROOT)/tests/unit/io/start_edge_tb.sv
+	mkdir -p $(BUILD)
+	$(VERILATOR) -DFUNCTIONAL --Mdir $(BUILD)/start_edge --top-module start_edge_tb $^
+
+start_edge: $(BUILD)/start_edge/Vstart_edge_tb
+	$< $(RUN) | tee $(BUILD)/start_edge.log | grep -q "TEST PASS start_edge revision 1"
+
+$(BUILD)/start_edge_meco/Vstart_edge_tb: $(call start_edge_rtl,$(ROOT)/build/meco/src/rtl) $(GATE) $(ROOT)/tests/unit/io/start_edge_tb.sv
+	mkdir -p $(BUILD)
+	$(VERILATOR) -DFUNCTIONAL --Mdir $(BUILD)/start_edge_meco --top-module start_edge_tb $^
+
+start_edge_meco: $(BUILD)/start_edge_meco/Vstart_edge_tb
+	$< $(RUN) | tee $(BUILD)/start_edge_meco.log | grep -q "TEST PASS start_edge revision 2"
 
 # lint of every unit here, and of the top with all units and the kit's models
 IO_UNITS := sync_2ff reset_sync smp_in cdc_fifo reg_port reg_file acq_ctrl
