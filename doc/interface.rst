@@ -127,6 +127,12 @@ Registers
 Registers are 32 bits at byte addresses. Unmapped addresses read 0 and ignore
 writes. Fields not listed read 0.
 
+The register map has two revisions, which CAP[31:16] tells apart. Revision 1
+is that of the base and ECO revisions of the block (``regen_sync`` and
+``regen_sync_eco``). Revision 2 is that of the metal-fixed production revision
+(``regen_sync_meco``), and differs from revision 1 only in the revision field
+and in STATUS[6], START_IGNORED, which reads 0 in revision 1.
+
 .. list-table::
    :header-rows: 1
 
@@ -137,7 +143,7 @@ writes. Fields not listed read 0.
    * - 0x000
      - CAP
      - RO
-     - [7:0] LANES, [11:8] fingers (4), [31:16] revision (1)
+     - [7:0] LANES, [11:8] fingers (4), [31:16] revision (1 or 2)
    * - 0x004
      - CTRL
      - RW
@@ -145,7 +151,7 @@ writes. Fields not listed read 0.
    * - 0x008
      - STATUS
      - RO, W1C
-     - [0] BUSY, [1] DONE (W1C), [2] MSG_GOOD, [3] LOADED (W1C), [4] CRC_FAIL (W1C), [5] SMP_ABORT (W1C), [11:8] STATE
+     - [0] BUSY, [1] DONE (W1C), [2] MSG_GOOD, [3] LOADED (W1C), [4] CRC_FAIL (W1C), [5] SMP_ABORT (W1C), [6] START_IGNORED (W1C, revision 2), [11:8] STATE
    * - 0x00C
      - PILOT_COARSE
      - RW
@@ -216,6 +222,12 @@ moment, so these registers can be rewritten at any time and the new values
 take effect at the next START. IRQ_EN acts at once. START and ABORT are
 commands and always read as 0.
 
+A START written while an acquisition runs is ignored, and in revision 2 it
+sets START_IGNORED. The sequencer takes START one clk_core cycle after the
+write, so the rule is judged in that cycle: a START written in the last cycle
+of an acquisition, where BUSY still reads 1, starts the next acquisition and
+leaves START_IGNORED clear.
+
 The acquisition searches, assigns the fingers to the valid paths, demodulates
 and decodes until a message is checked, then starts the loader. Its progress
 reads in STATUS.STATE.
@@ -260,9 +272,10 @@ and sts_done rises at the edge after that. Counted from the FIFO edge of word
 ``1024*ceil(256/LANES) + 44 + (255 mod LANES)``, which is 22,575 at 12 lanes
 and 16,443 at 16.
 
-The STATUS flags are set by the acquisition and the loader. The W1C flags
-stay set until a 1 is written to them or the core is reset. DONE marks every
-end of an acquisition, and the other flags tell why it ended.
+The STATUS flags are set by the acquisition and the loader, and
+START_IGNORED by the START command. The W1C flags stay set until a 1 is
+written to them or the core is reset. DONE marks every end of an acquisition,
+and MSG_GOOD, LOADED, CRC_FAIL and SMP_ABORT tell why it ended.
 
 .. list-table::
    :header-rows: 1
@@ -288,6 +301,9 @@ end of an acquisition, and the other flags tell why it ended.
    * - SMP_ABORT
      - a sample reset meets a running acquisition
      - W1C
+   * - START_IGNORED (revision 2)
+     - a START is ignored because an acquisition runs
+     - W1C
 
 An acquisition ends in one of these ways:
 
@@ -311,7 +327,8 @@ finger. CRC_ERRORS counts from the core reset, modulo 2^16.
 
 The status outputs follow the STATUS flags one clk_core cycle later.
 sts_irq is high while IRQ_EN is 1 and any of DONE, LOADED, CRC_FAIL and
-SMP_ABORT is set.
+SMP_ABORT is set. START_IGNORED does not raise it, and it has no status
+output.
 
 Sample input
 ------------
@@ -472,8 +489,10 @@ commands meet the sequencer, the outcome is as follows.
      - outcome
    * - W1C write to a STATUS flag in the cycle the flag is set
      - the flag stays set
-   * - START while BUSY is 1, also in the cycle the acquisition ends
-     - ignored
+   * - START while an acquisition runs
+     - ignored, and START_IGNORED is set in revision 2
+   * - START written in the last cycle of an acquisition, with BUSY still 1
+     - the next acquisition starts, and START_IGNORED stays clear
    * - START and ABORT in one write
      - only ABORT acts
    * - ABORT while idle

@@ -11,10 +11,11 @@ earlier than if it waited for the valid instant.
 
 The block is one flat level, ``regen_sync``, in IHP SG13G2 at 120 MHz. The ECO
 revision is signed off as a second configuration of the same level,
-``regen_sync_eco``. Ports and registers are specified in the interface
-document. This document gives the function, the arithmetic that the reference
-model (``model/``) and the RTL share, the unit boundaries, and the physical
-plan.
+``regen_sync_eco``, and the metal-fixed production revision as a third,
+``regen_sync_meco``. Ports and registers, in both revisions of the register
+map, are specified in the interface document. This document gives the
+function, the arithmetic that the reference model (``model/``) and the RTL
+share, the unit boundaries, and the physical plan.
 
 Conventions
 -----------
@@ -233,6 +234,37 @@ System time and chip phase at ``L0`` follow from ``L0 − V``: the phase is
 32768)`` rolls. From then on the loader steps all three once per chip word
 written until the bus transfer, so the bus always holds the values of the
 newest chip word.
+
+Register map revisions
+----------------------
+
+The base and ECO revisions carry revision 1 of the register map, and
+``regen_sync_meco`` carries revision 2. Revision 2 is made on the ECO
+revision's routed database by spare cells and metal alone, so its RTL is
+revision 1's with one patch (``eco/revision2.patch``), and ``rtl/`` stays at
+revision 1. ``make meco-src`` applies the patch to a copy of the sources,
+which the meco's design file names.
+
+CAP[31:16] comes from a pair of tie cells for each bit (``rev_bit``). The
+bit's net is taken from the tie-high or the tie-low cell, and both cells stay
+in the netlist side by side, so metal alone can move a bit from one to the
+other. Revision 2 moves bits 0 and 1.
+
+START_IGNORED (STATUS[6]) is one flop on the ungated ``clk_core``, reset by
+the core reset, whose next state is ``set | (flag & ~clear)``:
+
+- ``set = start_cmd & busy``. acq_ctrl takes START from the registered
+  start_cmd, one cycle after the write, and drops it unless it is in IDLE, so
+  the flag is set in exactly the cycles in which a START is dropped. A START
+  written in the last cycle of an acquisition therefore starts the next one.
+- ``clear`` is a write to STATUS with bit 6 high.
+
+A set and a clear in one cycle leave the flag set, as for the other flags,
+though the register port cannot bring them together: the set comes a cycle
+after a START write, and the next write needs a new handshake. The flop needs
+no clock gate, so the status gate is unchanged, and sts_irq does not read it.
+In the metal-fixed layout the flop is a spare scan flop on a ``clk_core``
+chain, and its logic is made of spare gates.
 
 Unit boundaries
 ---------------

@@ -292,6 +292,47 @@ simulator and the pass checked to the edge, all four runs passed, with
 pass_cycles of 22,575 in 22 groups at 12 lanes and 13,371 in 13 groups at
 20, the model's figures.
 
+Revision 2 runs
+---------------
+
+The metal-fixed level ``regen_sync_meco`` is tested on the copy of the
+sources that ``make meco-src`` patches to revision 2 of the register map. In
+the copy the testbench expects revision 2 in CAP, and the sign-off runs are
+revision 1's with two changes:
+
+- ``test=acq_pn511 ready=pulse start_in_load`` writes START with the case's
+  CTRL as soon as sts_msg_good rises, which puts it in LOAD during the
+  loader's jump. STATUS must then show START_IGNORED and MSG_GOOD, with STATE
+  5 (or 0 once the transfer has happened). The run's own checks of the
+  message, the transfer, the bus at rest and the end state must pass as
+  before, and its sts_irq checks run with START_IGNORED still set.
+- ``test=start_ignored case=one_path`` runs the case's search. A START while
+  idle leaves START_IGNORED clear. In the first dwell a START with the case's
+  CTRL sets it and changes no other bit of STATUS or CTRL. A write of 0 to
+  STATUS and a write of 1 to every other bit leave it, sts_irq stays low with
+  IRQ_EN high, and a 1 on bit 6 clears it. A second START in the dwell sets
+  it again, and the search ends with the case's paths and energies and STATUS
+  at DONE and START_IGNORED. Once both are cleared, a START while idle starts
+  a search that waits for chips, and a second START sets the flag, which
+  rst_reg_n and rst_smp_n leave and rst_core_n clears.
+
+The runs that write START during a search (``one_path``, ``two_searches``,
+``full_scale`` and ``controls``) set START_IGNORED as well. Their STATUS
+checks leave bit 6 out, so they pass unchanged. A set and a clear of the flag
+in one cycle cannot be brought together through the register port, so that
+rule has no test.
+
+The cycle in which a START is judged is tested by the unit bench
+``tests/unit/io/start_edge_tb.sv``, on reg_file and acq_ctrl with the core
+side of the register handshake driven directly. It writes a second START at
+each of twelve cycles around the end of a search alone. A START written once
+BUSY reads 0 is taken, and so is the one written in the acquisition's last
+cycle, where BUSY still reads 1. The earlier ones are dropped, and at
+revision 2 exactly these set START_IGNORED. ``make -f tests/unit/io/Makefile
+start_edge`` runs it on ``rtl/`` and ``start_edge_meco`` on the patched copy,
+and both passed. The same bench fails on a revision 2 that sets the flag from
+the START write itself, which marks the START of the last cycle as ignored.
+
 Coverage
 --------
 
