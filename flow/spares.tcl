@@ -194,7 +194,6 @@ foreach point $lattice {
         set master [$inst getMaster]
         set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu) / $dbu}]
     }
-    foreach net [concat [list $high_net] $low_nets] { $net setDoNotTouch 1 }
     array unset cell
     incr island
 }

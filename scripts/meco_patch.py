@@ -626,18 +626,96 @@ def emit(plan, old, old_registers, by_value, places, islands, edits, report, arg
     counter = [0]
     spares_used = []
 
-    # new registers on the spare flops nearest the registers that read them
+    def leaves_of(node):
+        if node[0] == "leaf":
+            return [node[1]]
+        return [label for child in node[1:] for label in leaves_of(child)]
+
+    def realize(node, kinds):
+        """Spare kinds for a tree from one island's free cells, and2 and or2 also
+        as nand2 or nor2 with an inverter; None where the island lacks one."""
+        if node[0] == "leaf":
+            return node
+        children = []
+        for child in node[1:]:
+            built = realize(child, kinds)
+            if built is None:
+                return None
+            children.append(built)
+        options = [node[0]]
+        if node[0] == "inv":
+            options = [k for k in ("inv_0", "inv_1") if k in kinds]
+        elif node[0] in ("and2", "or2"):
+            options = [node[0], "split"]
+        for option in options:
+            if option == "split":
+                inverted = "nand2" if node[0] == "and2" else "nor2"
+                inverters = [k for k in ("inv_0", "inv_1") if k in kinds]
+                if inverted in kinds and inverters:
+                    kinds.remove(inverted)
+                    kinds.remove(inverters[0])
+                    return (inverters[0], (inverted,) + tuple(children))
+            elif option in kinds:
+                kinds.remove(option)
+                return (option,) + tuple(children)
+        return None
+
+    def anchor(register, kind, tree):
+        points = []
+        if kind != "new":
+            points.append(places[old_registers[register][0]])
+        for label in leaves_of(tree):
+            if label.startswith("net:"):
+                for net in by_value[int(label[4:])][:1]:
+                    points.extend(net_place(net)[:1])
+        for other, other_kind, other_tree, _ in plan:
+            if other_kind != "new" and f"q:{register}" in leaves_of(other_tree):
+                points.append(places[old_registers[other][0]])
+        return (sum(p[0] for p in points) // len(points), sum(p[1] for p in points) // len(points))
+
+    # Each cone goes whole to the nearest island that can build it, with the
+    # flop of a new register; new registers first, since only even islands hold
+    # flops.
     report["flops"] = {}
-    readers = [places[old_registers[r][0]] for r, k, _, _ in plan if k != "new"] or [(0, 0)]
-    centre = (sum(p[0] for p in readers) // len(readers), sum(p[1] for p in readers) // len(readers))
-    for register, kind, tree, reset in plan:
+    placed = {}
+    for register, kind, tree, reset in sorted(plan, key=lambda item: item[1] != "new"):
+        near = anchor(register, kind, tree)
+        best = None
+        for island, kinds in free.items():
+            available = list(kinds)
+            if kind == "new":
+                if "flop" not in available:
+                    continue
+                available.remove("flop")
+            built = realize(tree, available)
+            if built is None:
+                continue
+            point = places[next(iter(kinds.values()))]
+            distance = abs(point[0] - near[0]) + abs(point[1] - near[1])
+            if best is None or distance < best[0]:
+                best = (distance, island, built)
+        if best is None:
+            fail(f"no island can build the cone of {register}")
+        distance, island, built = best
         if kind == "new":
-            instance, island, distance = take("flop", centre)
-            spares_used.append((instance, island, distance / 1000.0, register))
-            report["flops"][register] = instance
+            flop = free[island].pop("flop")
+            spares_used.append((flop, island, distance / 1000.0, register))
+            report["flops"][register] = flop
+        taken = {}
+
+        def claim(node):
+            if node[0] == "leaf":
+                return
+            taken[node[0]] = free[island].pop(node[0])
+            for child in node[1:]:
+                claim(child)
+
+        claim(built)
+        placed[register] = (island, built, taken)
 
     for register, kind, tree, reset in plan:
         plan_instance = report["flops"].get(register) or old_registers[register][0]
+        island, tree, taken = placed[register]
         near = places[plan_instance]
 
         def build(node, near):
@@ -647,15 +725,11 @@ def emit(plan, old, old_registers, by_value, places, islands, edits, report, arg
                     return nearest_net(int(label[4:]), near)
                 flop = report["flops"][label[2:]]
                 return old.instances[flop][1]["Q"]
-            if node[0] in ("and2", "or2"):
-                inverted = "nand2" if node[0] == "and2" else "nor2"
-                direct = nearest_distance(node[0], near)
-                split = max(nearest_distance(inverted, near), nearest_distance("inv", near))
-                if split < direct:
-                    return build(("inv", (inverted,) + tuple(node[1:])), near)
-            spare, island, distance = take(node[0], near)
-            spares_used.append((spare, island, distance / 1000.0, register))
-            inputs, output = PINS[node[0]]
+            spare = taken[node[0]]
+            point = places[spare]
+            spares_used.append((spare, island, (abs(point[0] - near[0]) + abs(point[1] - near[1])) / 1000.0, register))
+            kind_name = "inv" if node[0].startswith("inv_") else node[0]
+            inputs, output = PINS[kind_name]
             counter[0] += 1
             net = f"meco_net_{counter[0]}"
             lines.append(f"new_net {{{net}}}")
