@@ -149,11 +149,11 @@ foreach point $lattice {
 
     # Inputs tied: the flop's reset high so that it shifts, the rest low, eight to a
     # tie, with any overflow on the high tie.
-    set high_net [odb::dbNet_create $block ${label}_high]
+    set high_net [odb::dbNet_create $block ${label}_tied_high]
     [$cell(high) findITerm L_HI] connect $high_net
     set low_nets {}
     foreach kind {low_0 low_1} {
-        set net [odb::dbNet_create $block ${label}_$kind]
+        set net [odb::dbNet_create $block ${label}_tied_$kind]
         [$cell($kind) findITerm L_LO] connect $net
         lappend low_nets $net
     }
