@@ -54,7 +54,9 @@ if {$netlist eq "units"} {
     synthesize -effort medium
     stat
 } else {
-    synthesize -effort medium -stages $stages
+    # High effort gives back about 3,600 um2 of routed cells, which the spare
+    # islands take (physical plan, Area and outline).
+    synthesize -effort high -stages $stages
     report_results
     report_cell_usage
     write_netlist $netlist
