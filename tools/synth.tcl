@@ -54,9 +54,9 @@ if {$netlist eq "units"} {
     synthesize -effort medium
     stat
 } else {
-    # High effort gives back about 3,600 um2 of routed cells, which the spare
-    # islands take (physical plan, Area and outline).
-    synthesize -effort high -stages $stages
+    # The highest effort gives back about 4,600 um2 of routed cells against
+    # medium, room that the spare islands take (physical plan, Area and outline).
+    synthesize -effort max -stages $stages
     report_results
     report_cell_usage
     write_netlist $netlist
