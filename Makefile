@@ -112,16 +112,18 @@ drc-full: $(RESULTS)/6_final.gds $(FLOW_WORK)/results/ihp-sg13g2/$(TOP)/eco/6_fi
 	wait $$! || status=1; \
 	tail -n 4 $(DRC_FULL)/base.log $(DRC_FULL)/eco.log; exit $$status
 
-# the whole sign-off of both revisions: the command on the base, the own checks
-# (which read its parasitics), then the ECO and its sign-off; every part runs,
-# and the target fails at the end if any part failed (SIGNOFF_ARGS=--record writes
-# the figures of both revisions to runs/signoff.csv)
+# the whole sign-off of the three levels: the command on the base, the own checks
+# (which read its parasitics), then the ECO and the metal-only change, each with its
+# sign-off and own checks; every part runs, and the target fails at the end if any
+# part failed (SIGNOFF_ARGS=--record writes the figures of every level to
+# runs/signoff.csv)
 SIGNOFF_ARGS ?=
 signoff: $(RESULTS)/6_final.gds
 	status=0; \
 	signoff run signoff/$(TOP).toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) eco-signoff || status=1; \
+	$(MAKE) meco-signoff || status=1; \
 	exit $$status
 
 # checks of the placed design: constraints, endpoints, macros and supplies; the

@@ -22,7 +22,7 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.def
 eco-signoff: $(ECO_RESULTS)/6_final.gds
 	status=0; \
 	signoff run signoff/$(TOP)_eco.toml -D build=$(BUILD) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) own-scan-enable OWN_LEVEL=eco || status=1; \
+	$(MAKE) own-checks OWN_LEVEL=eco || status=1; \
 	exit $$status
 
 # The ECO record's figures: sign-off's slack and electrical checks of either layout at
