@@ -139,9 +139,11 @@ equivalence: $(RESULTS)/3_place.def
 	  > $(BUILD)/equivalence.log 2>&1 || (tail -20 $(BUILD)/equivalence.log; exit 1)
 	grep '^equivalence:' $(BUILD)/equivalence.log
 
-# the same netlist against the RTL of release 1.0.1, which the power measures of
-# release 1.1 must not change at any output (the commit is that release's)
-EQUIVALENCE_RELEASE ?= 6734794
+# the same netlist against the RTL of release 1.1, which release 1.2's base keeps
+# at every output (the commit is that release's). The spare cells stand outside the
+# proof: their outputs are open, and the spare flops reach only scan inputs, which
+# the proof holds off. They are listed beside the log.
+EQUIVALENCE_RELEASE ?= 30439b2
 EQUIVALENCE_RELEASE_DIR := $(BUILD)/equivalence_release
 equivalence-release: $(RESULTS)/3_place.def
 	rm -rf $(EQUIVALENCE_RELEASE_DIR) && mkdir -p $(EQUIVALENCE_RELEASE_DIR)/ref
@@ -149,6 +151,9 @@ equivalence-release: $(RESULTS)/3_place.def
 	$(call equivalence,$(TOP),$(RESULTS)/3_place.functional.v,$(BUILD)/synth/stages,$(EQUIVALENCE_RELEASE_DIR)/work,$$(python3 -c 'import json; print(" ".join("$(EQUIVALENCE_RELEASE_DIR)/ref/" + f for f in json.load(open("$(EQUIVALENCE_RELEASE_DIR)/ref/design.json"))["files"]))')) \
 	  > $(EQUIVALENCE_RELEASE_DIR)/equivalence.log 2>&1 || (tail -20 $(EQUIVALENCE_RELEASE_DIR)/equivalence.log; exit 1)
 	grep '^equivalence:' $(EQUIVALENCE_RELEASE_DIR)/equivalence.log
+	grep -o '^ *sg13g2_[a-z0-9_]* spare_[0-9]*_[a-z0-9_]*' $(RESULTS)/3_place.functional.v | awk '{print $$2, $$1}' \
+	  > $(EQUIVALENCE_RELEASE_DIR)/spares.txt
+	echo "equivalence-release: $$(wc -l < $(EQUIVALENCE_RELEASE_DIR)/spares.txt) spare cells outside the proof, listed in $(EQUIVALENCE_RELEASE_DIR)/spares.txt"
 
 check-floorplan: $(RESULTS)/3_place.def
 	python3 scripts/check_floorplan.py $(RESULTS)/3_place.def flow/config.mk
