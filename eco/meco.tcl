@@ -65,11 +65,17 @@ proc connect {instance pin name} {
 }
 proc swap_tie {from to pin name} {
     set net [net_of $name]
+    set old [[ord::get_db_block] findInst $from]
+    if {$old eq "NULL"} { error "meco: no instance $from" }
+    $old setDoNotTouch 0
+    set cut 0
     foreach iterm [$net getITerms] {
-        if {[[$iterm getInst] getName] eq $from} {
+        if {[$iterm getInst] eq $old} {
             $iterm disconnect
+            incr cut
         }
     }
+    if {$cut != 1} { error "meco: $name is not on $from" }
     [pin_of $to $pin] connect $net
     touch $net
     puts "meco: $name from $from to $to"
