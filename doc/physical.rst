@@ -224,6 +224,62 @@ changes (the ECO's hold buffers moved setup by
 nothing measurable in release 1.0.1). The clock tree record lists the trials
 of this step and of the other area measures that were tried.
 
+Release 1.2 adds 334 spare cells in 23 islands (3,310 um²) and the revision
+field's 32 tie cells (232 um²), about 3,540 um² in all, against the roughly
+3,000 um² that release 1.1 left under 56.5% on its die. Two measures give the
+rest back. Synthesis runs at its highest effort, and timing-driven placement
+keeps none of its trial buffers, so that only the later repairs add buffers.
+On the first build with the islands these took the routed cells from
+665,056 um² (56.52%) to 662,049 um² (56.41%), with 0.654 ns of setup slack on
+the routed extraction. The smaller synthesized netlist also moves the outline
+script's die by one site, to 1,869.60 x 1,335.60 um. The cell area moves by
+about 3,000 um² with the clock tree builder's choices, so a small change
+elsewhere in the flow can move the utilization by a tenth of a point. The
+figures of record are those of the release run (release record).
+
+Spare cells and the revision field
+----------------------------------
+
+A metal-only change needs cells already in place. The islands stand on a
+staggered lattice over the standard-cell area: five rows 292.8 um apart,
+alternately of five and four islands 404.1 um apart, the rows of four shifted
+east by 166.4 um. Points that fall on a macro move to the nearest free row, so
+the west column's channels and channel D get islands of their own. The lattice
+was fitted to the placed logic, and on the release layout every logic cell lies
+within about 290 um (Manhattan) of an island, against a reach of 300 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - islands
+     - cells in each
+   * - all 23
+     - NAND2, NOR2, two inverters, AOI21, OAI21, buf_2, two antenna diodes,
+       one tie-high and two tie-low cells
+   * - 12 even-numbered
+     - also AND2, MUX2 and a scan flop with reset (sg13g2_sdfrbpq_1)
+   * - 11 odd-numbered
+     - also OR2 and XOR2
+
+The mix covers the usual changes of such a block (a status flag, a counter
+fix, a changed condition, a register bit). buf_2 drives a 300 um net (about
+65 fF) with a transition near 0.22 ns at the slow corner. The diodes let a
+metal-only change mend an antenna without new cells. The islands are placed
+after the first global placement, fixed on legal sites, with every gate input
+on one of the island's ties (at most eight pins a tie), outputs and diodes
+open, and dont_touch on all but the flops, which the clock tree builder must
+be free to read. A spare flop is an ordinary clk_core sink of the tree, takes
+scan_en on SCE, and is stitched into the clk_core chain of its place, with D
+on a tie-low and RESET_B on the tie-high. A change then rewires D and RESET_B
+alone, and the tree and the chains stay as they are.
+
+CAP[31:16] is the revision field. Each bit comes from a tie-high and a tie-low
+cell that stand side by side (``rev_bit``), the bit's net on one of them, so a
+metal change moves the net to the other output in place. Synthesis and the
+floorplan's tie repair keep both cells under dont_touch. The base and the
+production revision read revision 1.
+
+
 Floorplan
 ---------
 

@@ -75,3 +75,13 @@ meco-signoff: $(MECO_RESULTS)/6_final.gds
 	signoff run signoff/$(TOP)_meco.toml -D build=$(BUILD) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) own-checks OWN_LEVEL=meco || status=1; \
 	exit $$status
+
+
+# Timing of the touched nets before and after the change, on each level's sign-off
+# parasitics: setup and slew at the slow corner, hold at the fast one
+.PHONY: meco-timing
+meco-timing: $(BUILD)/meco/patch.tcl
+	python3 scripts/meco_timing.py --patch $(BUILD)/meco/patch.tcl --work $(BUILD)/meco/timing \
+	  --layout eco=$(ECO_RESULTS)/6_final.def,$(BUILD)/signoff/$(TOP)_eco/parasitics \
+	  --layout meco=$(MECO_RESULTS)/6_final.def,$(BUILD)/signoff/$(TOP)_meco/parasitics \
+	  --sdc constraints/regen_sync_eco_func.sdc

@@ -571,6 +571,7 @@ PINS = {
 for _kind, (_inputs, _output, _) in GATES.items():
     PINS[_kind] = (_inputs, _output)
 EVEN_ONLY = {"and2", "mux2", "flop"}
+FANOUT_LIMIT = 8
 ODD_ONLY = {"or2", "xor2"}
 
 
@@ -588,14 +589,23 @@ def emit(plan, old, old_registers, by_value, places, islands, edits, report, arg
                 points.append(places[load])
         return points
 
+    # A tap goes on the nearest net of the wanted value that still has room under
+    # the kit's fanout limit of eight.
+    taps = {}
+
     def nearest_net(value, near):
         nets = by_value[value]
         best = None
         for net in nets:
+            if net not in old.ports and len(old.loads.get(net, [])) + taps.get(net, 0) >= FANOUT_LIMIT:
+                continue
             for point in net_place(net) or [near]:
                 distance = abs(point[0] - near[0]) + abs(point[1] - near[1])
                 if best is None or distance < best[0]:
                     best = (distance, net)
+        if best is None:
+            fail(f"every net of a wanted value is at the fanout limit: {nets[:3]}")
+        taps[best[1]] = taps.get(best[1], 0) + 1
         return best[1]
 
     def take(kind, near):

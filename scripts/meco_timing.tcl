@@ -23,17 +23,27 @@ foreach name [split [string trim [read $file]] "\n"] {
         puts $out "$name\tabsent\tabsent\tabsent"
         continue
     }
-    set setup [get_property -quiet [lindex [find_timing_paths -through $net -path_delay max] 0] slack]
-    set hold [get_property -quiet [lindex [find_timing_paths -through $net -path_delay min] 0] slack]
+    # worst slacks through the net's pins, and the worst slew at any of them
+    set setup ""
+    set hold ""
     set slew 0.0
     foreach pin [get_pins -quiet -of_objects $net] {
-        foreach transition {max} {
-            set value [get_property -quiet $pin slew_max]
+        foreach {property variable better} {slack_max setup < slack_min hold <} {
+            set value [get_property -quiet $pin $property]
+            if {$value eq "" || abs($value) > 1e10} continue
+            if {[set $variable] eq "" || $value < [set $variable]} { set $variable $value }
+        }
+        foreach property {slew_max_rise slew_max_fall} {
+            set value [get_property -quiet $pin $property]
             if {$value ne "" && $value > $slew} { set slew $value }
         }
     }
-    foreach value [list $setup $hold] label {setup hold} {
-        if {$value eq ""} { set $label untimed }
+    foreach label {setup hold} {
+        if {[set $label] eq ""} {
+            set $label untimed
+        } else {
+            set $label [format %.3f [set $label]]
+        }
     }
     puts $out [format "%s\t%s\t%s\t%.3f" $name $setup $hold $slew]
 }
