@@ -52,10 +52,6 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/global_place_skip_io.tcl
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_enable_tree.tcl
 export PLACE_DENSITY = 0.62
-# Timing-driven placement weighs nets by its trial repairs but keeps none of its
-# buffers: the later repairs add what the placed design needs, which left about
-# 1,600 um2 more room for the spares in a trial (physical plan, Area and outline).
-export GPL_KEEP_OVERFLOW = 0
 # input port buffers at their pins, before detailed placement
 export POST_RESIZE_TCL = $(FLOW_DIR)/port_buffers.tcl
 export SKIP_REPORT_METRICS = 1
