@@ -226,15 +226,18 @@ of this step and of the other area measures that were tried.
 
 Release 1.2 adds 334 spare cells in 23 islands (3,310 um²) and the revision
 field's 32 tie cells (232 um²), about 3,540 um² in all, against the roughly
-3,000 um² that release 1.1 left under 56.5% on its die. Two measures give the
-rest back. Synthesis runs at its highest effort, and timing-driven placement
-keeps none of its trial buffers, so that only the later repairs add buffers.
-On the first build with the islands these took the routed cells from
-665,056 um² (56.52%) to 662,049 um² (56.41%), with 0.654 ns of setup slack on
-the routed extraction. The smaller synthesized netlist also moves the outline
-script's die by one site, to 1,869.60 x 1,335.60 um. The cell area moves by
-about 3,000 um² with the clock tree builder's choices, so a small change
-elsewhere in the flow can move the utilization by a tenth of a point. The
+3,000 um² that release 1.1 left under 56.5% on its die. Synthesis now runs at
+its highest effort. In trials with the islands, high effort gave back
+3,582 um² of routed cells against medium, and the highest effort 3,131 um²
+against high, which took the routed cells to 661,683 um² (56.40%) with
+0.581 ns of setup slack on the routed extraction (runs trial-high and
+trial-max in the spare record). The smaller synthesized netlist also moves the
+outline script's die by one site, to 1,869.60 x 1,335.60 um. Four other
+measures were tried, and none brought the utilization under 56.5%: area
+recovery down to 0.25 ns of setup slack, recovery that rebuilds logic,
+placement without timing-driven mode, and ties shared by place. The cell area moves by about 3,000 um² with the
+clock tree builder's choices, so a small change elsewhere in the flow can
+move the utilization by a tenth of a point. The
 figures of record are those of the release run (release record).
 
 Spare cells and the revision field
