@@ -54,8 +54,9 @@ if {$netlist eq "units"} {
     synthesize -effort medium
     stat
 } else {
-    # The highest effort gives back about 4,600 um2 of routed cells against
-    # medium, room that the spare islands take (physical plan, Area and outline).
+    # Trials with the spare islands: high effort gave back 3,582 um2 of routed
+    # cells against medium, and the highest 3,131 um2 against high, room that the
+    # islands take (physical plan, Area and outline).
     synthesize -effort max -stages $stages
     report_results
     report_cell_usage
