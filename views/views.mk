@@ -1,9 +1,9 @@
-# Hand-off views of both revisions, from their routed layouts
+# Hand-off views of the three levels, from their routed layouts
 
 VIEWS := $(BUILD)/views
 VIEWS_WORK_HOME := $(CURDIR)/$(VIEWS)/flow
 VIEWS_SCRIPTS := $(filter-out views/compare_models.tcl views/model_check.py,$(wildcard views/*.tcl views/*.py)) views/views.mk
-VIEWS_REVISIONS := $(TOP) $(TOP)_eco
+VIEWS_REVISIONS := $(TOP) $(TOP)_eco $(TOP)_meco
 VIEWS_MODES := func shift
 VIEWS_CORNERS := slow fast
 
@@ -15,6 +15,12 @@ VIEWS_EXTRACTION ?= signoff
 
 views_results_$(TOP) := $(RESULTS)
 views_results_$(TOP)_eco := $(ECO_RESULTS)
+views_results_$(TOP)_meco := $(MECO_RESULTS)
+
+# the metal-fixed revision keeps the production revision's constraints
+views_sdc_$(TOP) := constraints/$(TOP)
+views_sdc_$(TOP)_eco := constraints/$(TOP)_eco
+views_sdc_$(TOP)_meco := constraints/$(TOP)_eco
 
 .PHONY: views
 
@@ -53,7 +59,7 @@ endef
 # constraints of one revision and mode, resolved, and their timing-model form
 define views_constraints
 $(VIEWS)/$(1)/$(1)_$(2).sdc: $(VIEWS)/$(1)/$(1).lef
-	$(call views_session,$(1),constraints.tcl,constraints_$(2),VIEWS_MODE=$(2) VIEWS_SDC=$(CURDIR)/constraints/$(1)_$(2).sdc)
+	$(call views_session,$(1),constraints.tcl,constraints_$(2),VIEWS_MODE=$(2) VIEWS_SDC=$(CURDIR)/$(views_sdc_$(1))_$(2).sdc)
 	python3 views/handoff_sdc.py $(VIEWS)/$(1)/work/$(1)_$(2).written.sdc \
 	  --handoff $$@ --model $(VIEWS)/$(1)/work/$(1)_$(2)_model.sdc
 endef
