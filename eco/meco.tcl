@@ -77,6 +77,10 @@ proc swap_tie {from to pin name} {
     }
     if {$cut != 1} { error "meco: $name is not on $from" }
     [pin_of $to $pin] connect $net
+    # The freed tie keeps a net of its own, without loads, so that it stays in the
+    # netlist as the cell it is; a cell with no net at all reads as removed.
+    set free [odb::dbNet_create [ord::get_db_block] "meco_free_[string map {. _ [ _ ] _ \\ {}} $from]"]
+    [$old findITerm [expr {[string match *u_high $from] ? "L_HI" : "L_LO"}]] connect $free
     touch $net
     puts "meco: $name from $from to $to"
 }
@@ -84,24 +88,18 @@ proc swap_tie {from to pin name} {
 global_route -start_incremental
 source $::env(MECO_PATCH)
 
-# Nets left with nothing to drive or no driver after the change lose their wires
-# and go; the spare ties keep theirs, since their cells stay.
+# A net left with no pin at all goes. One left with its driver alone stays, so
+# that its cell keeps a net: a cell with none reads as removed.
 set removed_nets 0
 dict for {name net} $touched {
-    set drivers 0
-    set loads 0
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} { incr drivers } else { incr loads }
-    }
-    if {$loads == 0 && [llength [$net getBTerms]] == 0} {
+    if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
         if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-        foreach iterm [$net getITerms] { $iterm disconnect }
         dict unset touched $name
         odb::dbNet_destroy $net
         incr removed_nets
     }
 }
-puts "meco: [dict size $touched] nets routed again, $removed_nets emptied nets removed"
+puts "meco: [dict size $touched] nets routed again, $removed_nets empty nets removed"
 dict for {name net} $touched {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
