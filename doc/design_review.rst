@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed against the requirements before design work started, by
 working concrete cases through it. A second reading of the plan added cases S1
-to S4. Each row gives the failing case, its severity, the fix that the
+to S4, and the plan of release 1.2 (spare cells, the revision field and a
+metal-only change at a third level) added cases P1 to P5. Each row gives the failing case, its severity, the fix that the
 specification now carries, and the run that covers it. Bench runs are named by
 their ``+test`` argument (see the verification plan).
 
@@ -134,3 +135,53 @@ their ``+test`` argument (see the verification plan).
      - Each later dwell starts 1,024 chips after the previous dwell's first
        chip, once all its samples are written.
      - energies against the model in ``test=workload`` and ``test=full_scale``
+   * - P1
+     - Spares of 0.5% to 1% of the logic area (3,300 to 6,600 um²) do not
+       fit: at the die ceiling, 56.5% leaves about 3,000 um² over release
+       1.1's 661,318 um² of routed cells, and area recovery already runs to
+       0.4 ns of setup slack.
+     - serious
+     - The islands' area (3,310 um², ties and flops included) is set from the
+       measured room, and synthesis at its highest effort gives back the
+       rest; 23 islands on a staggered lattice reach every logic cell within
+       300 um.
+     - own outline and spare checks at all three levels; the spare record's
+       eleven trials
+   * - P2
+     - Folding the extra runs into the design's own bench gives 36.4 s plus
+       8.5 s for ``fading`` with ABORT in LOAD, over the 40 s that gate-level
+       runs and mutants repeat.
+     - serious
+     - Runs are planned by measured seconds, and whole acquisitions are
+       shortened where a check does not need the message's length
+       (``test=crc_fail`` sends a 12-octet message).
+     - the sign-off bench figure in the release record
+   * - P3
+     - A metal-only route of up to 300 um into a spare input can break an
+       antenna rule, and the ECO step's remedy inserts diodes and refills,
+       which fails cells_added = 0 and base_layers.
+     - serious
+     - Every island carries two antenna diodes. The metal-only stage mends an
+       antenna only by wiring a spare diode, leaves fill in place, and fails
+       if any instance, master, place or orientation differs.
+     - sign-off's antenna and frozen checks at ``regen_sync_meco``; the
+       stage's own comparison, seen to fail on release 1.1's base against its
+       ECO
+   * - P4
+     - A spare flop kept out of the chains and used for STATUS[6] leaves one
+       functional register outside full scan; left as a scan cell off the
+       chains, the own scan check fails every level.
+     - serious
+     - Spare flops are scan cells on the clk_core tree, stitched into the
+       clk_core chains with D and reset tied; the change rewires D and reset
+       alone.
+     - own scan check at all three levels, which lists the spare flops
+   * - P5
+     - Revision 2 written into rtl/ and tb/ behind a define would put the
+       metal-fixed function into the shuttle's and production's sources.
+     - serious
+     - rtl/ and tb/ stay at revision 1 with the revision field; revision 2 is
+       a patch in eco/ that make applies to a copy, which the meco's design
+       file names.
+     - the rtl check at ``regen_sync_meco`` against the patched copy;
+       ``make equivalence-release`` of the base against release 1.1's RTL
