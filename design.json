@@ -83,7 +83,10 @@
       "+test=ready_hold +case=acq_pn0 +ready=random",
       "+test=acq_pn511 +ready=pulse",
       "+test=crc_fail",
-      "+test=late_strongest +ready=random"
+      "+test=late_strongest +ready=random",
+      "+test=edge_paths",
+      "+test=controls",
+      "+test=fading +abort=load +catchup=bench"
     ]
   },
   "spec": "doc/spec.rst",
