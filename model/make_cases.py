@@ -308,10 +308,11 @@ def cases():
         # The sync channel lies 88 degrees from the pilot, so each soft symbol
         # is a small in-phase product beside a large quadrature data sum.
         # PILOT_COARSE puts every search segment on a Walsh period, where the
-        # strong sync channel adds nothing to the pilot's sums.
+        # strong sync channel adds nothing to the pilot's sums. The message has
+        # the shortest length that the decoder measures, so it ends in frame 3.
         Case("crc_fail", [Search(70)], [Segment(0, [Path(128, 8.0, 0.0)])],
              pilot_pn=300, sync_gain=4.0, sync_phase=math.radians(-88.0), pilot_coarse=2630,
-             corrupt_crc=True, message_frame=0, seed=15),
+             length=12, corrupt_crc=True, message_frame=0, seed=15),
         Case("late_strongest", [Search(110, thresh=40)],
              [Segment(0, [Path(121, 17.0, 0.4), Path(129, 30.0, 1.9)], 14.0)],
              pilot_pn=84, length=31, message_frame=0, seed=16),

@@ -38,13 +38,18 @@ def from_bits(bits):
 
 
 def build(fields, length=26, reserved=None, corrupt_crc=False):
-    """Message bits (8*length): MSG_LENGTH, fields, reserved body bits, CRC."""
+    """Message bits (8*length): MSG_LENGTH, fields, reserved body bits, CRC.
+
+    A message shorter than its fields (at least MIN_LENGTH octets) carries
+    only their first bits, which the decoder measures and checks the same way.
+    """
+    assert length >= MIN_LENGTH
     body_bits = 8 * length - CRC_BITS
-    assert body_bits >= FIELD_BITS
     bits = to_bits(length, 8)
     for name, width in FIELDS:
         assert 0 <= fields[name] < 1 << width, name
         bits += to_bits(fields[name], width)
+    bits = bits[:body_bits]
     spare = body_bits - len(bits)
     if reserved is None:
         reserved = [0] * spare

@@ -258,6 +258,12 @@ def test_message_round_trip():
     assert len(frames) == 9 and [f[0] for f in frames] == [1] + [0] * 8
     assert not message.parse(message.build(fields, 26, corrupt_crc=True))["crc_ok"]
 
+    # shortest message: the first 66 bits of the fields, then the CRC
+    short = message.build(fields, message.MIN_LENGTH)
+    assert len(short) == 96 and message.frames_needed(message.MIN_LENGTH) == 4
+    assert message.parse(short)["crc_ok"] and message.parse(short)["MSG_LENGTH"] == 12
+    assert not message.parse(message.build(fields, message.MIN_LENGTH, corrupt_crc=True))["crc_ok"]
+
 
 # whole acquisition
 
