@@ -49,7 +49,14 @@ These hold in every run, whatever its case:
   each result is taken exactly once. tl_valid is low while rst_core_n is low.
   The one exception, ABORT in LOAD, is allowed only in the run that tests it.
 - From a core reset until the first load the bus outputs are 0 and sts_chip
-  is low.
+  is low. The monitor checks this once the resets have acted, and the
+  testbench checks it again at every clk_core edge from the third edge of the
+  reset on, while the reset is still low too.
+- After power-up every register reads as the register map gives it: CAP
+  exactly revision 1, four fingers and the lane count, CTRL 0x220, THRESH 64,
+  SOFT_SHIFT 7, STATUS, RX_CHIP and every result register 0, PILOT_COARSE 0
+  in bits 31:15 (its position has no reset value), and the unmapped
+  addresses 0x01C, 0x06C and 0xFFC 0. The status outputs are all low.
 - From the load until the next START the bus values step by one chip
   (long-code step, chip phase plus one, system time plus one at the phase
   wrap) at every sts_chip pulse and hold otherwise, also after the transfer.
@@ -67,6 +74,13 @@ and reads RX_CHIP, which must equal the words sent. It then compares PATH0 to
 PATH3, ENERGY0 to ENERGY3, CRC_ERRORS, FRAMES and the message fields with the
 case, and checks STATUS (flags and STATE), the status outputs, and sts_irq
 with IRQ_EN low, then high, then with the flags cleared.
+
+Every run but the workload and ``test=controls`` then resets the core alone
+at its minimum length, with the results of the case still in the registers.
+Every register must read its power-up value from the map again, and after
+256 noise words at the bench rate the bus must have stayed clear for at
+least 1,000 clk_core cycles. In a run that loaded, the bus check must also
+have ended at the load.
 
 Value of the transfer
 ~~~~~~~~~~~~~~~~~~~~~
@@ -122,7 +136,10 @@ Runs
 Cases whose final frame has no air-rate words get them from the bench: words
 ``E − 31`` to ``E + 64`` go at the air rate, so the load happens while chips
 arrive at their real pace. A loading case stops 32 words after that, because
-the rest of its file only matters to the run that holds tl_ready low.
+the rest of its file only matters to the run that holds tl_ready low. The
+fading run is the exception: it sends the words after ``E`` at the bench
+rate, so that chip words arrive while the loader jumps and catches up, and it
+streams on until the result is on the bus.
 
 .. list-table::
    :header-rows: 1
@@ -136,75 +153,103 @@ the rest of its file only matters to the run that holds tl_ready low.
        four modulation symbols of demodulation on two fingers. Prints the
        search figures and gives the activity for power.
      - R8, S4
-     - 2.2
+     - 2.0
+   * - ``test=resets case=one_path``
+     - The reset runs below, then a search on the case's words.
+     - R3, S3
+     - 1.1
+   * - ``test=one_path``
+     - One real path and three invalid kept paths. New settings and a second
+       START during the search leave its result unchanged.
+     - S1
+     - 0.4
+   * - ``test=two_searches``
+     - Two searches back to back with different paths. The second reports
+       none of the first's sums.
+     - R10, S4
+     - 0.9
+   * - ``test=full_scale``
+     - Clean full-scale pilot over eight dwells at a coherent length of 64.
+       The saturated true path is reported first with the model's energies.
+     - R4, S4
+     - 1.4
    * - ``test=ready_hold case=acq_pn0 ready=random``
      - Whole acquisition at PILOT_PN 0, whose 26-octet message has its CRC
        field in frames 5 and 6. tl_ready stays low for over one PN roll after
        the load (noise words extend the stream), then random. The transfer
        carries the values of the accepting chip.
      - R1, R2, R7, R12, S2
-     - 8.1
+     - 9.1
    * - ``test=acq_pn511 ready=pulse``
      - Whole acquisition at PILOT_PN 511, tl_ready pulsed for one cycle at
        random.
      - R1, R7, R12, S2
-     - 7.9
+     - 8.4
    * - ``test=crc_fail``
-     - Message with a corrupted CRC: CRC_FAIL, DONE and CRC_ERRORS = 1, no
-       load and no transfer. The sync channel lies 88 degrees from a weak
-       pilot, so each soft symbol comes from a small in-phase product while
-       the quadrature data sum is 32 times larger, and a wrong quadrature
-       pilot weight reverses the symbols.
+     - A 12-octet message, the shortest that the decoder measures, with a
+       corrupted CRC: CRC_FAIL, DONE and CRC_ERRORS = 1 after its fourth
+       frame, no load and no transfer. The sync channel lies 88 degrees from a
+       weak pilot, so each soft symbol comes from a small in-phase product
+       while the quadrature data sum is 32 times larger, and a wrong
+       quadrature pilot weight reverses the symbols.
      - R2
-     - 6.5
+     - 4.4
    * - ``test=late_strongest ready=random``
      - The strongest path arrives after the earliest valid one, and the bus
        follows the earliest. One invalid kept path lies earlier still, so
        timing from an invalid path would show. The 31-octet message's CRC
        field ends on the last bit of its eighth frame.
      - R2, R6, S1
-     - 7.8
-   * - ``test=full_scale``
-     - Clean full-scale pilot over eight dwells at a coherent length of 64.
-       The saturated true path is reported first with the model's energies.
-     - R4, S4
-     - 1.3
-   * - ``test=one_path``
-     - One real path and three invalid kept paths. New settings and a second
-       START during the search leave its result unchanged.
-     - S1
-     - 0.3
-   * - ``test=two_searches``
-     - Two searches back to back with different paths. The second reports
-       none of the first's sums.
-     - R10, S4
-     - 1.4
-   * - ``test=resets case=one_path``
-     - The reset runs below, then a search on the case's words.
-     - R3, S3
-     - 1.0
+     - 8.4
+   * - ``test=edge_paths``
+     - A search alone with DWELLS written as 0, which runs one dwell, at a
+       coherent length of 512. The kept paths at hypotheses 1 and 254 lie in
+       the first and the last group of the pass.
+     - R9, S1
+     - 0.2
+   * - ``test=controls``
+     - On noise at the bench rate: ABORT, then a sample reset, during a
+       dwell, where STATE reads 6 (DRAIN) and the acquisition ends with the
+       dwell, within one pass of 1,024 cycles a group plus 140. Then a START
+       while BUSY, which leaves STATE at 4 (DEMOD), and ABORT and a sample
+       reset during demodulation, which end it at once. After each, STATUS
+       holds exactly DONE (and SMP_ABORT for the sample reset), and every
+       W1C flag is cleared alone while a 0 leaves the others.
+     - R3
+     - 0.8
+   * - ``test=fading abort=load catchup=bench``
+     - Whole acquisition of the fading case. The two strongest of four valid
+       paths vanish after the search, so the message decodes only if
+       fingers 2 and 3 follow their own paths, and timing follows finger 2.
+       The words after ``E`` come at the bench rate, so the bus must stay at
+       0 while chips arrive during the catch-up. tl_ready stays low, and ABORT
+       in LOAD withdraws the result: STATUS reads DONE and MSG_GOOD without
+       LOADED, tl_valid is low, no transfer follows with tl_ready high, and
+       the bus keeps stepping and at rest holds the model's values. The load
+       latency is printed but is not the figure, which belongs to the
+       air-rate timeline.
+     - R1, R6, S2
+     - 7.5
 
-The seconds are processor time of the bench built by Verilator, one run
-after the other on the shared 15-core machine, the least of three tries of
-each run. The ten runs first took 41 s of wall time together at a load
-average of about 10. The message whose CRC field ends on a frame's last bit
-then moved into the late-strongest case, which removed one whole
-acquisition, and the sign-off bench check ran the nine runs in 51 s at a load
-average of about 12 (it notes anything over 40 s, because gate-level
-simulation and mutants repeat the runs). The four whole acquisitions take most
-of it, because each demodulates seven or eight frames of 32,768 chips at five
-clk_core cycles a chip, the fastest that the sample port's 48 MHz allows.
+The seconds are processor time of the bench that the sign-off bench check
+of release-5 built with Verilator, one run after the other on the shared
+15-core machine at a load average of about 27, the least of three tries of
+each run. The twelve runs took 44.5 s together. Measured the same way just
+after, the bench before the move took 38.5 s for its nine runs and 7.5 s,
+0.8 s and 0.2 s for the fading, controls and edge_paths runs beside it, 47.0 s
+in all, with crc_fail at 7.3 s on its old case. The sign-off bench check,
+which runs four at a time, reported 47 s for the twelve runs in release-5,
+where release-4 had reported 45 s for the nine.
 
-The tests for the mutants below add no run. The nine runs took 36.4 s in
-the least of three tries, where the bench before those tests took 38.8 s
-with its runs tried in turn with the new ones. The sign-off bench check,
-which runs them side by side, reported 40 s for the earlier bench at a load
-average under 1, and 46 s and 47 s for the new one at load averages of about
-12 and 2 to 7, so its figure moves with the machine's load more than with the
-bench. The four-state simulator ran the first ten runs in 10 s with two
-threads, and all passed there too. With the new tests it passed one_path,
-two_searches, full_scale, resets, crc_fail and the workload, and the other
-runs were not repeated there.
+The sign-off command asks for under 40 s, because gate-level simulation and
+mutants repeat the runs, and both figures are over it. The five whole
+acquisitions take 37.7 s of the 44.5, and each needs at least seven frames of
+32,768 chips at five clk_core cycles a chip, the fastest that the sample
+port's 48 MHz allows (Runs and checks moved into the bench, below). Every run
+checks something that no other run does, so none was dropped to meet it.
+
+The four-state simulator ran all twelve runs with two threads each, two runs
+at a time, and all passed, in 0.9 s to 11.7 s of wall time a run.
 
 Reset runs
 ~~~~~~~~~~
@@ -242,43 +287,74 @@ reg_wr, reg_addr and reg_wdata right after the second edge, where the port
 takes them. The idle time before each request alternates the phase of that
 edge against clk_core, and every read must return the written value.
 
-Directed runs
-~~~~~~~~~~~~~
+Runs and checks moved into the bench
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A second bench entry in the sign-off configuration runs the same testbench
-with three more runs. They count for coverage and mutants and keep the
-sign-off bench itself near 40 s. Their seconds below are wall time of the
-bench built by Verilator, at a light machine load.
+Until release 1.1 the sign-off configurations ran two more bench entries
+beside the testbench's own runs. They counted for coverage and mutants but
+not at a release, where only the design's own runs count. Their runs and
+checks now stand in the testbench's own runs, and both entries and the
+separate directed testbench are gone:
 
 .. list-table::
    :header-rows: 1
 
-   * - run
-     - what it does
-     - seconds
+   * - check or run
+     - where it was
+     - where it is now
    * - ``test=edge_paths``
-     - A search alone with DWELLS written as 0, which runs one dwell, at a
-       coherent length of 512. The kept paths at hypotheses 1 and 254 lie in
-       the first and the last group of the pass.
-     - 0.3
+     - second bench entry, same testbench
+     - own run, unchanged
    * - ``test=controls``
-     - On noise at the bench rate: ABORT, then a sample reset, during a
-       dwell, where STATE reads 6 (DRAIN) and the acquisition ends with the
-       dwell, within one pass of 1,024 cycles a group plus 140. Then a START
-       while BUSY, which leaves STATE at 4 (DEMOD), and ABORT and a sample
-       reset during demodulation, which end it at once. After each, STATUS
-       holds exactly DONE (and SMP_ABORT for the sample reset), and every
-       W1C flag is cleared alone while a 0 leaves the others.
-     - 0.7
+     - second bench entry, same testbench
+     - own run, unchanged
    * - ``test=fading abort=load``
-     - Whole acquisition of the fading case. The two strongest of four valid
-       paths vanish after the search, so the message decodes only if
-       fingers 2 and 3 follow their own paths, and timing follows finger 2.
-       tl_ready stays low, and ABORT in LOAD withdraws the result: STATUS
-       reads DONE and MSG_GOOD without LOADED, tl_valid is low, no transfer
-       follows with tl_ready high, and the bus keeps stepping and at rest
-       holds the model's values.
-     - 8.5
+     - second bench entry, same testbench
+     - own run ``test=fading abort=load catchup=bench``, with every check it
+       had
+   * - every register against the register map after power-up
+     - directed testbench, cases one_path and fading
+     - every run, after power-up
+   * - every register against the register map after a core reset, with
+       results in the registers
+     - directed testbench, after the search of one_path and after the load
+       of fading
+     - every run but the workload and ``test=controls``, at its end
+   * - the bus at 0 and sts_chip low in every clk_core edge from the third
+       edge of a core reset until the first load
+     - directed testbench
+     - every run, by the same check in the testbench beside the monitor's
+       assertion
+   * - chip words arriving while the loader jumps and catches up
+     - directed testbench, fading case with every word at the bench rate
+     - ``test=fading abort=load catchup=bench``, with the words after ``E``
+       at the bench rate and those up to ``E`` at the air rate as before
+   * - the bus clear for at least 1,000 cycles of noise after a core reset
+     - directed testbench
+     - every run but the workload and ``test=controls``, at its end
+
+No check was loosened. The register map check compares the same values as
+the directed testbench did, taken from the interface's register map, with
+CAP compared in full where that testbench compared bits 31:8 and the lane
+range. The fading run keeps its air-rate words up to ``E``, so its final
+frame still ends at the real pace. After ``E`` its chips come five times
+faster than in the field, which gives the catch-up more chips to step. The
+three other loading runs keep the load at the air rate and give the load
+latency figure alone, as before, because sign-off took no figure from a
+second bench entry. The only stimulus that changed is the crc_fail case, whose message
+is now 12 octets long instead of 26. Its check, a CRC failure with one error
+counted and no load, is the same and ends three frames sooner. A good message
+of 26 octets is decoded in four other runs, and the shortest length adds a
+boundary that no run had. The run still fails on every decoder mutant that the
+old case caught (4, 12, 15, 19, 29, 91, 95, 98, 104, 107 and 110), run by hand
+from the fold1 mutants check's commands with the new case.
+
+The whole acquisitions need their whole message: each checks something at
+or after the message's end (the CRC check, the load, the transfer or the
+ABORT in LOAD), and a good message carries its fields in 26 octets, seven
+frames of 32,768 chips at five clk_core cycles a chip. Only
+crc_fail could be shortened, because a failing message need not carry the
+fields.
 
 Other lane counts
 -----------------
@@ -295,11 +371,12 @@ pass_cycles of 22,575 in 22 groups at 12 lanes and 13,371 in 13 groups at
 Coverage
 --------
 
-The sign-off coverage check ran the nine runs and the three directed runs at
-12 lanes, with the tests added for the mutants below. They reach 99.2% of the RTL's lines (1,659 of 1,672) and 98.8% of
-its branches (671 of 679), and the sign-off runs alone reach 98.0% and
-97.1%. The configuration leaves out 17 points that no input can reach, each
-with its reason:
+The sign-off coverage check of the twelve runs at 12 lanes (run fold1 below)
+reaches 98.98% of the RTL's lines (1,655 of 1,672) and 97.64% of its branches
+(663 of 679). These are the same points that the whole run signoff-7 reached
+with the two bench entries beside the nine runs, where the nine runs alone
+reached 98.03% and 96.02% in its release run. The configuration leaves out
+17 points that no input can reach, each with its reason:
 
 - the 14-bit saturation of the scaled energy sums, because despread chips of
   8-bit samples keep a scaled segment sum within −8,192 to 8,128 at every
@@ -332,6 +409,9 @@ These points stay uncovered:
 
 Mutants
 -------
+
+Release 1.0.1
+~~~~~~~~~~~~~
 
 The sign-off draw over all modules at 12 lanes has 30 mutants and the
 control draw 20. The sign-off mutants check of the base configuration, run
@@ -402,15 +482,16 @@ its time on the whole design.
 Release 1.1
 ~~~~~~~~~~~
 
-Release 1.1's clock gates moved the draw. The sign-off mutants check of the
-whole run signoff-7 caught 26 of the 30 (86.7%, the bar is 85%) and 19 of the
-20 in control logic (95%, the bar is 70%), with three and two more proved
-equivalent. By the design's own bench alone, which is what binds at a release,
-it caught 23 of 30 (76.7%) and 19 of 20, so the release runs fail the mutants
-check. The locked bench cannot take a new test, and neither the design nor the
-draw is changed to remove a survivor, so this stays open.
+Release 1.1's clock gates moved the draw. In the whole run signoff-7 the
+mutants check caught 26 of the 30 and 19 of the 20 in control logic, but only
+with the two bench entries beside the nine runs. At a release only the
+design's own runs count, and they caught 23 of 30, so the release runs
+release-4 and release-4-eco failed the mutants check. With those entries'
+runs and checks moved into the twelve runs, the design's own bench catches
+26 of 30 (86.7%, the bar is 85%) and 19 of 20 in control logic (95%, the bar
+is 70%), with three and two more proved equivalent:
 
-.. list-table:: Caught only by a bench beside the locked one
+.. list-table:: Caught by the moved runs and checks
    :header-rows: 1
 
    * - mutant
@@ -419,27 +500,87 @@ draw is changed to remove a survivor, so this stays open.
    * - 0
      - ``shown`` stuck at 1 in the loader's chip-phase step, so the bus's
        chip phase moves during the catch-up before the first load
-     - the directed bench's fading case, which checks the timing-load bus at
-       0 in every cycle before its first load
+     - ``test=fading abort=load catchup=bench``: a chip word arrives during
+       the catch-up, and the monitor reads the bus as 1 before the first
+       load (chip phase 1)
    * - 1
      - bit 1 of the finger index stuck at 0 in finger_ctrl's burst chip
-     - ``test=fading,abort=load`` of the directed runs (a second bench entry
-       of the same testbench, which does not count at a release)
+     - ``test=fading abort=load catchup=bench``: fingers 2 and 3 despread
+       the vanished paths, the message fails, and no load comes before the
+       ABORT in LOAD
    * - 28
      - peak_sort's list without its reset
-     - the directed bench's register check after power-up
+     - the register map check after the core reset at the end of
+       ``test=edge_paths``, where ENERGY1 still reads 0x00367C24
 
-None of the sign-off runs of the locked bench, which alone count at a
-release, failed on these three. Why the locked bench caught release 1.0.1's
-draw and not these places was not analysed further.
+The runs' names give the first run that failed on each mutant in fold1. The
+other mutants that crc_fail caught first before (12 and 107) were caught
+there again, and the decoder mutants were caught first by the fading run.
 
-The survivors of the whole run are 18, 21, 23 and 27 in the first draw and
-100 in control logic. Mutants 21, 23 and 27 are those of release 1.0.1 above.
-Mutant 18 holds u_sv0's read data register open in every cycle
-(``read_q`` stuck at 1); it is new in the draw and has not been analysed, so
-it stands as a listed survivor. Mutant 100 inverts the FIFO's ``!empty`` term
-in the read data's load, the change of control survivor 99 of release 1.0.1
-above.
+.. list-table:: Survivors of release 1.1's draw
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - why no run fails
+   * - 18
+     - u_sv0's read data register loads in every cycle (``read_q`` stuck at
+       1 in sram_sp) instead of only in the cycle after a read
+     - The macro changes A_DOUT only at a read, because its output register
+       loads only with A_REN, which is ``en & ~we``. Between reads the extra
+       loads copy the value that the register already holds, and before the
+       first read after power-up both versions hold an unknown value that
+       the traceback does not use, since it takes u_sv0's word only at the
+       second edge after a read of u_sv0. The proof cuts the macro out and so
+       cannot see that A_DOUT holds. No input reaches it.
+   * - 21
+     - lane 2's hold register clock gate always open
+     - as for release 1.0.1 above
+   * - 23
+     - bit 6 of hyp_base inverted in every cycle but the dwell start
+     - as for release 1.0.1 above
+   * - 27
+     - bit 0 of the Viterbi's end-state candidate metric stuck at 1
+     - as for release 1.0.1 above. The candidates of one end-state search
+       all come from the same trellis step.
+   * - 100 (control)
+     - the FIFO's ``!empty`` term inverted in the load of its read data, so
+       the read data loads while the FIFO is empty and holds when a word is
+       read
+     - the change of control survivor 99 of release 1.0.1 above, with the
+       same reason: the word is already in storage when the FIFO is empty
+       one cycle before its pointer arrives, so the read data is the same
+       unless two words wait at once, which no sample clock within the
+       interface allows
+
+No short test reaches these five, so none has a new test, and none is a
+miss in tb/pending.
+
+Sign-off runs of the moved bench
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - command
+     - verdict
+     - mutants
+     - bench
+   * - fold1
+     - ``signoff run signoff/regen_sync.toml --only design,bench,coverage,mutants -j 4``,
+       before the crc_fail case was shortened
+     - SIGNOFF PARTIAL, with design, bench, coverage and mutants passing
+     - 26 of 30, 19 of 20 in control logic
+     - 54 s
+   * - release-5
+     - ``signoff run signoff/regen_sync.toml --release -j 4`` on release 1.1's
+       RTL, with signoff-7's netlist, DEF and GDS
+     - SIGNOFF FAIL, with every check but lock passing. The lock check failed
+       on one locked limits file, signoff/regen_sync_meco.limits.toml, which
+       this revision of the project does not hold.
+     - 26 of 30, 19 of 20 in control logic
+     - 47 s
 
 Checks seen to fail
 -------------------
