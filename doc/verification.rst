@@ -238,8 +238,8 @@ each run. The twelve runs took 44.5 s together. Measured the same way just
 after, the bench before the move took 38.5 s for its nine runs and 7.5 s,
 0.8 s and 0.2 s for the fading, controls and edge_paths runs beside it, 47.0 s
 in all, with crc_fail at 7.3 s on its old case. The sign-off bench check,
-which runs four at a time, reported 47 s for the twelve runs in release-5,
-where release-4 had reported 45 s for the nine.
+which runs four at a time, reported 47 s for the twelve runs in release-5
+and 43 s in fold2-eco, where release-4 had reported 45 s for the nine.
 
 The sign-off command asks for under 40 s, because gate-level simulation and
 mutants repeat the runs, and both figures are over it. The five whole
@@ -581,6 +581,11 @@ Sign-off runs of the moved bench
        this revision of the project does not hold.
      - 26 of 30, 19 of 20 in control logic
      - 47 s
+   * - fold2-eco
+     - ``signoff run signoff/regen_sync_eco.toml --only design,bench,coverage,mutants -j 4``
+     - SIGNOFF PARTIAL, with design, bench, coverage and mutants passing
+     - 26 of 30, 19 of 20 in control logic, the same survivors
+     - 43 s
 
 Checks seen to fail
 -------------------

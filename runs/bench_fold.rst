@@ -1,5 +1,5 @@
-Bench runs moved into the design's bench (fold1, release-5)
-============================================================
+Bench runs moved into the design's bench (fold1, release-5, fold2-eco)
+=======================================================================
 
 The release runs of release 1.1 (release-4 and release-4-eco) failed only the
 mutants check. At a release the sign-off command counts only the runs in
@@ -100,5 +100,10 @@ about 27, the twelve runs take 44.5 s, where the nine runs took 38.5 s and
 the three runs beside them 8.5 s. The cut crc_fail case gives back 2.9 s of
 the 8.5 s. The five whole acquisitions take 37.7 s, and each of the other
 four needs a whole message of at least seven frames for what it checks
-(verification plan, Runs and checks moved into the bench). The ECO
-configuration, which shares the bench and its draw, was not run again.
+(verification plan, Runs and checks moved into the bench).
+
+The ECO configuration shares the bench and the draw. Its mutants check
+(fold2-eco, ``signoff run signoff/regen_sync_eco.toml --only
+design,bench,coverage,mutants -j 4``) gave the same verdicts, 26 of 30 and 19
+of 20 with the same five survivors, and a bench figure of 43 s. Its release
+run, which needs the ECO layout, was not repeated.

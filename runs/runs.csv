@@ -87,3 +87,4 @@ drc-full-4,sign-off DRC with the extra rules (signoff-7 base layout),-,-,-,-,0,6
 drc-full-4-eco,sign-off DRC with the extra rules (signoff-7 ECO layout),-,-,-,-,0,661489,drc_full.rst
 fold1,bench coverage and mutants of the twelve runs in design.json (mutants 26 of 30 by the design's bench),-,-,-,-,-,-,bench_fold.rst
 release-5,release run on signoff-7's build with the twelve runs (regen_sync; mutants 26 of 30; lock failed on a limits file this revision lacks),0.547,0.00,0.074,0,0,661318,bench_fold.rst
+fold2-eco,bench coverage and mutants of the twelve runs in the ECO configuration (mutants 26 of 30 by the design's bench),-,-,-,-,-,-,bench_fold.rst

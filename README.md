@@ -44,8 +44,9 @@ Open:
   stand in design.json's twelve runs, and the base revision's release run on
   signoff-7's build (release-5) passes the mutants check at 26 of 30, the bar
   being 85%. It fails only the lock check, on a locked limits file that this
-  revision does not hold (`runs/bench_fold.rst`). The ECO revision's release
-  run was not repeated.
+  revision does not hold (`runs/bench_fold.rst`). The ECO revision's mutants
+  check on the same bench gave 26 of 30 too (fold2-eco), and its release run
+  was not repeated.
 - The twelve bench runs take 44.5 s of processor time (47 s in the sign-off
   bench check), over the 40 s that sign-off asks for (verification plan,
   Runs).
@@ -76,8 +77,8 @@ Open:
 | static IR drop | within 3% per rail | 0.048% (0.577 mV) | 0.049% (0.592 mV) | sign-off, signoff-7 |
 | layers | signals on Metal1 to Metal5, nothing on TopMetal2 | met | met | sign-off routing check, own TopMetal2 check |
 | DRC, LVS | clean | clean, extra rules too | clean, extra rules too | sign-off, signoff-7, drc-full-4 |
-| coverage | 90% of lines and branches | 99.0% and 97.6% | same bench, not run again | sign-off coverage check (release-5) |
-| mutants | 85% of 30, and 70% of 20 in control | 26 of 30, 19 of 20 | same bench, not run again | sign-off mutants check (release-5) |
+| coverage | 90% of lines and branches | 99.0% and 97.6% | 99.0% and 97.6% | sign-off coverage check (release-5, fold2-eco) |
+| mutants | 85% of 30, and 70% of 20 in control | 26 of 30, 19 of 20 | 26 of 30, 19 of 20 | sign-off mutants check (release-5, fold2-eco) |
 | ECO disturbance | at most 4% of instances | | 0.08% (18 added, 13 resized, 2 moved, of 38,327 instances) | ECO script and [frozen] check |
 | timing models | within 20 ps of flat timing | largest difference 8.5 ps | 8.5 ps | `make model-check`, model-check-4 |
 
