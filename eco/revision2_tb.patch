@@ -2,7 +2,7 @@ Revision 2 of the testbench: CAP revision 2 and the START_IGNORED runs
 
 --- a/tb/regen_sync_tb.sv
 +++ b/tb/regen_sync_tb.sv
-@@ -379,8 +379,8 @@
+@@ -412,8 +412,8 @@
      logic [31:0] data;
      master.read(ADDR_CAP, data);
      lanes = data[7:0];
@@ -13,7 +13,16 @@ Revision 2 of the testbench: CAP revision 2 and the START_IGNORED runs
      if (lanes < 12 || lanes > 20 || lanes % 2 != 0)
        fail($sformatf("CAP gives %0d lanes", lanes));
      $display("FIGURE lanes %0d", lanes);
-@@ -896,7 +896,7 @@
+@@ -443,7 +443,7 @@
+   // are compared.
+   task automatic check_register_map(input string when);
+     logic [31:0] data;
+-    check_register({when, ": CAP"}, ADDR_CAP, {16'd1, 4'd0, 4'd4, 8'(lanes)});
++    check_register({when, ": CAP"}, ADDR_CAP, {16'd2, 4'd0, 4'd4, 8'(lanes)});
+     check_register({when, ": CTRL"}, ADDR_CTRL, CTRL_RESET);
+     check_register({when, ": STATUS"}, ADDR_STATUS, 32'd0);
+     master.read(ADDR_PILOT_COARSE, data);
+@@ -1016,7 +1016,7 @@
      check_register("unmapped 0x01C", 16'h01C, 32'd0);
      check_register("unmapped 0x0FC", 16'h0FC, 32'd0);
      check_register("unmapped 0xFFC", 16'hFFC, 32'd0);
@@ -22,7 +31,7 @@ Revision 2 of the testbench: CAP revision 2 and the START_IGNORED runs
      check_register("RX_CHIP after a write", ADDR_RX_CHIP, 32'd0);
  
      // The port takes address and data at the second edge after reg_req
-@@ -1248,6 +1248,8 @@
+@@ -1371,6 +1371,8 @@
      clear_flags(32'h22);
    endtask
  
@@ -31,7 +40,7 @@ Revision 2 of the testbench: CAP revision 2 and the START_IGNORED runs
    // test selection
    initial begin
      string abort_text;
-@@ -1258,6 +1260,9 @@
+@@ -1384,6 +1386,9 @@
        case_name = test_name;
      $display("BENCH test %s, clk_core %0.3f ns", test_name, core_period);
      case (test_name)
@@ -151,14 +160,3 @@ Revision 2 of the testbench: CAP revision 2 and the START_IGNORED runs
 +      $display("BENCH START in LOAD, STATUS 0x%08h after it", status);
 +    end
 +  end
---- a/tests/directed/regen_sync_directed_tb.sv
-+++ b/tests/directed/regen_sync_directed_tb.sv
-@@ -292,7 +292,7 @@
-     logic [31:0] data;
-     master.read(ADDR_CAP, data);
-     lanes = data[7:0];
--    if (data[31:8] !== 24'h0001_04 || lanes < 12 || lanes > 20 || lanes % 2 != 0)
-+    if (data[31:8] !== 24'h0002_04 || lanes < 12 || lanes > 20 || lanes % 2 != 0)
-       fail($sformatf("%s: CAP reads 0x%08h", when, data));
-     check_register({when, ": CTRL"}, ADDR_CTRL, CTRL_RESET);
-     check_register({when, ": STATUS"}, ADDR_STATUS, 32'd0);
