@@ -165,16 +165,25 @@ ci-flow: check-place equivalence equivalence-release check-floorplan
 SIGNOFF_EARLY_OUT := $(BUILD)/signoff_early/$(TOP)
 SIGNOFF_CI_OUT := $(BUILD)/signoff_ci/$(TOP)
 
-# constraints and taps of the placed design in every mode and corner
-early: $(RESULTS)/3_place.def
-	signoff run signoff/$(TOP).toml --early $(RESULTS)/3_place.def --out $(SIGNOFF_EARLY_OUT)
+# constraints and taps of the placed design in every mode and corner, at every
+# level: the ECO and the metal-only change start from the base's database, so
+# their constraints are read on its placed DEF too
+early: $(RESULTS)/3_place.def meco-src
+	status=0; \
+	signoff run signoff/$(TOP).toml --early $(RESULTS)/3_place.def --out $(SIGNOFF_EARLY_OUT) || status=1; \
+	signoff run signoff/$(TOP)_eco.toml --early $(RESULTS)/3_place.def --out $(SIGNOFF_EARLY_OUT)_eco || status=1; \
+	signoff run signoff/$(TOP)_meco.toml --early $(RESULTS)/3_place.def --out $(SIGNOFF_EARLY_OUT)_meco || status=1; \
+	exit $$status
 
-# what CI runs: the lock, the design and the bench, then the flow and its checks;
-# every part runs, and CI fails if any of them did
+# what CI runs: the lock, the design, the bench and its mutants, the revision 2
+# bench on its patched copy, then the flow and its checks; every part runs, and
+# CI fails if any of them did
 CI_FUNCTION_CHECKS := lock,design,bench,mutants
 ci:
 	status=0; \
 	signoff run signoff/$(TOP).toml --only $(CI_FUNCTION_CHECKS) --out $(SIGNOFF_CI_OUT) || status=1; \
+	$(MAKE) meco-src || status=1; \
+	signoff run signoff/$(TOP)_meco.toml --only lock,design,bench --out $(SIGNOFF_CI_OUT)_meco || status=1; \
 	python3 -m pytest -q -p no:cacheprovider model/test_model.py || status=1; \
 	$(MAKE) ci-flow || status=1; \
 	$(MAKE) early || status=1; \
