@@ -95,22 +95,25 @@ sdc-reread: $(RESULTS)/4_cts.def
 	grep -h -E 'WARNING|^sdc_reread' $(FLOW_WORK)/logs/ihp-sg13g2/$(TOP)/base/4_sdc_reread_*.log
 	cmp $(FLOW_WORK)/sdc_reread_1.sdc $(FLOW_WORK)/sdc_reread_2.sdc && echo "sdc-reread: the same constraints"
 
-# DRC of both revisions with the kit's extra rules, which working runs leave out
-# for their hour on one core; each revision's run has its own folder
+# DRC of the three levels with the kit's extra rules, which working runs leave out
+# for their hour on one core; each level's run has its own folder
 DRC_FULL := $(BUILD)/drc_full
-drc-full: $(RESULTS)/6_final.gds $(FLOW_WORK)/results/ihp-sg13g2/$(TOP)/eco/6_final.gds
+DRC_FULL_LEVELS := $(TOP) $(TOP)_eco $(TOP)_meco
+drc-full: $(RESULTS)/6_final.gds $(FLOW_WORK)/results/ihp-sg13g2/$(TOP)/eco/6_final.gds \
+          $(FLOW_WORK)/results/ihp-sg13g2/$(TOP)/meco/6_final.gds
 	mkdir -p $(DRC_FULL)
-	for revision in $(TOP) $(TOP)_eco; do \
-	  sed 's/^extra_rules = false$$/extra_rules = true/' signoff/$$revision.toml > $(DRC_FULL)/$$revision.toml; \
-	  grep -q '^extra_rules = true$$' $(DRC_FULL)/$$revision.toml || exit 1; \
+	for level in $(DRC_FULL_LEVELS); do \
+	  sed 's/^extra_rules = false$$/extra_rules = true/' signoff/$$level.toml > $(DRC_FULL)/$$level.toml; \
+	  grep -q '^extra_rules = true$$' $(DRC_FULL)/$$level.toml || exit 1; \
 	done
-	status=0; \
-	signoff run $(DRC_FULL)/$(TOP).toml --only drc -v --out $(BUILD)/signoff/drc_full_base \
-	  > $(DRC_FULL)/base.log 2>&1 & \
-	signoff run $(DRC_FULL)/$(TOP)_eco.toml -D build=$(BUILD) --only drc -v --out $(BUILD)/signoff/drc_full_eco \
-	  > $(DRC_FULL)/eco.log 2>&1 || status=1; \
-	wait $$! || status=1; \
-	tail -n 4 $(DRC_FULL)/base.log $(DRC_FULL)/eco.log; exit $$status
+	status=0; pids=""; \
+	for level in $(DRC_FULL_LEVELS); do \
+	  if [ $$level = $(TOP) ]; then build_var=""; else build_var="-D build=$(BUILD)"; fi; \
+	  signoff run $(DRC_FULL)/$$level.toml $$build_var --only drc -v --out $(BUILD)/signoff/drc_full_$$level \
+	    > $(DRC_FULL)/$$level.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	tail -n 4 $(foreach level,$(DRC_FULL_LEVELS),$(DRC_FULL)/$(level).log); exit $$status
 
 # the whole sign-off of the three levels: the command on the base, the own checks
 # (which read its parasitics), then the ECO and the metal-only change, each with its
