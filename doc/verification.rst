@@ -373,8 +373,9 @@ Revision 2 runs
 
 The metal-fixed level ``regen_sync_meco`` is tested on the copy of the
 sources that ``make meco-src`` patches to revision 2 of the register map. In
-the copy the testbench expects revision 2 in CAP, and the sign-off runs are
-revision 1's with two changes:
+the copy the testbench expects revision 2 in CAP (in the capability check and
+in every register-map check), and the design file keeps the twelve runs of
+revision 1's bench with two changes, so that it stays within twelve runs:
 
 - ``test=acq_pn511 ready=pulse start_in_load`` writes START with the case's
   CTRL as soon as sts_msg_good rises, which puts it in LOAD during the
@@ -382,7 +383,8 @@ revision 1's with two changes:
   5 (or 0 once the transfer has happened). The run's own checks of the
   message, the transfer, the bus at rest and the end state must pass as
   before, and its sts_irq checks run with START_IGNORED still set.
-- ``test=start_ignored case=one_path`` runs the case's search. A START while
+- ``test=start_ignored case=one_path`` takes the place of ``test=one_path``
+  and runs that case's search. A START while
   idle leaves START_IGNORED clear. In the first dwell a START with the case's
   CTRL sets it and changes no other bit of STATUS or CTRL. A write of 0 to
   STATUS and a write of 1 to every other bit leave it, sts_irq stays low with
@@ -392,8 +394,10 @@ revision 1's with two changes:
   a search that waits for chips, and a second START sets the flag, which
   rst_reg_n and rst_smp_n leave and rst_core_n clears.
 
-The runs that write START during a search (``one_path``, ``two_searches``,
-``full_scale`` and ``controls``) set START_IGNORED as well. Their STATUS
+The one_path acquisition itself runs at revision 1 only. At revision 2 the
+other acquisition runs check the message, the transfer and the bus. The runs
+that write START during a search (``two_searches``, ``full_scale`` and
+``controls``) set START_IGNORED as well. Their STATUS
 checks leave bit 6 out, so they pass unchanged. A set and a clear of the flag
 in one cycle cannot be brought together through the register port, so that
 rule has no test.
