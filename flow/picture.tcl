@@ -169,6 +169,21 @@ proc draw {} {
         add_label -position [list $x $y] -anchor center -color white -size 14 $macro
     }
 
+    # spare islands by number, at the middle of each
+    if {$view eq "placed"} {
+        foreach inst [[ord::get_db_block] getInsts] {
+            if {![regexp {^spare_(\d+)_} [$inst getName] -> island]} continue
+            set box [$inst getBBox]
+            lappend island_x($island) [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+            set island_y($island) [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+        }
+        foreach island [array names island_x] {
+            set xs [lsort -real $island_x($island)]
+            set x [expr {([lindex $xs 0] + [lindex $xs end]) / 2.0}]
+            add_label -position [list $x $island_y($island)] -anchor center -color white -size 12 "S[scan $island %d]"
+        }
+    }
+
     # channel names, at the west end of each channel
     foreach {channel upper lower} {A u_sb0 u_sb1 B u_sb2 u_sb3 C u_se0 u_se1 D u_pm0 u_pm1} {
         set upper_box [macro_box $upper]
@@ -190,7 +205,9 @@ proc draw {} {
             add_label -position [list $x $y] -anchor "left center" -color [lindex $unit 1] -size 14 [lindex $unit 2]
             incr i
         }
-        set bottom [expr {$die_bottom - $line * 5}]
+        add_label -position [list $die_left [expr {$die_bottom - $line * 5}]] -anchor "left center" \
+            -color white -size 14 "S0 to S22: spare islands"
+        set bottom [expr {$die_bottom - $line * 6}]
     }
 
     # room for the heat map's scale east of the die
