@@ -88,3 +88,18 @@ drc-full-4-eco,sign-off DRC with the extra rules (signoff-7 ECO layout),-,-,-,-,
 fold1,bench coverage and mutants of the twelve runs in design.json (mutants 26 of 30 by the design's bench),-,-,-,-,-,-,bench_fold.rst
 release-5,release run on signoff-7's build with the twelve runs (regen_sync; mutants 26 of 30; lock failed on a limits file this revision lacks),0.547,0.00,0.074,0,0,661318,bench_fold.rst
 fold2-eco,bench coverage and mutants of the twelve runs in the ECO configuration (mutants 26 of 30 by the design's bench),-,-,-,-,-,-,bench_fold.rst
+spares-1,routed with 20 spare islands (reach failed at 333.7 um; 56.51%),0.570,-,0.100,-,-,664880,spares.rst
+tie-share-1,routed with ties shared after the first global placement (56.60%),0.532,-,0.079,-,-,-,spares.rst
+trial-high,routed with 20 islands and synthesis at high effort (56.37%),0.623,-,0.078,-,-,661298,spares.rst
+lattice-23,routed with 23 islands at high effort (reach 282.0 um; 56.51%),0.642,-,0.069,-,-,664814,spares.rst
+recover-0.25,routed with area recovery to 0.25 ns (medium effort; 56.53%),0.555,-,0.075,-,-,665264,spares.rst
+recover-logic,routed with area recovery rebuilding logic (medium effort; 56.52%),0.476,-,0.075,-,-,665047,spares.rst
+place-plain,routed with placement not timing-driven (medium effort; 56.56%),0.480,-,0.076,-,-,666030,spares.rst
+tie-share-2,routed with ties shared after the placement's repair (medium effort; 56.52%),0.525,-,0.076,-,-,665056,spares.rst
+keep-none,routed with placement keeping no trial buffers (high effort; 56.56%),0.567,-,0.075,-,-,666070,spares.rst
+trial-max-keep-none,routed at the highest effort keeping no trial buffers (56.41%),0.654,-,0.079,-,-,662049,spares.rst
+trial-max,routed at the highest effort (56.40%; kept),0.581,-,0.064,-,-,661683,spares.rst
+try-base,whole sign-off of the base on trial-max-keep-none (record check only failed),0.640,-,0.075,0,0,662049,meco.rst
+try-meco,whole sign-off of the metal-fixed level (structure; electrical and goals failed),-,-,-,0,0,-,meco.rst
+meco-layers-1,metal-only routing held to Metal2 and Metal3 (11948 nets rerouted; setup -0.330 ns),-0.330,-,0.058,-,0,-,meco.rst
+meco-t2,sign-off checks of the metal-fixed level after the fixes (frozen and metal-only goals pass),-,-,-,-,0,-,meco.rst
