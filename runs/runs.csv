@@ -100,6 +100,6 @@ keep-none,routed with placement keeping no trial buffers (high effort; 56.56%),0
 trial-max-keep-none,routed at the highest effort keeping no trial buffers (56.41%),0.654,-,0.079,-,-,662049,spares.rst
 trial-max,routed at the highest effort (56.40%; kept),0.581,-,0.064,-,-,661683,spares.rst
 try-base,whole sign-off of the base on trial-max-keep-none (record check only failed),0.554,-,0.076,0,0,662049,meco.rst
-try-meco,whole sign-off of the metal-fixed level (structure; electrical and goals failed),0.604,-,0.056,0,0,662356,meco.rst
+try-meco,whole sign-off of the metal-fixed level (electrical and goals failed; a first start had failed structure),0.604,-,0.056,0,0,662356,meco.rst
 meco-layers-1,metal-only routing held to Metal2 and Metal3 (11948 nets rerouted; setup -0.330 ns),-0.330,-,0.058,-,0,-,meco.rst
 meco-t2,sign-off checks of the metal-fixed level after the fixes (frozen and metal-only goals pass),-,-,-,-,0,-,meco.rst
