@@ -182,3 +182,47 @@ release layout (signoff-7) the own clock check reads 123 ps of skew and
 tree-9. The builder's result moves by that much with small changes of the
 placement, so the release keeps 27 ps of skew and 78 ps of insertion in hand,
 not the margins of tree-9.
+
+Release 1.2
+-----------
+
+Release 1.2's netlist, synthesized at the highest effort and with the spare
+islands and the revision field in the layout, gave a deeper clk_core tree
+with the same settings: 8 to 11 levels against 8 to 10, and in the release
+rehearsal signoff-8 the own clock check failed::
+
+    clock: FAIL clk_core register skew 0.120 ns over 5092 flops, insertion 1.551 ns with 11 SRAM clock pins, SRAM to capture flop margin +0.082 ns at u_vit_acs.u_pm1.g_64x64.u_mem: insertion over 1.5 ns
+
+The latest registers were peak_sort's list, behind its clock gate, and 2,167
+of the 5,567 clock pins came after 1.5 ns, so the whole tree was late, not a
+branch. The twelve spare flops arrived at 1.43 to 1.50 ns. Ten trials followed
+(tree-12-1 to tree-12-10, in the tools notes with their settings). Without
+spare flops, or with them in the inner islands only, the insertion stayed over
+1.5 ns or the skew went over 150 ps. A tighter skew limit in the builder made
+the tree later. A longer distance between tree cells took the insertion down
+step by step (1.527, 1.500 and 1.495 ns at 300, 450 and 600 um), since the
+trunk needs fewer stages, while the skew moved by up to 50 ps from one
+setting to the next. The flow keeps 600 um (tree-12-9):
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - skew (ns)
+     - insertion (ns)
+     - SRAM clock margin (ns)
+     - utilization
+   * - signoff-8
+     - 0.120
+     - 1.551
+     - +0.082
+     - 56.40%
+   * - tree-12-9
+     - 0.113
+     - 1.495
+     - +0.140
+     - 56.38%
+
+The insertion passes by 5 ps. The builder's result moves by much more than
+that with small changes of the netlist or the placement, so a later change of
+the base can miss it again, and the own clock check is where that shows.

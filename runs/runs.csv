@@ -103,3 +103,14 @@ try-base,whole sign-off of the base on trial-max-keep-none (record check only fa
 try-meco,whole sign-off of the metal-fixed level (electrical and goals failed; a first start had failed structure),0.604,-,0.056,0,0,662356,meco.rst
 meco-layers-1,metal-only routing held to Metal2 and Metal3 (11948 nets rerouted; setup -0.330 ns),-0.330,-,0.058,-,0,-,meco.rst
 meco-t2,sign-off checks of the metal-fixed level after the fixes (frozen and metal-only goals pass),-,-,-,-,0,-,meco.rst
+signoff-8,release rehearsal from a clean checkout of ecd8fc0 (SIGNOFF PASS regen_sync and regen_sync_eco; own clock check failed at 1.551 ns insertion; stopped in the metal-fixed level),-,-,-,0,0,661683,clock_tree.rst
+tree-12-1,spare flops in the inner islands (own clock 0.166 ns skew; 1.440 ns),-,-,-,-,-,-,clock_tree.rst
+tree-12-2,no spare flops (own clock 0.136 ns; 1.523 ns),-,-,-,-,-,-,clock_tree.rst
+tree-12-3,inner spare flops and max skew 0.06 ns (own clock 0.138 ns; 1.521 ns),-,-,-,-,-,-,clock_tree.rst
+tree-12-4,max skew 0.06 ns (own clock 0.147 ns; 1.544 ns),0.579,-,0.079,-,-,-,clock_tree.rst
+tree-12-5,tree cells 300 um apart (own clock 0.129 ns; 1.527 ns; 56.50%),-,-,-,-,-,-,clock_tree.rst
+tree-12-6,tree cells 450 um apart (own clock 0.161 ns; 1.500 ns),0.662,-,0.080,-,-,-,clock_tree.rst
+tree-12-7,inner spare flops and tree cells 300 um apart (own clock 0.138 ns; 1.616 ns; 56.52%),-,-,-,-,-,-,clock_tree.rst
+tree-12-8,max skew 0.06 ns and tree cells 450 um apart (own clock 0.157 ns; 1.627 ns),0.761,-,0.081,-,-,-,clock_tree.rst
+tree-12-9,tree cells 600 um apart (own clock 0.113 ns; 1.495 ns; kept),0.491,-,0.081,-,-,-,clock_tree.rst
+tree-12-10,inner spare flops and tree cells 450 um apart (own clock 0.166 ns; 1.599 ns),-,-,-,-,-,-,clock_tree.rst
