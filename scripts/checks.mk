@@ -21,6 +21,9 @@ own_design_meco := $(TOP)_meco
 own_constraints_base := $(TOP)
 own_constraints_eco := $(TOP)_eco
 own_constraints_meco := $(TOP)_eco
+own_design_file_base := design.json
+own_design_file_eco := design.json
+own_design_file_meco := design_meco.json
 ifeq ($(own_design_$(OWN_LEVEL)),)
 $(error OWN_LEVEL is base, eco or meco, not '$(OWN_LEVEL)')
 endif
@@ -63,7 +66,8 @@ own-scan:
 # no control output unknown after reset, in the four-state simulator
 own-x-reset:
 	@mkdir -p $(OWN)/x_reset
-	python3 scripts/signoff_x_reset.py --list $(OWN)/x_reset/files.f --log $(OWN)/x_reset/run.log \
+	python3 scripts/signoff_x_reset.py --design $(own_design_file_$(OWN_LEVEL)) \
+	  --list $(OWN)/x_reset/files.f --log $(OWN)/x_reset/run.log \
 	  --models $(OWN_MEMORY_MODELS) $(KIT_CELLS)/verilog/sg13g2_udp.v $(KIT_CELLS)/verilog/sg13g2_stdcell.v \
 	  -- $(call four_state_run,$(OWN)/x_reset/files.f,$(TOP)_tb,+test=one_path +period_ns=8.333)
 
