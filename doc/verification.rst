@@ -239,7 +239,10 @@ after, the bench before the move took 38.5 s for its nine runs and 7.5 s,
 0.8 s and 0.2 s for the fading, controls and edge_paths runs beside it, 47.0 s
 in all, with crc_fail at 7.3 s on its old case. The sign-off bench check,
 which runs four at a time, reported 47 s for the twelve runs in release-5
-and 43 s in fold2-eco, where release-4 had reported 45 s for the nine.
+and 43 s in fold2-eco, where release-4 had reported 45 s for the nine. In the
+release's whole run signoff-9 it reported 56 to 57 s at the three levels, and
+48 s and 62 s in the release runs of the base and the ECO revision, with other
+runs beside them.
 
 The sign-off command asks for under 40 s, because gate-level simulation and
 mutants repeat the runs, and both figures are over it. The five whole

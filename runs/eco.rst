@@ -32,6 +32,50 @@ below:
      - eco-3
      - base
 
+Release 1.2 layouts
+-------------------
+
+Release 1.2's base carries the spare islands and the revision field, is
+synthesized at the highest effort and has a new clock tree, so the ECO ran on
+a new base in the whole run signoff-9, and ``make eco-record`` made the four
+runs again on its build (eco-record-5). The ECO script did not change, and it
+leaves the spare cells alone, since they carry dont_touch.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - base
+     - ECO
+   * - hold slack, fast corner, 40 ps (ns)
+     - +0.072 (base40)
+     - +0.082 (eco40)
+   * - hold slack, fast corner, 60 ps (ns)
+     - +0.052 (base60)
+     - +0.062 (eco60)
+   * - setup slack, 250 ps (ns)
+     - +0.431 (base40)
+     - +0.431 (eco60)
+   * - worst transition against 0.9 ns, slow corner (ns)
+     - 0.961 at ``_30880_/B``, 15 pins over (base60)
+     - 0.805 at ``u_vit_trace.u_sv1.rdata[6]/SCD``, none over (eco60)
+   * - added, resized, moved, removed
+     -
+     - 26, 9, 0, 0 of 37,831 base instances (0.09%)
+   * - hold buffers, share of cell area
+     - 0.52%
+     - 0.53%
+   * - free rows in channels A to D
+     - 61.2, 54.1, 64.5, 71.2%
+     - 61.0, 54.0, 64.4, 71.2%
+
+The base already had 52 ps of hold at 60 ps, one endpoint under 60 ps (an SRAM
+data input, u_sb0's A_DIN[25], in the shift mode) and none under 0, so the ECO
+added hold margin and repaired the 15 pins over 0.9 ns. The [frozen] check of
+eco60 passed clock tree, pins, pin order, ports, outline and logic with no
+change. The ECO netlist passed sign-off's equivalence and rtl checks against
+the frozen RTL in signoff-9.
+
 Release 1.1 layouts
 -------------------
 
