@@ -114,3 +114,12 @@ tree-12-7,inner spare flops and tree cells 300 um apart (own clock 0.138 ns; 1.6
 tree-12-8,max skew 0.06 ns and tree cells 450 um apart (own clock 0.157 ns; 1.627 ns),0.761,-,0.081,-,-,-,clock_tree.rst
 tree-12-9,tree cells 600 um apart (own clock 0.113 ns; 1.495 ns; kept),0.491,-,0.081,-,-,-,clock_tree.rst
 tree-12-10,inner spare flops and tree cells 450 um apart (own clock 0.166 ns; 1.599 ns),-,-,-,-,-,-,clock_tree.rst
+signoff-9,whole sign-off run from a clean checkout of fece9a9 (regen_sync; own checks pass),0.431,0.00,0.072,0,0,661302,signoff_120.rst
+signoff-9-eco,whole sign-off run from a clean checkout of fece9a9 (regen_sync_eco; own checks pass),0.431,0.00,0.062,0,0,661547,signoff_120.rst
+signoff-9-meco,whole sign-off run from a clean checkout of fece9a9 (regen_sync_meco; metal only; own checks pass),0.431,0.00,0.062,0,0,661547,meco.rst
+release-6,release run on signoff-9's build (regen_sync; mutants 26 of 30),0.431,0.00,0.072,0,0,661302,signoff_120.rst
+release-6-eco,release run on signoff-9's build (regen_sync_eco; mutants 26 of 30),0.431,0.00,0.062,0,0,661547,signoff_120.rst
+release-6-meco,release run on signoff-9's build (regen_sync_meco; mutants 26 of 30 on revision 2),0.431,0.00,0.062,0,0,661547,signoff_120.rst
+eco-record-5,ECO record on signoff-9's build (base40 base60 eco60 eco40),0.431,0.00,0.062,-,-,661547,eco.rst
+meco-timing-1,touched nets of the metal-only change on signoff-9's parasitics (worst slew 0.784 ns),-,-,-,-,-,-,meco.rst
+views-7,hand-off views of the three levels on signoff-9's build,-,-,-,-,-,-,views.rst
