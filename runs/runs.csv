@@ -123,3 +123,4 @@ release-6-meco,release run on signoff-9's build (regen_sync_meco; mutants 26 of 
 eco-record-5,ECO record on signoff-9's build (base40 base60 eco60 eco40),0.431,0.00,0.062,-,-,661547,eco.rst
 meco-timing-1,touched nets of the metal-only change on signoff-9's parasitics (worst slew 0.784 ns),-,-,-,-,-,-,meco.rst
 views-7,hand-off views of the three levels on signoff-9's build,-,-,-,-,-,-,views.rst
+model-check-5,timing models against flat timing (views-7; 1320 figures within 9.3 ps),-,-,-,-,-,-,views.rst

@@ -26,6 +26,29 @@ The ECO revision printed the same parasitics lines from its own run's folder
 (``build/signoff/regen_sync_eco``). The ECO netlist has 132 cells more than the
 base, which is the number of cells that the ECO added.
 
+Release 1.2 build
+-----------------
+
+``make views`` and ``make model-check`` ran on the build of the whole run
+signoff-9 (commit fece9a9, the three levels) after it, as views-7 and
+model-check-5, beside the release runs. Every view of the three revisions was
+written and read back in a fresh session without a warning::
+
+    views: regen_sync func read back with 238 ports, 37785 cells and 3 clocks
+    views: regen_sync shift read back with 238 ports, 37785 cells and 3 clocks
+
+The three abstracts are the same file (cell regen_sync), and the three
+pin lists are the same. The model check compared 1,320 figures, 440 a
+revision, and passed::
+
+    model_check: regen_sync_func_slow 104 figures, largest difference -9.1 ps (scan_out[0] clk_core max driven inputs)
+    model_check: regen_sync_eco_func_slow 104 figures, largest difference -9.3 ps (scan_out[0] clk_core max driven inputs)
+    model_check: regen_sync_meco_func_slow 104 figures, largest difference -9.3 ps (scan_out[0] clk_core max driven inputs)
+    model_check: PASS 1320 figures within 20 ps
+
+With ideal inputs every figure is within 3.8 ps, so the rest is the driving
+cell's share, as in release 1.1 (largest 8.5 ps in model-check-4).
+
 Release 1.1 build
 -----------------
 
