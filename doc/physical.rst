@@ -237,8 +237,9 @@ measures were tried, and none brought the utilization under 56.5%: area
 recovery down to 0.25 ns of setup slack, recovery that rebuilds logic,
 placement without timing-driven mode, and ties shared by place. The cell area moves by about 3,000 um² with the
 clock tree builder's choices, so a small change elsewhere in the flow can
-move the utilization by a tenth of a point. The
-figures of record are those of the release run (release record).
+move the utilization by a tenth of a point. The release run signoff-9 read
+661,302 um² of cells (56.38%), with the clock tree cells up to 600 um apart
+(section Clocks).
 
 Spare cells and the revision field
 ----------------------------------
@@ -248,8 +249,9 @@ staggered lattice over the standard-cell area: five rows 292.8 um apart,
 alternately of five and four islands 404.1 um apart, the rows of four shifted
 east by 166.4 um. Points that fall on a macro move to the nearest free row, so
 the west column's channels and channel D get islands of their own. The lattice
-was fitted to the placed logic, and on the release layout every logic cell lies
-within about 290 um (Manhattan) of an island, against a reach of 300 um.
+was fitted to the placed logic, and on the release layout (signoff-9) every
+logic cell lies within 286.7 um (Manhattan) of an island, against a reach of
+300 um.
 
 .. list-table::
    :header-rows: 1
@@ -383,6 +385,16 @@ two-drive stage is left behind a gate. In run tree-9 the own clock check read
 whose placement the input port buffers changed a little, it read 123 ps and
 1.422 ns, with the SRAM clocks at least 0.123 ns ahead. The clock tree record
 lists the nine trials.
+
+Release 1.2's netlist, synthesized at the highest effort and with the spare
+islands placed, got a tree one level deeper with the same settings, and the
+release rehearsal signoff-8 read 1.551 ns of insertion. The tree's cells may
+now stand up to 600 um apart, which leaves the trunk fewer stages: on the
+release layout (signoff-9) the own clock check reads 113 ps of skew and
+1.495 ns of insertion, with the SRAM clocks at least 0.140 ns ahead. The
+twelve spare flops are ordinary sinks of this tree, and they arrived inside the
+registers' spread in the rehearsal. The clock tree record lists the ten
+trials of this release.
 
 Scan enable
 -----------
