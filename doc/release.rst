@@ -1,5 +1,96 @@
-regen-sync release 1.1
+regen-sync release 1.2
 ======================
+
+Release 1.2 makes the block ready for metal-only changes and proves it with
+one. The base carries a revision field built from tie pairs and 23 islands of
+spare cells. A third level, ``regen_sync_meco``, is the production revision
+with revision 2 of the register map (STATUS[6] START_IGNORED, CAP revision 2),
+built on the production revision's routed database by spare cells and wires
+alone. ``regen_sync`` goes to the engineering shuttle, ``regen_sync_eco`` to
+production, and ``regen_sync_meco`` to production once revision 2 is wanted.
+The base keeps release 1.1's function (``make equivalence-release``), and the
+revision field is its one RTL change.
+
+The release stands on commit fece9a9. A whole ``make signoff
+SIGNOFF_ARGS=--record`` run on a clean checkout of it (signoff-9, 64 minutes)
+rebuilt the three levels and gave SIGNOFF PASS at each, with every own check
+passing at each::
+
+    SIGNOFF PASS regen_sync: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    own-checks: PASS
+    SIGNOFF PASS regen_sync_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+    own-checks: PASS
+    SIGNOFF PASS regen_sync_meco: 30 passed; not applicable: rebuilt, levels, faults, record
+    own-checks: PASS
+
+The release runs (``--release``) on the same build, where only the design's
+own bench counts for mutants, gave::
+
+    SIGNOFF PASS regen_sync: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS regen_sync_eco: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS regen_sync_meco: 31 passed; not applicable: rebuilt, levels, faults
+
+On the same build, sign-off's DRC with the kit's extra rules, 862 rules, found
+no marker on any of the three layouts (drc-full-5, drc-full-5-eco and
+drc-full-5-meco), ``make views`` built and read back every view of the three
+revisions (views-7), ``make model-check`` found every timing model within
+9.3 ps of flat timing (model-check-5), ``make eco-record`` renewed the ECO
+record (eco-record-5), and ``make meco-equivalence`` and ``make
+equivalence-release`` passed. The figures in the README come from signoff-9
+and these runs.
+
+An earlier rehearsal of the same run on commit ecd8fc0 (signoff-8) passed the
+base and the ECO revision but failed the own clock check at 1.551 ns of
+insertion against 1.5; commit fece9a9 sets the distance between the tree's
+cells (clock tree record, Release 1.2), and the release was rebuilt from a
+clean checkout of it. The four-state reset check at the metal-fixed level
+was run again on signoff-9's build after the whole run, with the level's
+design file, so that it read revision 2's copy; it passed.
+
+Changes in 1.2
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - reason
+   * - CAP[31:16] comes from a tie-high and tie-low pair a bit (``rev_bit``),
+       kept by synthesis and the floorplan's tie repair, and placed side by
+       side. The only RTL change of the base; CAP still reads revision 1.
+     - A metal change can then flip the revision field bit by bit.
+   * - 23 spare islands (334 cells, 3,310 um²) on a staggered lattice after
+       the first global placement: small gates, a buffer, antenna diodes and
+       ties in each, a scan flop with reset in the even ones, stitched into
+       the clk_core chains.
+     - No functional change after the base masks was possible without a
+       re-spin. Every logic cell lies within 300 um of an island.
+   * - Synthesis at the highest effort.
+     - The islands needed about 3,500 um² that 56.5% did not leave; the
+       highest effort gave back 3,131 um² against high (spare record).
+   * - Clock tree cells may stand up to 600 um apart.
+     - The new netlist's tree reached 1.551 ns of insertion against 1.5
+       (signoff-8); 600 um gave 1.495 ns (clock tree record, tree-12-9).
+   * - A third level, ``regen_sync_meco``: revision 2 of the register map
+       (STATUS[6] START_IGNORED, CAP revision 2) built on the production
+       revision's routed database by spare cells and wires alone
+       (``make meco``), with revision 2's RTL and bench changes as patches in
+       ``eco/`` on a copy.
+     - The metal-only change proves the spares and the procedure for
+       production.
+   * - The design's own bench carries the runs and checks that stood beside
+       it: twelve runs, the register map after power-up and after a core
+       reset, the bus at 0 before its first load; the directed bench is
+       gone.
+     - At a release only the design's bench counts for mutants, and it caught
+       23 of 30; now 26 of 30 (runs release-5 and fold1).
+   * - Own checks at every level, the spare check (reach and mix), the scan
+       record listing the spare flops, and the metal-only stage's own cell
+       comparison.
+     - The new level and the spares need them.
+
+Release 1.1
+-----------
 
 Release 1.1 brings the workload power of both revisions under 19.4 mW, at least
 10% under release 1.0.1's 21.56 mW, with the same function and every other
@@ -33,7 +124,7 @@ timing models missed flat timing by 27.8 ps at scan_in[1], which the input
 port buffers of commit 30439b2 mend.
 
 Changes in 1.1
---------------
+~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1

@@ -4,10 +4,24 @@ DRC with the kit's extra rules
 The sign-off and release runs of a block over 10,000 cells leave the kit's
 extra DRC rules out, and so do our working runs (``extra_rules = false``),
 because those rules run on one core for well over an hour. ``make drc-full``
-runs sign-off's DRC of both revisions once with them, each revision in a
-folder of its own (``build/signoff/drc_full_base`` and ``drc_full_eco``), from a
-copy of each configuration in which only ``extra_rules`` is set. Density is
+runs sign-off's DRC of every level once with them, each level in a folder of
+its own (``build/signoff/drc_full_<level>``), from a copy of each
+configuration in which only ``extra_rules`` is set. Density is
 not checked in either kind of run, because the block carries no metal fill.
+
+Release 1.2 layouts
+-------------------
+
+The three layouts of the whole run signoff-9 ran side by side on its build,
+beside the release runs and the views, as drc-full-5, drc-full-5-eco and
+drc-full-5-meco. All three passed with no marker in 862 rules, in 4,101 s,
+4,167 s and 3,981 s::
+
+    PASS  drc          3 of 3 items passed, 3981 s
+        pass deck: ran 862 KLayout rules; markers in /var/cache/regen-sync/rel6build/signoff/drc_full_regen_sync_meco/drc
+
+The spare islands, the revision field's tie pairs and the metal-only change's
+wires brought no new marker.
 
 Release 1.0 layouts
 -------------------

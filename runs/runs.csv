@@ -124,3 +124,6 @@ eco-record-5,ECO record on signoff-9's build (base40 base60 eco60 eco40),0.431,0
 meco-timing-1,touched nets of the metal-only change on signoff-9's parasitics (worst slew 0.784 ns),-,-,-,-,-,-,meco.rst
 views-7,hand-off views of the three levels on signoff-9's build,-,-,-,-,-,-,views.rst
 model-check-5,timing models against flat timing (views-7; 1320 figures within 9.3 ps),-,-,-,-,-,-,views.rst
+drc-full-5,sign-off DRC with the extra rules (signoff-9 base layout),-,-,-,-,0,661302,drc_full.rst
+drc-full-5-eco,sign-off DRC with the extra rules (signoff-9 ECO layout),-,-,-,-,0,661547,drc_full.rst
+drc-full-5-meco,sign-off DRC with the extra rules (signoff-9 metal-fixed layout),-,-,-,-,0,661547,drc_full.rst

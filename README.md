@@ -14,73 +14,91 @@ eleven SRAM macros.
 
 ## Status
 
-Release 1.1 stands on commit 30439b2. Both revisions are signed off: one
-`make signoff SIGNOFF_ARGS=--record` run on a clean checkout of that commit
-(run signoff-7) rebuilt every stage from the RTL to GDS, ECO included, and gave
-SIGNOFF PASS at `regen_sync` and at `regen_sync_eco`, with every own check
-passing. The workload power fell from 21.56 mW (release 1.0.1) to 12.52 mW at
-both revisions, against the goal of at most 19.4 mW. The figures below come from that run and the runs on its build named
-in the table (`runs/signoff.csv`, `runs/signoff_110.rst`, `runs/power.rst`).
-Later commits add records and documents only.
+Release 1.2 stands on commit fece9a9. One `make signoff SIGNOFF_ARGS=--record`
+run on a clean checkout of that commit (signoff-9, 64 minutes) rebuilt every
+level from the RTL to GDS and gave SIGNOFF PASS at `regen_sync`,
+`regen_sync_eco` and `regen_sync_meco`, with every own check passing at each.
+The figures below come from that run and the runs on its build named in the
+table (`runs/signoff.csv`, `runs/signoff_120.rst`, `runs/meco.rst`). Later
+commits add records and documents, let the four-state reset check read each
+level's design file and add `patch` to CI's packages; they change neither the
+design nor the flow.
 
-What release 1.1 changed: clock gates on the register banks of six control
-units that held between events (RTL frozen again at commit 0fdf38c, and proved
-equal to release 1.0.1's RTL by `make equivalence-release`), a clock tree of
-strong inverters and buffers, cell area given back after global route so that
-the cells fit the die's ceiling, a designed scan_en tree, a routed hold repair
-at 60 ps, input port buffers at their pins, and an ECO that holds its
-strengthened drivers (`doc/release.rst`). Release 1.0.1 stands on commit
-6734794, from which `make signoff` rebuilds it. The base revision
-(`regen_sync`) goes to the engineering shuttle and the ECO revision
-(`regen_sync_eco`, 60 ps hold uncertainty and 0.9 ns transitions, made by a
-script on the base's routed database) to production. `doc/integration.rst` is
-written for the chip team.
+| level | revision of the register map | goes to | made by |
+|---|---|---|---|
+| `regen_sync` | 1 | engineering shuttle | the flow, from the RTL |
+| `regen_sync_eco` | 1 | production | a script on the base's routed database: 60 ps hold uncertainty, 0.9 ns transitions |
+| `regen_sync_meco` | 2 | production, metal-fixed | spare cells and wires on the production revision's routed database |
+
+Revision 2 adds STATUS[6] START_IGNORED (set when START is written while BUSY
+is 1, cleared by writing 1 to it and by a core reset, not part of sts_irq) and
+reads 2 in CAP[31:16]. `doc/interface.rst` describes both revisions.
+
+What release 1.2 changed (`doc/release.rst`): a revision field in CAP[31:16]
+built from tie pairs that a metal change can flip; 23 islands of spare cells
+(334 cells, scan flops included) within 300 um of every logic cell; synthesis
+at the highest effort and clock tree cells up to 600 um apart, to fit the
+islands under 56.5% and keep the clock insertion under 1.5 ns; the third
+level, made by `make meco` from revision 2's RTL without any cell added,
+removed, moved or resized (`runs/meco.rst`); and the design's own bench
+carrying the runs and checks that stood beside it. Release 1.1 stands on
+commit 30439b2 and release 1.0.1 on commit 6734794, from which `make signoff`
+rebuilds them. `doc/integration.rst` is written for the chip team.
+
+The release runs (`--release`) on the same build, where only the design's own
+bench counts for mutants, passed at the three levels: 30 checks at
+`regen_sync`, 31 at `regen_sync_eco` and 31 at `regen_sync_meco`, with 26 of
+30 mutants caught at each (release-6).
+On the same build, sign-off's DRC with the kit's extra rules (862 rules) found
+no marker on any of the three layouts (drc-full-5), every view of the three
+revisions was built and read back (views-7), every timing model came within
+9.3 ps of flat timing (model-check-5), and the ECO record was renewed
+(eco-record-5).
 
 Open:
 
-- The release runs of release 1.1 (`--release`), which count only the runs in
-  design.json, failed the mutants check at both revisions at 23 of 30
-  (`runs/signoff_110.rst`). The runs and checks of the benches beside it now
-  stand in design.json's twelve runs, and the base revision's release run on
-  signoff-7's build (release-5) passes the mutants check at 26 of 30, the bar
-  being 85%. It fails only the lock check, on a locked limits file that this
-  revision does not hold (`runs/bench_fold.rst`). The ECO revision's mutants
-  check on the same bench gave 26 of 30 too (fold2-eco), and its release run
-  was not repeated.
-- The twelve bench runs take 44.5 s of processor time (47 s in the sign-off
-  bench check), over the 40 s that sign-off asks for (verification plan,
-  Runs).
+- The bench's runs take 44.5 s of processor time together (47 to 62 s in
+  sign-off's bench check, under load), over the 40 s guidance. Each of the
+  four longest runs checks something at the message's end (verification plan).
 - The density check, because the block carries no metal fill and the chip's
   fill run owns density.
-- The mutant survivors listed in the verification plan (18, 21, 23, 27 and
-  control 100), which no input within the interface reaches.
+- The mutant survivors 18, 21, 23, 27 and control 100, which no input reaches
+  (verification plan, Mutants).
+- The clock insertion passes by 5 ps (1.495 ns against 1.5), and the tree
+  builder's result moves by more than that with small changes of the base
+  (`runs/clock_tree.rst`, Release 1.2).
+- The metal-only change redrew nine masks (Metal1 to Metal5, Via1 to Via4).
+  Holding the change to fewer layers made the router redraw 11,948 nets
+  (`runs/meco.rst`).
 
-| target | limit | base (`regen_sync`) | ECO (`regen_sync_eco`) | source |
-|---|---|---|---|---|
-| workload power | at most 19.4 mW (release 1.1) | 12.52 mW | 12.52 mW | sign-off, signoff-7 |
-| core clock | 120 MHz (8.333 ns), 250 ps setup uncertainty, 5% OCV | setup slack +0.547 ns | +0.547 ns | sign-off, signoff-7 |
-| hold | 40 ps base, 60 ps ECO, fast corner | +0.074 ns | +0.054 ns | sign-off, signoff-7 |
-| max transition | 1.2 ns base, 0.9 ns ECO | met | met, worst 0.796 ns | sign-off electrical check, signoff-7 and ECO record |
-| port budgets | samples 40 ns, register port 10.4 ns, bus 3.8 ns, status 3.3 ns; every port 10 ns in shift, scan_en included | met | met | sign-off, signoff-7 |
-| scan_en tree | timed in the shift mode | 798 buffers in 7 levels, insertion 1.297 to 2.048 ns, hold slack +0.582 ns (fast) | same tree, hold slack +0.562 ns (fast) | own scan enable check, signoff-7 |
-| outline | die at most 2,500,000 um² | 1,870.08 x 1,335.60 um, 2,497,678 um² | same | sign-off goals, signoff-7 |
-| utilization | 56% within half a point | 56.37% | 56.37% | own outline check and sign-off, signoff-7 |
-| aspect | 1.4:1 within 0.5% | die 1.4002 | same | own outline check |
-| size | about 30,000 cells, ceiling 60,000 | 32,485 synthesized cells | same netlist | sign-off size check |
-| lanes | 12 to 20 | 12 | 12 | bench |
-| search pass | at most 1,030 cycles a group | 22,573 cycles in 22 groups (1,026) | same RTL | bench, signoff-7 |
-| acquisition latency | at most 4,096 core cycles | 2,396 to 2,418 | same RTL | bench, signoff-7 |
-| hold buffers | under 8% of cell area | 0.54% | 0.55% | own check, ECO record |
-| free rows in channels A to D | at least 15% each | 63.9, 57.4, 64.2, 68.8% | 63.8, 57.4, 64.0, 68.8% | own channel check, ECO record |
-| clk_core skew, insertion | under 150 ps, under 1.5 ns | 123 ps, 1.422 ns | clock tree unchanged | own clock check, signoff-7 |
-| SRAM clock against its capture flops | no later | at least 123 ps earlier | unchanged | own clock check, signoff-7 |
-| static IR drop | within 3% per rail | 0.048% (0.577 mV) | 0.049% (0.592 mV) | sign-off, signoff-7 |
-| layers | signals on Metal1 to Metal5, nothing on TopMetal2 | met | met | sign-off routing check, own TopMetal2 check |
-| DRC, LVS | clean | clean, extra rules too | clean, extra rules too | sign-off, signoff-7, drc-full-4 |
-| coverage | 90% of lines and branches | 99.0% and 97.6% | 99.0% and 97.6% | sign-off coverage check (release-5, fold2-eco) |
-| mutants | 85% of 30, and 70% of 20 in control | 26 of 30, 19 of 20 | 26 of 30, 19 of 20 | sign-off mutants check (release-5, fold2-eco) |
-| ECO disturbance | at most 4% of instances | | 0.08% (18 added, 13 resized, 2 moved, of 38,327 instances) | ECO script and [frozen] check |
-| timing models | within 20 ps of flat timing | largest difference 8.5 ps | 8.5 ps | `make model-check`, model-check-4 |
+| target | limit | base (`regen_sync`) | ECO (`regen_sync_eco`) | metal-fixed (`regen_sync_meco`) | source |
+|---|---|---|---|---|---|
+| workload power | at most 19.4 mW | 12.28 mW | 12.28 mW | 12.28 mW | sign-off, signoff-9 |
+| core clock | 120 MHz (8.333 ns), 250 ps setup uncertainty, 5% OCV | setup slack +0.431 ns | +0.431 ns | +0.431 ns | sign-off, signoff-9 |
+| hold | 40 ps base, 60 ps ECO and metal-fixed, fast corner | +0.072 ns | +0.062 ns | +0.062 ns | sign-off, signoff-9 |
+| max transition | 1.2 ns base, 0.9 ns ECO and metal-fixed | met | met, worst 0.805 ns (eco-record-5) | met, worst touched net 0.784 ns | sign-off electrical check, ECO record, `make meco-timing` |
+| port budgets | samples 40 ns, register port 10.4 ns, bus 3.8 ns, status 3.3 ns; every port 10 ns in shift, scan_en included | met | met | met | sign-off, signoff-9 |
+| metal-only change | no cell added, removed, resized or moved | | | 0, 0, 0, 0; 25 nets rerouted | sign-off frozen check and goals, signoff-9 |
+| scan_en tree | timed in the shift mode | 799 buffers in 7 levels, insertion 1.285 to 2.035 ns, hold slack +0.556 ns (fast) | same tree, +0.536 ns | same tree | own scan enable check, signoff-9 |
+| outline | die at most 2,500,000 um² | 1,869.60 x 1,335.60 um, 2,497,038 um² | same | same | sign-off goals, signoff-9 |
+| utilization | 56% within half a point | 56.38% | 56.39% | 56.39% | own outline check, signoff-9 |
+| aspect | 1.4:1 within 0.5% | die 1.3998 | same | same | own outline check |
+| spare islands | at least 16, every logic cell within 300 um | 23, worst 286.7 um, 334 spares free | same | 9 used, 325 free | own spare check, signoff-9 |
+| size | about 30,000 cells, ceiling 60,000 | 31,550 synthesized cells | same netlist | 31,463 (revision 2) | sign-off size check |
+| lanes | 12 to 20 | 12 | 12 | 12 | bench |
+| search pass | at most 1,030 cycles a group | 22,573 cycles in 22 groups (1,026) | same RTL | same | bench, signoff-9 |
+| acquisition latency | at most 4,096 core cycles | 2,398 to 2,412 | same RTL | same | bench, signoff-9 |
+| hold buffers | under 8% of cell area | 0.52% | 0.53% | 0.53% | own check, signoff-9 |
+| free rows in channels A to D | at least 15% each | 61.2, 54.1, 64.5, 71.2% | 61.0, 54.0, 64.4, 71.2% | same as ECO | own channel check, signoff-9 |
+| clk_core skew, insertion | under 150 ps, under 1.5 ns | 113 ps, 1.495 ns | clock tree unchanged | unchanged | own clock check, signoff-9 |
+| SRAM clock against its capture flops | no later | at least 140 ps earlier | unchanged | unchanged | own clock check, signoff-9 |
+| static IR drop | within 3% per rail | 0.052% (0.624 mV) | 0.052% | 0.052% | sign-off, signoff-9 |
+| layers | signals on Metal1 to Metal5, nothing on TopMetal2 | met | met | met | sign-off routing check, own TopMetal2 check |
+| DRC, LVS | clean | clean, extra rules too | clean, extra rules too | clean, extra rules too | sign-off, signoff-9, drc-full-5 |
+| coverage | 90% of lines and branches | 98.98% and 97.65% | same | 98.99% and 97.66% | sign-off coverage check |
+| mutants | 85% of 30, and 70% of 20 in control | 26 of 30, 19 of 20 | same | 26 of 30, 19 of 20 | sign-off mutants check, design's bench alone |
+| ECO disturbance | at most 4% of instances | | 0.09% (26 added, 9 resized, of 37,831 instances) | | ECO script and [frozen] check |
+| timing models | within 20 ps of flat timing | largest difference 9.1 ps | 9.3 ps | 9.3 ps | `make model-check`, model-check-5 |
 
 The placement by unit and the routing congestion of the channels are in
 `runs/regen_sync_placed.png` and `runs/regen_sync_congestion.png`.
@@ -94,10 +112,10 @@ The placement by unit and the routing congestion of the channels are in
 | `model/` | the bit-accurate reference model and the case generator |
 | `constraints/` | constraints by mode (`func`, `shift`) |
 | `flow/` | floorplan, macro and pin placement, power grid, scan, clock tree and routing settings |
-| `scripts/` | the project's own checks of the placed and routed design |
-| `eco/` | the ECO script, its make include and its record helpers |
+| `scripts/` | the project's own checks of the placed and routed design, and the metal-only patch and comparison |
+| `eco/` | the ECO script, the metal-only stage, revision 2's patches on the RTL and the bench, their make includes and the record helpers |
 | `views/` | the hand-off views and their read-back |
-| `signoff/` | the sign-off configuration and the locked limits |
+| `signoff/` | the sign-off configuration of each level and the locked limits |
 | `doc/` | specification, interface, physical plan, integration notes, design review, verification plan and release note |
 | `runs/` | the table of runs and a record of each run that decided something |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
@@ -110,13 +128,15 @@ SG13G2 kit in `$PDK_ROOT`, OpenROAD-flow-scripts in `$FLOW_HOME`, and the
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench and mutants through `signoff`, the flow through placement with its checks, the equivalence proof of the placed netlist, and the early sign-off run |
+| `make ci` | the test command: lock, design, bench and mutants through `signoff`, revision 2's bench on its copy, the flow through placement with its checks, the equivalence proofs of the placed netlist, and the early sign-off runs of the three levels |
 | `make place`, `make gds` | the layout to placement, or to the final GDS |
-| `make signoff` | rebuilds every stage from a clean checkout to GDS, ECO included, and runs the sign-off command on both revisions and the own checks (`SIGNOFF_ARGS=--record` records the figures) |
+| `make signoff` | rebuilds every stage from a clean checkout to GDS, the ECO and the metal-only change included, and runs the sign-off command and the own checks at the three levels (`SIGNOFF_ARGS=--record` records the figures) |
 | `make eco`, `make eco-record`, `make eco-equivalence` | the ECO revision on the routed base, its before-and-after figures, and its equivalence proof against the RTL |
-| `make views` | the hand-off views of both revisions into `build/views/` (GDS, LEF abstract, Liberty at the slow and fast corners, netlists, sign-off's SPEF, resolved SDC by mode), read back in a fresh session; it needs the sign-off runs of `make signoff` |
+| `make meco`, `make meco-equivalence`, `make meco-timing` | revision 2 on the production revision's routed database by spares and wires (`make meco-src` patches the copy of the sources that `design_meco.json` names), its proof against revision 2's RTL, and the touched nets' timing before and after |
+| `make equivalence-release` | the base's placed netlist against release 1.1's RTL, with the spare cells listed outside the proof |
+| `make views` | the hand-off views of the three levels into `build/views/` (GDS, LEF abstract, Liberty at the slow and fast corners, netlists, sign-off's SPEF, resolved SDC by mode), read back in a fresh session; it needs the sign-off runs of `make signoff` |
 | `make model-check` | each timing model against flat timing of the same netlist, parasitics and constraints |
-| `make drc-full` | sign-off's DRC of both revisions with the kit's extra rules (over an hour on one core each) |
+| `make drc-full` | sign-off's DRC of the three levels with the kit's extra rules, side by side (over an hour on one core each) |
 | `make sdc-reread` | the constraints kept after the clock tree stage's two readings, against one reading |
 | `make pictures` | the three layout pictures under `runs/` (needs ImageMagick) |
 | `make routed-timing` | setup and hold of the routed base on the layout session's own extraction |
