@@ -51,8 +51,8 @@ Spares used
      - distance
    * - the flag, ``u_reg_file.start_ignored``
      - ``spare_06``: flop, inv_0, AOI21, NAND2, AND2
-     - flop 217 um from the answer register that reads it, the gates within
-       26 um of the flop
+     - flop 217 um from the middle of the nets and the register that it
+       joins, the gates within 26 um of the flop
    * - STATUS[6] into the answer, ``u_reg_file.answer[6]``
      - ``spare_07``: inv_1, AOI21, NAND2 and inv_0 (the AND2, which odd
        islands lack)
