@@ -30,8 +30,8 @@
   "clocks": [
     {
       "port": "clk_core",
-      "period_ns": 8.333,
-      "target_ns": 8.333
+      "period_ns": 7.575,
+      "target_ns": 7.575
     },
     {
       "port": "clk_smp",
@@ -76,18 +76,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
-      "+test=resets +case=one_path",
-      "+test=one_path",
-      "+test=two_searches",
-      "+test=full_scale",
-      "+test=ready_hold +case=acq_pn0 +ready=random",
-      "+test=acq_pn511 +ready=pulse",
-      "+test=crc_fail",
-      "+test=late_strongest +ready=random",
-      "+test=edge_paths",
-      "+test=controls",
-      "+test=fading +abort=load +catchup=bench"
+      "+test=workload +period_ns=7.575",
+      "+test=resets +case=one_path +period_ns=7.575",
+      "+test=one_path +period_ns=7.575",
+      "+test=two_searches +period_ns=7.575",
+      "+test=full_scale +period_ns=7.575",
+      "+test=ready_hold +case=acq_pn0 +ready=random +period_ns=7.575",
+      "+test=acq_pn511 +ready=pulse +period_ns=7.575",
+      "+test=crc_fail +period_ns=7.575",
+      "+test=late_strongest +ready=random +period_ns=7.575",
+      "+test=edge_paths +period_ns=7.575",
+      "+test=controls +period_ns=7.575",
+      "+test=fading +abort=load +catchup=bench +period_ns=7.575"
     ]
   },
   "spec": "doc/spec.rst",

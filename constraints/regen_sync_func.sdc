@@ -1,7 +1,10 @@
 # regen_sync, functional mode
 
 # clocks
-create_clock -name clk_core -period 8.333 [get_ports clk_core]
+# The core period of the grade, defined here once. Every bound below whose reason is
+# one core period uses it, and the shift constraints read it from this line.
+set core_period 7.575
+create_clock -name clk_core -period $core_period [get_ports clk_core]
 create_clock -name clk_smp -period 101.725 [get_ports clk_smp]
 create_clock -name clk_reg -period 20.833 [get_ports clk_reg]
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
@@ -90,7 +93,7 @@ if {[info exists ::scan_free] && $::scan_free} {
     # Without this, clk_smp and clk_reg, which have no crossing bound of their own,
     # would be timed on their nearest edges.
     foreach {launch captures} {clk_core {clk_smp clk_reg} clk_smp {clk_core clk_reg} clk_reg {clk_core clk_smp}} {
-        set_max_delay 8.333 -ignore_clock_latency -from [get_clocks $launch] -through $scan_enable -to [get_clocks $captures]
+        set_max_delay $core_period -ignore_clock_latency -from [get_clocks $launch] -through $scan_enable -to [get_clocks $captures]
         # no hold relation between the clocks
         set_false_path -hold -from [get_clocks $launch] -through $scan_enable -to [get_clocks $captures]
     }
@@ -99,28 +102,28 @@ if {[info exists ::scan_free] && $::scan_free} {
 # resets
 # Each reset is asserted at once and released through the reset_sync of its own
 # domain, so it has no clock at the port. Bound it to one core period without hold.
-set_max_delay 8.333 -ignore_clock_latency -from [get_ports {rst_core_n rst_smp_n rst_reg_n}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_core_n rst_smp_n rst_reg_n}]
 # Assertion is asynchronous, so there is no hold relation to any clock.
 set_false_path -hold -from [get_ports {rst_core_n rst_smp_n rst_reg_n}]
 
 # sample FIFO
 # The Gray write pointer reaches the core through sync_2ff, and the FIFO words are read
 # only once that pointer shows them. One core period keeps pointer bits in step.
-set_max_delay 8.333 -ignore_clock_latency -from [get_clocks clk_smp] -to [get_clocks clk_core]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_smp] -to [get_clocks clk_core]
 # The clocks are asynchronous, so no hold relation exists between them.
 set_false_path -hold -from [get_clocks clk_smp] -to [get_clocks clk_core]
 # The Gray read pointer and the core's reset go back through sync_2ff on clk_smp.
-set_max_delay 8.333 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_smp]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_smp]
 # The clocks are asynchronous, so no hold relation exists between them.
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_smp]
 
 # register handshake
 # Request and acknowledge levels pass through sync_2ff, and address, write data and
 # read data stay still while the level crosses. One core period keeps them ahead of it.
-set_max_delay 8.333 -ignore_clock_latency -from [get_clocks clk_reg] -to [get_clocks clk_core]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_reg] -to [get_clocks clk_core]
 # The clocks are asynchronous, so no hold relation exists between them.
 set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk_core]
 # The acknowledge level and the read data held for it cross back to clk_reg.
-set_max_delay 8.333 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_reg]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_reg]
 # The clocks are asynchronous, so no hold relation exists between them.
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_reg]

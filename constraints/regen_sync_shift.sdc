@@ -85,20 +85,27 @@ foreach chain {0 1 2 3 4 5 6 7 8 9} clock $chain_clocks {
 }
 
 # clock crossings
+# The crossings keep the functional bound of one core period. The period is defined
+# once, in the functional constraints, and read from there.
+set functional [open [file join [file dirname [file normalize [info script]]] regen_sync_func.sdc]]
+if {![regexp -line {^set core_period ([0-9.]+)$} [read $functional] -> core_period]} {
+    error "regen_sync_shift.sdc: no core period in the functional constraints"
+}
+close $functional
 # No chain crosses a domain, so only functional paths join the clocks here, and
 # those are not captured while scan_en is high. They keep the functional bound.
-set_max_delay 8.333 -ignore_clock_latency -from [get_clocks clk_smp] -to [get_clocks clk_core]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_smp] -to [get_clocks clk_core]
 # The shift clocks stay asynchronous to each other, as in functional mode.
 set_false_path -hold -from [get_clocks clk_smp] -to [get_clocks clk_core]
 # Same bound for the way back from the core to the sample side.
-set_max_delay 8.333 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_smp]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_smp]
 # The shift clocks stay asynchronous to each other, as in functional mode.
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_smp]
 # Same bound for the register port into the core.
-set_max_delay 8.333 -ignore_clock_latency -from [get_clocks clk_reg] -to [get_clocks clk_core]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_reg] -to [get_clocks clk_core]
 # The shift clocks stay asynchronous to each other, as in functional mode.
 set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk_core]
 # Same bound for the core back to the register port.
-set_max_delay 8.333 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_reg]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_reg]
 # The shift clocks stay asynchronous to each other, as in functional mode.
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_reg]

@@ -66,10 +66,11 @@ own-scan:
 # no control output unknown after reset, in the four-state simulator
 own-x-reset:
 	@mkdir -p $(OWN)/x_reset
+	period=$$(python3 scripts/core_period.py $(own_design_file_$(OWN_LEVEL))) && \
 	python3 scripts/signoff_x_reset.py --design $(own_design_file_$(OWN_LEVEL)) \
 	  --list $(OWN)/x_reset/files.f --log $(OWN)/x_reset/run.log \
 	  --models $(OWN_MEMORY_MODELS) $(KIT_CELLS)/verilog/sg13g2_udp.v $(KIT_CELLS)/verilog/sg13g2_stdcell.v \
-	  -- $(call four_state_run,$(OWN)/x_reset/files.f,$(TOP)_tb,+test=one_path +period_ns=8.333)
+	  -- $(call four_state_run,$(OWN)/x_reset/files.f,$(TOP)_tb,+test=one_path +period_ns=$$period)
 
 # utilization and aspect of the outline
 own-outline:

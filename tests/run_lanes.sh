@@ -32,12 +32,15 @@ for bench in regen_sync_tb_pkg reg_master smp_driver tl_monitor regen_sync_tb re
   echo "tb/$bench.sv" >> "$work/files.f"
 done
 
+# the core period of the design file
+period=$(python3 scripts/core_period.py design.json) || exit 2
+
 status=0
 for lanes in 12 20; do
   for test in ${LANES_TESTS:-full_scale two_searches}; do
     log="$work/lanes_${lanes}_${test}.log"
     $SIMULATOR -f "$work/files.f" -DFUNCTIONAL --top regen_sync_lanes_tb -GLANES=$lanes \
-      +test=$test +period_ns=8.333 > "$log" 2>&1
+      +test=$test +period_ns=$period > "$log" 2>&1
     if [ "$(tail -n 1 "$log")" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" "$log" \
         && grep -q "^FIGURE lanes $lanes\$" "$log"; then
       echo "LANES=$lanes $test: pass, $(grep '^FIGURE pass_cycles' "$log" | tail -n 1)"
