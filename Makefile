@@ -13,7 +13,7 @@ FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 FLOW_SCRIPTS := $(filter-out flow/picture.tcl,$(wildcard flow/*.tcl flow/*.sdc)) flow/config.mk tools/tools.mk
 SDC := constraints/regen_sync_func.sdc constraints/regen_sync_shift.sdc
 
-.PHONY: all synth unit-counts floorplan place cts route gds routed-timing sdc-reread drc-full signoff check-place equivalence equivalence-release check-floorplan ci-flow early ci clean FORCE
+.PHONY: all synth unit-counts floorplan place cts route gds routed-timing stage-timing sdc-reread drc-full signoff check-place equivalence equivalence-release check-floorplan ci-flow early ci clean FORCE
 all: place
 
 # A stage is redone when the content of its inputs changes, not their dates: each
@@ -86,6 +86,14 @@ routed-timing: $(RESULTS)/6_final.gds
 	$(FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/routed_timing.tcl RUN_LOG_NAME_STEM=6_routed_timing > /dev/null
 	grep '^routed_timing' $(FLOW_WORK)/logs/ihp-sg13g2/$(TOP)/base/6_routed_timing.log
 
+# setup at the slow corner and hold at the fast one of a saved stage, on the
+# placement's parasitic estimate (STAGE=3_place, 4_cts or 5_1_grt)
+STAGE ?= 3_place
+stage-timing:
+	$(FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/report_timing.tcl REPORT_STAGE=$(STAGE) \
+	  REPORT_FILE=$(FLOW_WORK)/reports/$(STAGE)_timing.rpt RUN_LOG_NAME_STEM=$(STAGE)_timing > /dev/null
+	python3 scripts/paths_by_unit.py $(FLOW_WORK)/reports/$(STAGE)_timing.rpt
+
 # the constraints kept after the clock tree stage's two readings, against one reading
 sdc-reread: $(RESULTS)/4_cts.def
 	for readings in 1 2; do \
@@ -142,11 +150,12 @@ equivalence: $(RESULTS)/3_place.def
 	  > $(BUILD)/equivalence.log 2>&1 || (tail -20 $(BUILD)/equivalence.log; exit 1)
 	grep '^equivalence:' $(BUILD)/equivalence.log
 
-# the same netlist against the RTL of release 1.1, which release 1.2's base keeps
-# at every output (the commit is that release's). The spare cells stand outside the
-# proof: their outputs are open, and the spare flops reach only scan inputs, which
-# the proof holds off. They are listed beside the log.
-EQUIVALENCE_RELEASE ?= 30439b2
+# the same netlist against the RTL of release 1.2, which the 132 MHz grade keeps at
+# every output and in every cycle: its RTL changes are restructurings for speed (the
+# commit is release 1.2's). The spare cells stand outside the proof: their outputs
+# are open, and the spare flops reach only scan inputs, which the proof holds off.
+# They are listed beside the log.
+EQUIVALENCE_RELEASE ?= fece9a9
 EQUIVALENCE_RELEASE_DIR := $(BUILD)/equivalence_release
 equivalence-release: $(RESULTS)/3_place.def
 	rm -rf $(EQUIVALENCE_RELEASE_DIR) && mkdir -p $(EQUIVALENCE_RELEASE_DIR)/ref

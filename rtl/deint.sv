@@ -90,6 +90,7 @@ module deint (
     .BITS  (16)
   ) u_di (
     .clk   (clk),
+    .scan_en (scan_en),
     .en    (csym_valid || issue),
     .we    (csym_valid),
     .addr  (csym_valid ? csym_addr : {half, step, part}),

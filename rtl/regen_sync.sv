@@ -242,6 +242,7 @@ module regen_sync #(
   smp_buffer u_smp_buffer (
     .clk        (clk_core),
     .rst_n      (core_rst_n),
+    .scan_en    (scan_en),
     .chip_valid (chip_valid),
     .chip_word  (chip_word),
     .rx_chip    (rx_chip),
@@ -407,6 +408,7 @@ module regen_sync #(
   srch_energy u_srch_energy (
     .clk         (clk_core),
     .rst_n       (core_rst_n),
+    .scan_en     (scan_en),
     .srch_start  (srch_start),
     .srch_first  (srch_first),
     .srch_last   (srch_last),

@@ -9,6 +9,7 @@
 module smp_buffer (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        chip_valid,
   input  logic [31:0] chip_word,
   output logic [31:0] rx_chip,
@@ -80,6 +81,7 @@ module smp_buffer (
     .BITS  (32)
   ) u_sb0 (
     .clk   (clk),
+    .scan_en (scan_en),
     .en    (reading[0] | writing[0]),
     .we    (writing[0]),
     .addr  (address[0]),
@@ -92,6 +94,7 @@ module smp_buffer (
     .BITS  (32)
   ) u_sb1 (
     .clk   (clk),
+    .scan_en (scan_en),
     .en    (reading[1] | writing[1]),
     .we    (writing[1]),
     .addr  (address[1]),
@@ -104,6 +107,7 @@ module smp_buffer (
     .BITS  (32)
   ) u_sb2 (
     .clk   (clk),
+    .scan_en (scan_en),
     .en    (reading[2] | writing[2]),
     .we    (writing[2]),
     .addr  (address[2]),
@@ -116,6 +120,7 @@ module smp_buffer (
     .BITS  (32)
   ) u_sb3 (
     .clk   (clk),
+    .scan_en (scan_en),
     .en    (reading[3] | writing[3]),
     .we    (writing[3]),
     .addr  (address[3]),

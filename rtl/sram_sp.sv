@@ -4,6 +4,7 @@ module sram_sp #(
   parameter int BITS  = 32
 ) (
   input  logic                     clk,
+  input  logic                     scan_en,
   input  logic                     en,
   input  logic                     we,
   input  logic [$clog2(WORDS)-1:0] addr,
@@ -104,15 +105,23 @@ module sram_sp #(
 
   // Read data is captured at the macro's pins in the cycle after the read
   // and held until the next read, because the 512x32 access leaves no time
-  // for logic on A_DOUT.
+  // for logic on A_DOUT. The hold is a clock gate on the capture flops, so
+  // that A_DOUT meets them with no enable mux in between.
   always_ff @(posedge clk) begin
     read_q <= read;
   end
 
-  always_ff @(posedge clk) begin
-    if (read_q) begin
-      rdata <= dout;
-    end
+  logic read_clk;
+
+  clk_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read_q),
+    .test_enable (scan_en),
+    .gclk        (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    rdata <= dout;
   end
 
 endmodule

@@ -9,6 +9,7 @@
 module srch_energy (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        srch_start,
   input  logic        srch_first,
   input  logic        srch_last,
@@ -196,6 +197,7 @@ module srch_energy (
     .BITS  (32)
   ) u_se0 (
     .clk   (clk),
+    .scan_en (scan_en),
     .en    (read_0 | write_0),
     .we    (write_0),
     .addr  (write_0 ? hyp_3 : hyp_0[7:0]),
@@ -208,6 +210,7 @@ module srch_energy (
     .BITS  (32)
   ) u_se1 (
     .clk   (clk),
+    .scan_en (scan_en),
     .en    (read_1 | write_1),
     .we    (write_1),
     .addr  (write_1 ? hyp_3 : hyp_0[7:0]),

@@ -245,8 +245,13 @@ module vit_acs (
   end
 
   // Old states 2j, 2j+1 go to new states j (lower) and j + 128 (upper). The lower state takes
-  // +m from 2j and -m from 2j+1, the upper one the opposite. Metrics wrap at 16 bits and the
+  // +m from 2j and -m from 2j+1, the upper one the opposite. Metrics wrap at 12 bits and the
   // larger is found from the sign of the difference, with 2j kept on a tie.
+  //
+  // Both candidate metrics are formed beside the compare and the decision picks one by
+  // and-or. Written as a select of the two sums, synthesis shared one adder behind the
+  // select, which put a 12-bit carry chain after the compare (the loop's worst path, at
+  // -0.33 ns on release 1.2's layout timed at 7.575 ns).
   function automatic logic [METRIC:0] select(input logic [METRIC-1:0] from_even,
                                              input logic [METRIC-1:0] from_odd,
                                              input logic signed [7:0] m);
@@ -256,7 +261,7 @@ module vit_acs (
     step_even = from_even + {{(METRIC-8){m[7]}}, m};
     step_odd = from_odd - {{(METRIC-8){m[7]}}, m};
     odd_wins = signed'(from_even - from_odd + {{(METRIC-9){m[7]}}, m, 1'b0}) < 0;
-    return odd_wins ? {1'b1, step_odd} : {1'b0, step_even};
+    return {odd_wins, ({METRIC{odd_wins}} & step_odd) | ({METRIC{!odd_wins}} & step_even)};
   endfunction
 
   always_comb begin
@@ -530,6 +535,7 @@ module vit_acs (
     .BITS  (64)
   ) u_pm0 (
     .clk   (clk),
+    .scan_en (scan_en),
     .en    (read_0 || write_0 || init_active),
     .we    (write_0 || init_active),
     .addr  (addr_0),
@@ -542,6 +548,7 @@ module vit_acs (
     .BITS  (64)
   ) u_pm1 (
     .clk   (clk),
+    .scan_en (scan_en),
     .en    (read_1 || write_1 || init_active),
     .we    (write_1 || init_active),
     .addr  (addr_1),

@@ -209,6 +209,7 @@ module vit_trace (
     .BITS  (32)
   ) u_sv0 (
     .clk   (clk),
+    .scan_en (scan_en),
     .en    (write_0 || read_0),
     .we    (write_0),
     .addr  (write_0 ? write_addr : read_addr),
@@ -221,6 +222,7 @@ module vit_trace (
     .BITS  (32)
   ) u_sv1 (
     .clk   (clk),
+    .scan_en (scan_en),
     .en    (write_1 || read_1),
     .we    (write_1),
     .addr  (write_1 ? write_addr : read_addr),
