@@ -10,10 +10,10 @@ FLOW_WORK := $(CURDIR)/$(BUILD)/flow
 RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/$(TOP)/base
 FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
         DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) $(FLOW_TOOL)
-FLOW_SCRIPTS := $(filter-out flow/picture.tcl,$(wildcard flow/*.tcl flow/*.sdc)) flow/config.mk tools/tools.mk
+FLOW_SCRIPTS := $(filter-out flow/picture.tcl,$(wildcard flow/*.tcl flow/*.sdc)) flow/config.mk tools/tools.mk tools/pre_cts.tcl
 SDC := constraints/regen_sync_func.sdc constraints/regen_sync_shift.sdc
 
-.PHONY: all synth unit-counts floorplan place cts route gds routed-timing stage-timing sdc-reread drc-full signoff check-place equivalence equivalence-release check-floorplan ci-flow early ci clean FORCE
+.PHONY: all synth unit-counts floorplan place cts route gds routed-timing stage-timing class-paths sdc-reread drc-full signoff check-place equivalence equivalence-release check-floorplan ci-flow early ci clean FORCE
 all: place
 
 # A stage is redone when the content of its inputs changes, not their dates: each
@@ -93,6 +93,14 @@ stage-timing:
 	$(FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/report_timing.tcl REPORT_STAGE=$(STAGE) \
 	  REPORT_FILE=$(FLOW_WORK)/reports/$(STAGE)_timing.rpt RUN_LOG_NAME_STEM=$(STAGE)_timing > /dev/null
 	python3 scripts/paths_by_unit.py $(FLOW_WORK)/reports/$(STAGE)_timing.rpt
+
+# worst slack of each path class of the timing plan (physical plan, Timing budgets)
+# on the placement (CLASS_STAGE=3_place) or the routed layout (CLASS_STAGE=6_final)
+CLASS_STAGE ?= 6_final
+class-paths:
+	$(FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/class_paths_stage.tcl CLASS_STAGE=$(CLASS_STAGE) \
+	  RUN_LOG_NAME_STEM=$(CLASS_STAGE)_class_paths > /dev/null
+	grep '^class_paths:' $(FLOW_WORK)/logs/ihp-sg13g2/$(TOP)/base/$(CLASS_STAGE)_class_paths.log
 
 # the constraints kept after the clock tree stage's two readings, against one reading
 sdc-reread: $(RESULTS)/4_cts.def

@@ -53,11 +53,12 @@ export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_enable_tree.tcl
 export PLACE_DENSITY = 0.62
 # input port buffers at their pins, before detailed placement
-export POST_RESIZE_TCL = $(FLOW_DIR)/port_buffers.tcl
+export POST_RESIZE_TCL = $(FLOW_DIR)/post_resize.tcl
 export SKIP_REPORT_METRICS = 1
 
 # clock tree: the kit's fanout limit of eight binds the leaves
 export CTS_CLUSTER_SIZE = 8
+export PRE_CTS_TCL = $(PROJECT_DIR)/tools/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 # Hold is repaired to the base revision's own target at global route, and the route
