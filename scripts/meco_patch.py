@@ -223,6 +223,19 @@ class Simulation:
                     self.driver[net] = (name, pin)
                 else:
                     self.loads.setdefault(net, []).append((name, pin))
+        # A block's output bits (an SRAM's read data) are named by the block and
+        # pin, since synthesis names the nets on a bus connection anew in each
+        # netlist, and their values must be the same in both.
+        self.block_bits = {}
+        for name, (master, pins) in self.instances.items():
+            if master in liberty:
+                continue
+            for pin, net in pins.items():
+                if not net.startswith("{"):
+                    continue
+                bits = [clean(bit) for bit in net.strip("{} ").split(",")]
+                for position, bit in enumerate(bits):
+                    self.block_bits[bit] = f"{name}/{pin}[{len(bits) - 1 - position}]"
         self.constants = constants
         self.value = {}
         self.compiled = {}
@@ -255,7 +268,12 @@ class Simulation:
                     stack.append(source)
                 continue
             if current not in self.driver:
-                self.value[current] = values("port:" + current) if current in self.ports else values("open:" + current)
+                if current in self.ports:
+                    self.value[current] = values("port:" + current)
+                elif current in self.block_bits:
+                    self.value[current] = values("block:" + self.block_bits[current])
+                else:
+                    self.value[current] = values("open:" + current)
                 stack.pop()
                 continue
             name, pin = self.driver[current]
@@ -685,13 +703,21 @@ def emit(plan, old, old_registers, by_value, places, islands, edits, report, arg
 
     # Each cone goes whole to the nearest island that can build it, with the
     # flop of a new register; new registers first, since only even islands hold
-    # flops.
+    # flops. A cone that no island can build alone takes the island with its
+    # flop and the nearest second island, whose gates make up the rest.
     report["flops"] = {}
     placed = {}
+
+    def island_distance(island, near):
+        point = places[next(iter(free[island].values()))]
+        return abs(point[0] - near[0]) + abs(point[1] - near[1])
+
     for register, kind, tree, reset in sorted(plan, key=lambda item: item[1] != "new"):
         near = anchor(register, kind, tree)
         best = None
         for island, kinds in free.items():
+            if not kinds:
+                continue
             available = list(kinds)
             if kind == "new":
                 if "flop" not in available:
@@ -700,32 +726,51 @@ def emit(plan, old, old_registers, by_value, places, islands, edits, report, arg
             built = realize(tree, available)
             if built is None:
                 continue
-            point = places[next(iter(kinds.values()))]
-            distance = abs(point[0] - near[0]) + abs(point[1] - near[1])
+            distance = island_distance(island, near)
             if best is None or distance < best[0]:
-                best = (distance, island, built)
+                best = (distance, (island,), built)
         if best is None:
-            fail(f"no island can build the cone of {register}")
-        distance, island, built = best
+            for island, kinds in free.items():
+                if not kinds or (kind == "new" and "flop" not in kinds):
+                    continue
+                for second, second_kinds in free.items():
+                    if second == island or not second_kinds:
+                        continue
+                    available = list(kinds) + list(second_kinds)
+                    if kind == "new":
+                        available.remove("flop")
+                    built = realize(tree, available)
+                    if built is None:
+                        continue
+                    distance = island_distance(island, near) + island_distance(second, near)
+                    if best is None or distance < best[0]:
+                        best = (distance, (island, second), built)
+        if best is None:
+            fail(f"no island or pair of islands can build the cone of {register}")
+        distance, islands, built = best
         if kind == "new":
-            flop = free[island].pop("flop")
-            spares_used.append((flop, island, distance / 1000.0, register))
+            flop_distance = island_distance(islands[0], near)
+            flop = free[islands[0]].pop("flop")
+            spares_used.append((flop, islands[0], flop_distance / 1000.0, register))
             report["flops"][register] = flop
         taken = {}
 
         def claim(node):
             if node[0] == "leaf":
                 return
-            taken[node[0]] = free[island].pop(node[0])
+            for island in islands:
+                if node[0] in free[island]:
+                    taken[id(node)] = (free[island].pop(node[0]), island)
+                    break
             for child in node[1:]:
                 claim(child)
 
         claim(built)
-        placed[register] = (island, built, taken)
+        placed[register] = (islands, built, taken)
 
     for register, kind, tree, reset in plan:
         plan_instance = report["flops"].get(register) or old_registers[register][0]
-        island, tree, taken = placed[register]
+        islands, tree, taken = placed[register]
         near = places[plan_instance]
 
         def build(node, near):
@@ -735,7 +780,7 @@ def emit(plan, old, old_registers, by_value, places, islands, edits, report, arg
                     return nearest_net(int(label[4:]), near)
                 flop = report["flops"][label[2:]]
                 return old.instances[flop][1]["Q"]
-            spare = taken[node[0]]
+            spare, island = taken[id(node)]
             point = places[spare]
             spares_used.append((spare, island, (abs(point[0] - near[0]) + abs(point[1] - near[1])) / 1000.0, register))
             kind_name = "inv" if node[0].startswith("inv_") else node[0]
