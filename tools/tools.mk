@@ -13,10 +13,12 @@ layout = $(LAYOUT) -no_init -threads $(THREADS) -exit $(1)
 
 # The stock flow's OpenROAD steps run in the layout tool. Its tree builder trades
 # skew for slack unless bounded, so the tree's arguments carry a skew limit. Tree
-# cells stand up to 800 um apart: 600 um kept clk_core's insertion under 1.5 ns on
-# release 1.2's netlist, and on release 1.3's 800 um took it from 1.382 to 1.350 ns
-# on the layout session's extraction (tools notes, Clock tree builder).
-TREE_ARGS := -sink_clustering_size 8 -max_skew 0.08 -distance_between_buffers 800 -sink_clustering_buffer {sg13g2_buf_4 sg13g2_buf_8} -buf_list {sg13g2_inv_8 sg13g2_inv_16 sg13g2_buf_8 sg13g2_buf_16}
+# cells stand up to 800 um apart (600 um in release 1.2), and every level of the
+# tree but the nets at the registers gets the non-default rule: on release 1.3's
+# netlist that gave 132 ps of skew and 1.471 ns of insertion on sign-off's
+# parasitics, against 155 ps and 1.484 ns with the rule on half the levels (tools
+# notes, Clock tree builder).
+TREE_ARGS := -sink_clustering_size 8 -max_skew 0.08 -distance_between_buffers 800 -apply_ndr full -sink_clustering_buffer {sg13g2_buf_4 sg13g2_buf_8} -buf_list {sg13g2_inv_8 sg13g2_inv_16 sg13g2_buf_8 sg13g2_buf_16}
 FLOW_TOOL := OPENROAD_EXE=$(LAYOUT) NUM_CORES=$(THREADS) CTS_ARGS="$(TREE_ARGS)"
 
 # equivalence of the flow's last netlist with the RTL, scan held off:
