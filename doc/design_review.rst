@@ -4,8 +4,10 @@ Design review
 The plan was reviewed against the requirements before design work started, by
 working concrete cases through it. A second reading of the plan added cases S1
 to S4, and the plan of release 1.2 (spare cells, the revision field and a
-metal-only change at a third level) added cases P1 to P5. Each row gives the failing case, its severity, the fix that the
-specification now carries, and the run that covers it. Bench runs are named by
+metal-only change at a third level) added cases P1 to P5, and the plan of
+release 1.3 (the 132 MHz grade) added the four cases of the last table. Each
+row gives the failing case, its severity, the fix that the specification now
+carries, and the run that covers it. Bench runs are named by
 their ``+test`` argument (see the verification plan).
 
 .. list-table::
@@ -185,3 +187,67 @@ their ``+test`` argument (see the verification plan).
        file names.
      - the rtl check at ``regen_sync_meco`` against the patched copy;
        ``make equivalence-release`` of the base against release 1.1's RTL
+
+Release 1.3: the 132 MHz grade
+------------------------------
+
+The plan of the grade (clk_core at 7.575 ns at the three levels, every other
+target of release 1.2 held, the outline included, the bench unchanged) was read
+against the requirements, the limits and release 1.2's records. Its four cases
+are numbered S1 to S4 within this release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 28 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - Release 1.2's release runs caught exactly 26 of 30 mutants, and the
+       bench takes no new test. A speed change in the Viterbi, loader,
+       energy, sorter or lanes redraws mutants there, as release 1.1's clock
+       gates did (23 of 30 then).
+     - serious
+     - Every RTL change keeps 26 of 30 or better by the design's own bench in
+       CI's mutants check before it lands; a new survivor gets a case in
+       tests/cases run by an existing test, or a row in tb/pending.
+     - CI's mutants check (27 of 30 with the grade's two RTL changes); the
+       release runs of the three levels
+   * - S2
+     - The add-compare-select loop read -0.33 ns on release 1.2's layout at
+       7.575 ns, skew has little to give, and a register stage on the four old
+       metrics costs about 3,050 um² of scan flops against about 2,900 um² of
+       room under 56.5%.
+     - serious
+     - The loop is restructured, not staged: the two candidate sums are
+       formed beside the compare and chosen by and-or, so that no adder follows
+       the decision. Each change's area is measured at synthesis and
+       placement before layout; the clock tree's margin is recorded and not
+       bought with area.
+     - the add-compare-select class at placement and routed (``make
+       class-paths``); the own outline check; the clock tree record
+   * - S3
+     - Changes that add cycles break fixed references: the release proof, the
+       bench's exact cycle checks against the case files, and the model's own
+       test.
+     - serious
+     - The grade's RTL changes keep every cycle and are proved equal to
+       release 1.2's RTL by ``make equivalence-release``, re-pointed from
+       release 1.1; no change adds a cycle, so the model, its test and the
+       cases stand.
+     - CI's equivalence proofs; the model's test; the bench's cycle figures
+       (pass 1,026 cycles a group, load latency 2,407)
+   * - S4
+     - Ten one-period bounds (six functional, four shift), the integration
+       notes' reset bound, and the own four-state reset check and lane bench
+       kept 8.333 ns.
+     - serious
+     - The core period is defined once in the functional constraints, and
+       every one-period bound uses it (the shift constraints read it from
+       there); the own checks take the period from the design file; the
+       integration notes give the new bounds.
+     - ``make sdc-reread``; the views' resolved constraints; the own checks'
+       logs; the early run's bounds (7.575 ns at both modes)

@@ -19,7 +19,7 @@ Ports
      - in
      - 1
      -
-     - core clock, 120 MHz
+     - core clock, 132 MHz (7.575 ns) from release 1.3, 120 MHz before
    * - clk_smp
      - in
      - 1

@@ -11,25 +11,130 @@ design to it.
 Timing budgets
 --------------
 
-The core period is 8.333 ns. With 250 ps of setup uncertainty and a 5% late
-derate on every cell and net, a path has about 7.67 ns of nominal delay.
+From release 1.3 the core period is 7.575 ns (132 MHz; 8.333 ns in releases
+1.0 to 1.2). With 250 ps of setup uncertainty and a 5% late derate on every
+cell and net, a path has about 6.97 ns of nominal delay, 0.72 ns less than at
+120 MHz. The constraints define the period once and every one-period bound uses
+it (integration notes, sections Clocks and Resets).
 
-SRAM reads bind first. A 512x32 macro gives read data 6.38 ns after its clock
-at the slow corner, or 6.70 ns with the derate. That leaves about 1.4 ns for
-the wire to the capture flop, its setup time and any clock skew against the
-macro. So every SRAM output goes straight into a flop placed at the macro's
-pins (inside ``sram_sp``), and the macro's clock pin must not arrive later than
-that flop's. The smaller macros read in about 5.1 ns and have about 2.6 ns
-left.
+Timing plan of the 132 MHz grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The add-compare-select loop of the Viterbi decoder runs from registered old
-metrics through one 16-bit add, one 16-bit modulo compare and a select into the
-new metric registers. We estimate about 3.5 ns at the slow corner before synthesis, well inside one
-cycle, so no normalization or extra stage is needed.
+Before any layout the path classes were timed at 7.575 ns in two ways:
+release 1.2's routed layout (signoff-9) with sign-off's parasitics, as it
+stands, and release 1.2's RTL taken through the flow at the new period (trial
+b0), so that repair aims at the grade. The table gives each class's worst
+setup slack at the slow corner (ns); "placed" is the placement's estimate with
+ideal clocks, "routed" the layout session's extraction with the built tree
+(``make class-paths``). Release 1.3's column is trial rc1, which is the
+release's flow and RTL; its signed-off figures are in the release record.
 
-The jump's 42 x 42 GF(2) multiply is an AND array, an XOR tree of about six
-levels, and a fixed reduction network of a few more. We expect its depth of about a
-dozen XOR levels to fit in one cycle.
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - signoff-9 at 7.575 ns
+     - b0 placed
+     - b0 routed
+     - rc1 placed
+     - rc1 routed
+   * - SRAM reads (macro to capture flop)
+     - +0.016
+     - −0.069
+     - +0.121
+     - +0.271
+     - +0.416
+   * - SRAM inputs (flop to macro pin)
+     - +3.544
+     - +3.484
+     - +2.868
+     - +3.143
+     - +3.031
+   * - add-compare-select loop
+     - −0.327
+     - +0.571
+     - +0.682
+     - +0.743
+     - +0.529
+   * - jump's GF(2) multiply
+     - −0.140
+     - +0.576
+     - +0.709
+     - +0.514
+     - +0.446
+   * - lane fan-out (lane accumulators)
+     - +0.730
+     - +0.902
+     - +0.936
+     - +0.913
+     - +0.867
+   * - energy squarer
+     - +0.480
+     - +0.964
+     - +0.885
+     - +0.808
+     - +0.890
+   * - peak sorter's compare
+     - −0.057
+     - +0.930
+     - +0.952
+     - +0.994
+     - +0.650
+   * - bus outputs (3.8 ns budget)
+     - +1.725
+     - +1.834
+     - +1.658
+     - +1.876
+     - +1.617
+   * - tl_ready input (3.8 ns budget)
+     - +2.288
+     - +2.257
+     - +2.552
+     - +2.065
+     - +2.106
+   * - status outputs (3.3 ns budget)
+     - +2.206
+     - +2.447
+     - +2.542
+     - +2.538
+     - +2.292
+
+Release 1.2's layout had been repaired against 8.333 ns, so four classes
+missed there by up to 0.33 ns. Repair at the new period closed all but one of
+them with sizing alone (b0). What each class needed:
+
+- SRAM reads bind. A 512x32 macro gives read data 6.38 ns after its clock at
+  the slow corner, 6.70 ns with the derate, which leaves about 0.6 ns of the
+  7.325 ns for the wire, the capture flop's setup (0.32 ns for the scan flop)
+  and the clock difference. In release 1.2 the capture flop held its data by
+  an enable mux on A_DOUT (two cells, about 0.3 ns), and b0 missed by 69 ps at
+  placement. From release 1.3 a clock gate holds the read data instead, so
+  A_DOUT meets the flop's D pin with no cell between (section Clocks for the
+  gate's part in the SRAM clock margin). The capture flops stay at the pins.
+  This took the class to +0.27 ns placed and +0.42 ns routed, and gave back
+  the 368 muxes' area.
+- The SRAM inputs keep about 3 ns of setup. Their hold is repaired at the fast
+  corner after the tree (+0.101 ns routed on rc1 at 40 ps of uncertainty); the
+  macros' clocks arrive earlier than their capture flops by a planned amount
+  (section Clocks), which only helps this hold.
+- The add-compare-select loop's worst path on signoff-9 ran through a 12-bit
+  carry chain after the compare: synthesis had shared one adder between the
+  two candidate sums and placed it behind the select. Repair at the new period
+  hid that by sizing (b0), but the cause stays in the RTL, so from release 1.3
+  the two sums are formed beside the compare and chosen by and-or, and no adder
+  follows the decision. The loop keeps its cycles and registers (no stage on
+  the old metrics, which would cost about 3,050 um² of scan flops) and is
+  proved equal to release 1.2's RTL.
+- The jump's multiply, the lanes, the energy squarer and the peak sorter met
+  the period by repair alone in b0 and rc1, with 0.45 ns or more routed. The
+  multiply's depth of about fourteen XOR levels is the deepest logic left.
+- The bus, tl_ready and status ports keep their budgets with more than 1.6 ns
+  in hand.
+
+The two RTL changes keep every cycle (search 1,026 cycles a group, load
+latency 2,407 cycles, as before) and reduce the synthesized area by 9,205 um²
+against release 1.2's RTL at the same period (trials b0 and t2), 9,438 um² at
+placement.
 
 The window taps and code chips fan out to every lane. They are registered at
 the lane array's west end and again inside each lane, so the longest of these
@@ -396,6 +501,36 @@ twelve spare flops are ordinary sinks of this tree, and they arrived inside the
 registers' spread in the rehearsal. The clock tree record lists the ten
 trials of this release.
 
+Release 1.3 (the 132 MHz grade) keeps the structure and designs three parts of
+it for the grade:
+
+- From the south-edge pin, the root inverter and three more levels of inv_8 and
+  inv_16 form the trunk, with tree cells up to 800 um apart. Every level of the
+  tree but the nets at the registers has the non-default rule (double
+  spacing). The leaves are buf_4 or buf_8 by load, at most eight registers
+  each.
+- 73 clock gates: the 62 of release 1.1 and one in front of each SRAM's read
+  data flops. Each gate is placed at the middle of the registers that it gates
+  before detailed placement; the placer had left gates up to 655 um away, and
+  the branch behind a gate then began with a long net from its one-drive
+  output. The builder's estimates follow the kit's extraction rules, so that
+  it balances long ungated branches against the gated ones as routing makes
+  them.
+- SRAM clock advance: each macro takes its clock one tree level ahead of its
+  leaf buffer (as before), and its capture flops now sit behind their read
+  data gate, a further cell on their side. The own clock check reads each
+  macro's clock ahead of its capture flops by the planned amount, at least
+  0.15 ns at the slow corner. The advance helps the read path and the macro
+  inputs' hold, and costs the macro inputs' setup, which keep about 3 ns.
+
+Sign-off's slow parasitics scale capacitance by 1.12 and take the kit's via
+resistance, so they read the tree later and wider than the layout session's
+extraction: the release candidate rc1 read 137 ps of skew and 1.350 ns of
+insertion in the layout session and 155 ps and 1.484 ns on sign-off's
+extraction, over the skew limit. The tree settings were then judged on
+sign-off's extraction; the clock tree record lists the trials and the margin
+in hand, and the release record the release run's figures.
+
 Scan enable
 -----------
 
@@ -414,7 +549,7 @@ check.
 The layout flow times scan_en at the functional clocks with a 1 ns budget
 against each domain's clock, which is far tighter. Repair therefore builds a
 buffer tree for it and repairs hold at every scan enable against its own
-clock. In the flow the crossing paths keep the 8.333 ns bound of the other
+clock. In the flow the crossing paths keep the one-period bound (7.575 ns) of the other
 crossings. Without that bound, clk_smp and clk_reg, which have none of their
 own, were timed on their nearest edges and repair after the tree missed
 setup by 2.3 ns at the clk_reg scan enables.

@@ -9,7 +9,10 @@ valid instant to the current chip. The result leaves on the timing-load bus,
 so the modem's long-code generator and system time are loaded about 300 ms
 earlier than if it waited for the valid instant.
 
-The block is one flat level, ``regen_sync``, in IHP SG13G2 at 120 MHz. The ECO
+The block is one flat level, ``regen_sync``, in IHP SG13G2 with its core at
+132 MHz (7.575 ns; releases 1.0 to 1.2 ran it at 120 MHz). Search and
+acquisition keep their cycle counts at this grade, so a pass and an acquisition
+take 9% less time than at 120 MHz. The ECO
 revision is signed off as a second configuration of the same level,
 ``regen_sync_eco``, and the metal-fixed production revision as a third,
 ``regen_sync_meco``. Ports and registers, in both revisions of the register

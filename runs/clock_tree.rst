@@ -226,3 +226,62 @@ setting to the next. The flow keeps 600 um (tree-12-9):
 The insertion passes by 5 ps. The builder's result moves by much more than
 that with small changes of the netlist or the placement, so a later change of
 the base can miss it again, and the own clock check is where that shows.
+
+Release 1.3
+-----------
+
+The 132 MHz grade puts a clock gate in front of each SRAM's read data flops
+(eleven more gates, 73 in all) and leaves the rest of the netlist as release
+1.2's. With release 1.2's settings the own clock check read 174 ps of skew on
+the layout session's extraction (trial t2 of the grade's record). Three
+changes were kept:
+
+- Each clock gate is placed at the middle of the registers that it gates,
+  before detailed placement. The placer had left gates up to 655 um from
+  their registers, and the branch behind such a gate began with a long net
+  from its one-drive output. Insertion on the session's extraction fell from
+  1.430 to 1.356 ns (t4).
+- The builder's estimates follow the kit's extraction rules. With the
+  platform's wire values it read long ungated branches as slower than routing
+  made them, and left their registers early: skew fell from 178 to 117 ps on
+  the session's extraction (t8).
+- Tree cells stand up to 800 um apart, and every level but the nets at the
+  registers has the non-default rule.
+
+Sign-off's slow parasitics scale capacitance by 1.12 and take the kit's via
+resistance, and read the clock later and wider than the layout session does:
+rc1 (the rebuild of the 800 um trial from the committed files) read 137 ps and
+1.350 ns on the session's extraction and 155 ps and 1.484 ns on sign-off's,
+which fails the skew limit. The trials were read on sign-off's extraction from
+then on (tools notes, Clock tree builder, where every trial is listed with its
+settings):
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - skew (ns)
+     - insertion (ns)
+     - SRAM clock margin (ns)
+     - utilization
+   * - signoff-9 (release 1.2)
+     - 0.113
+     - 1.495
+     - +0.140
+     - 56.38%
+   * - rc1
+     - 0.155
+     - 1.484
+     - +0.183
+     - 56.04%
+   * - t16
+     - 0.132
+     - 1.471
+     - +0.187
+     - 56.09%
+
+The flow keeps t16's settings. The margin in hand is 18 ps of skew and 29 ps of
+insertion on t16; the release run's own figures are in the release record. The
+builder's result moved by up to 50 ps between neighbouring settings (700 and
+800 um), so a later change of the netlist or the placement can take these
+margins, and the own clock check at every level is where that shows.
