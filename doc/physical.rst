@@ -26,8 +26,9 @@ stands, and release 1.2's RTL taken through the flow at the new period (trial
 b0), so that repair aims at the grade. The table gives each class's worst
 setup slack at the slow corner (ns); "placed" is the placement's estimate with
 ideal clocks, "routed" the layout session's extraction with the built tree
-(``make class-paths``). Release 1.3's column is trial rc1, which is the
-release's flow and RTL; its signed-off figures are in the release record.
+(``make class-paths``). Release 1.3's columns are trial rc3, the release's
+flow and RTL rebuilt from the committed files; the signed-off figures are in the
+release record.
 
 .. list-table::
    :header-rows: 1
@@ -36,68 +37,68 @@ release's flow and RTL; its signed-off figures are in the release record.
      - signoff-9 at 7.575 ns
      - b0 placed
      - b0 routed
-     - rc1 placed
-     - rc1 routed
+     - rc3 placed
+     - rc3 routed
    * - SRAM reads (macro to capture flop)
      - +0.016
      - −0.069
      - +0.121
      - +0.271
-     - +0.416
+     - +0.419
    * - SRAM inputs (flop to macro pin)
      - +3.544
      - +3.484
      - +2.868
      - +3.143
-     - +3.031
+     - +3.011
    * - add-compare-select loop
      - −0.327
      - +0.571
      - +0.682
      - +0.743
-     - +0.529
+     - +0.418
    * - jump's GF(2) multiply
      - −0.140
      - +0.576
      - +0.709
      - +0.514
-     - +0.446
+     - +0.435
    * - lane fan-out (lane accumulators)
      - +0.730
      - +0.902
      - +0.936
      - +0.913
-     - +0.867
+     - +0.860
    * - energy squarer
      - +0.480
      - +0.964
      - +0.885
      - +0.808
-     - +0.890
+     - +0.911
    * - peak sorter's compare
      - −0.057
      - +0.930
      - +0.952
      - +0.994
-     - +0.650
+     - +0.669
    * - bus outputs (3.8 ns budget)
      - +1.725
      - +1.834
      - +1.658
      - +1.876
-     - +1.617
+     - +1.640
    * - tl_ready input (3.8 ns budget)
      - +2.288
      - +2.257
      - +2.552
      - +2.065
-     - +2.106
+     - +2.318
    * - status outputs (3.3 ns budget)
      - +2.206
      - +2.447
      - +2.542
      - +2.538
-     - +2.292
+     - +2.368
 
 Release 1.2's layout had been repaired against 8.333 ns, so four classes
 missed there by up to 0.33 ns. Repair at the new period closed all but one of
@@ -114,7 +115,7 @@ them with sizing alone (b0). What each class needed:
   This took the class to +0.27 ns placed and +0.42 ns routed, and gave back
   the 368 muxes' area.
 - The SRAM inputs keep about 3 ns of setup. Their hold is repaired at the fast
-  corner after the tree (+0.101 ns routed on rc1 at 40 ps of uncertainty); the
+  corner after the tree (+0.087 ns routed on rc3 at 40 ps of uncertainty); the
   macros' clocks arrive earlier than their capture flops by a planned amount
   (section Clocks), which only helps this hold.
 - The add-compare-select loop's worst path on signoff-9 ran through a 12-bit
@@ -126,7 +127,7 @@ them with sizing alone (b0). What each class needed:
   the old metrics, which would cost about 3,050 um² of scan flops) and is
   proved equal to release 1.2's RTL.
 - The jump's multiply, the lanes, the energy squarer and the peak sorter met
-  the period by repair alone in b0 and rc1, with 0.45 ns or more routed. The
+  the period by repair alone in b0 and rc3, with 0.43 ns or more routed. The
   multiply's depth of about fourteen XOR levels is the deepest logic left.
 - The bus, tl_ready and status ports keep their budgets with more than 1.6 ns
   in hand.

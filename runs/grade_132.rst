@@ -60,6 +60,12 @@ extraction.
      - 1,223,307
      - +0.416, +0.089
      - 0.137, 1.350
+   * - rc3
+     - rc1 with the non-default rule on every level of the tree but the
+       register nets (the release's flow; clock tree record)
+     - 1,223,307
+     - +0.418, +0.087
+     - on sign-off's extraction 0.132, 1.471
 
 t1's form of the loop was not kept: its netlist could not be proved equal to
 release 1.2's RTL. Each decision there selected between compares of the two
@@ -93,13 +99,13 @@ both synthesized at the highest effort and placed with the same flow:
      - −9,438
 
 The 368 read data muxes that the clock gates replace account for most of it.
-The routed rc1 reads 653,122 um² of cells and 56.04% utilization (own outline
+The routed rc3 reads 654,363 um² of cells and 56.09% utilization (own outline
 check), against 661,302 um² and 56.38% for release 1.2 (signoff-9).
 
 Path classes
 ------------
 
-``make class-paths`` on b0 and rc1, placed and routed; the table is in the
+``make class-paths`` on b0 and rc3, placed and routed; the table is in the
 physical plan (section Timing plan of the 132 MHz grade). Its first column
 comes from release 1.2's routed layout with sign-off's slow parasitics and the
 functional constraints at 7.575 ns. The worst endpoints:
@@ -109,19 +115,19 @@ functional constraints at 7.575 ns. The worst endpoints:
 
    * - class
      - signoff-9 at 7.575 ns
-     - rc1 routed
+     - rc3 routed
    * - SRAM reads
      - u_smp_buffer.u_sb1.rdata[28], +0.016
-     - u_smp_buffer.u_sb3.rdata[12], +0.416
+     - u_smp_buffer.u_sb3.rdata[12], +0.419
    * - add-compare-select
      - u_vit_acs.result[22], −0.327
-     - u_vit_acs.result[44], +0.529
+     - u_vit_acs.result[44], +0.418
    * - jump's multiply
      - u_tl_loader.jump_state[27], −0.140
-     - u_tl_loader.jump_state[5], +0.446
+     - u_tl_loader.jump_state[7], +0.435
    * - peak sorter
      - u_peak_sort.list[1][5], −0.057
-     - u_peak_sort.list[0][34], +0.650
+     - u_peak_sort.list[0][34], +0.669
 
 On signoff-9 at 7.575 ns the loop's worst path ran from the memory select
 copy through the old-metric mux (0.93 ns), the compare (2.4 ns) and then a
@@ -137,4 +143,6 @@ On the grade's RTL: the design's bench passed its twelve runs at 7.575 ns
 draw follows the RTL, and release 1.2's survivor 18, the read data register of
 sram_sp loading in every cycle, has no counterpart in this draw). Search takes 1,026 cycles a group and the load
 2,407 cycles, as in release 1.2. ``make equivalence`` and ``make
-equivalence-release`` passed on t2 and on rc1.
+equivalence-release`` passed on t2 and on rc1, and ``make meco-equivalence`` on
+rc1, where the metal-only change patched the four cones of revision 2 with 10
+spares and no cell added, removed, moved or resized.
