@@ -347,6 +347,17 @@ move the utilization by a tenth of a point. The release run signoff-9 read
 661,302 um² of cells (56.38%), with the clock tree cells up to 600 um apart
 (section Clocks).
 
+Release 1.3 spends no area on speed. Its two RTL changes took 9,205 um² off
+the synthesized netlist and 9,438 um² off the placed one against release 1.2's
+RTL at the same period (trials b0 and t2 of the grade's record), most of it the
+368 read data muxes that the clock gates replace, against the roughly
+2,900 um² of room that release 1.2 left under 56.5%. The outline script, which
+sizes the core from the synthesized area, gave the same die of 1,869.60 x
+1,335.60 um (its floorplan log of rc3 reads 653,192 um² after scan and growth
+and 55.9% planned); rc3 reads 654,363 um² of routed cells and 56.09%
+utilization, inside 56% within half a point. The clock tree's non-default rule and the moved clock gates cost no
+cells.
+
 Spare cells and the revision field
 ----------------------------------
 
