@@ -32,6 +32,11 @@ foreach macro $macros {
     }
 }
 
+# the spare island placed after the tree (spares.tcl)
+set ::spare_late 1
+source [file join [file dirname [info script]] spares.tcl]
+set ::spare_late 0
+
 source [file join [file dirname [info script]] clock_roots.tcl]
 
 # Port budgets count from the built tree, so the constraints are read again before

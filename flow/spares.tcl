@@ -36,6 +36,20 @@ for {set row 0} {$row < 5} {incr row} {
                               [expr {$core_y - 19.1 + $row * 292.8}]]
     }
 }
+# One more island, spare_23, by the north edge between the top row's second and
+# third islands: release 1.3's placement put four lane cells there 305 um from
+# every island (own spare check of signoff-10), over the 300 um reach, where the
+# top row stands 163 um below the core's north edge. It is placed after the clock
+# tree (post_cts.tcl sets spare_late), on the tree's own placement: placed here
+# with the rest it changed the tree builder's result by a level (trial rc4, 1.607
+# ns of insertion against 1.471). It is an odd island, so it has no flop and the
+# tree has no new sink.
+set late [expr {[info exists ::spare_late] && $::spare_late}]
+set first_island 0
+if {$late} {
+    set lattice [list [list [expr {$core_x + 184.6 + 1.5 * 404.1}] [expr {$core_y - 19.1 + 4 * 292.8 + 120.0}]]]
+    set first_island 23
+}
 
 # Free spans: rows as cut round the macros, less hard blockages. Fixed cells
 # claimed here are taken out as they are placed.
@@ -113,9 +127,18 @@ proc width_of {masters} {
     expr {$width / double([[[ord::get_db] getTech] getDbUnitsPerMicron])}
 }
 
+# After the tree every placed cell that does not move holds its sites too.
+if {$late} {
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] ni {FIRM FIXED LOCKED COVER}} continue
+        set box [$inst getBBox]
+        lappend ::taken [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+
 # the revision field's pairs first, each side by side where the used cell was put
 set pairs 0
-foreach inst [$block getInsts] {
+foreach inst [expr {$late ? {} : [$block getInsts]}] {
     if {![regexp {^(.*\.u_rev)\.u_high$} [$inst getName] -> prefix]} continue
     set high $inst
     set low [$block findInst $prefix.u_low]
@@ -126,12 +149,14 @@ foreach inst [$block getInsts] {
     put_row $place [list $high $low]
     incr pairs
 }
-puts "spares: $pairs revision tie pairs placed side by side"
+if {!$late} {
+    puts "spares: $pairs revision tie pairs placed side by side"
+}
 
 set clock_net [[$block findBTerm clk_core] getNet]
 set scan_enable [[$block findBTerm scan_en] getNet]
 
-set island 0
+set island $first_island
 set area 0.0
 foreach point $lattice {
     set label [format spare_%02d $island]
@@ -198,4 +223,4 @@ foreach point $lattice {
     incr island
 }
 global_connect
-puts [format "spares: %d islands, %.1f um2" $island $area]
+puts [format "spares: %d islands, %.1f um2" [expr {$island - $first_island}] $area]
