@@ -366,21 +366,31 @@ staggered lattice over the standard-cell area: five rows 292.8 um apart,
 alternately of five and four islands 404.1 um apart, the rows of four shifted
 east by 166.4 um. Points that fall on a macro move to the nearest free row, so
 the west column's channels and channel D get islands of their own. The lattice
-was fitted to the placed logic, and on the release layout (signoff-9) every
-logic cell lies within 286.7 um (Manhattan) of an island, against a reach of
+was fitted to the placed logic, and on release 1.2's layout (signoff-9) every
+logic cell lay within 286.7 um (Manhattan) of an island, against a reach of
 300 um.
+
+Release 1.3's placement left four lane cells by the north edge 305 um from
+every island (signoff-10's own spare check), where the top row stands 163 um
+below the core's edge. A 24th island, spare_23 (odd-numbered, so without a
+flop), stands there, between the top row's second and third islands. It is
+placed after the clock tree, on free sites, and detailed placement moves the
+logic round it: placed with the others after the first global placement, it
+changed the placement enough that the tree builder built a level more (trial
+rc4, 1.607 ns of insertion against 1.471). With it every logic cell of trial
+rc5 lies within 282.0 um of an island.
 
 .. list-table::
    :header-rows: 1
 
    * - islands
      - cells in each
-   * - all 23
+   * - all 24
      - NAND2, NOR2, two inverters, AOI21, OAI21, buf_2, two antenna diodes,
        one tie-high and two tie-low cells
    * - 12 even-numbered
      - also AND2, MUX2 and a scan flop with reset (sg13g2_sdfrbpq_1)
-   * - 11 odd-numbered
+   * - 12 odd-numbered
      - also OR2 and XOR2
 
 The mix covers the usual changes of such a block (a status flag, a counter

@@ -274,14 +274,29 @@ settings):
      - 1.484
      - +0.183
      - 56.04%
-   * - t16
+   * - t16, rc3
      - 0.132
      - 1.471
      - +0.187
      - 56.09%
+   * - rc4
+     - 0.135
+     - 1.607
+     -
+     - 56.12%
+   * - rc5
+     - 0.139
+     - 1.476
+     - +0.188
+     - 56.10%
 
-The flow keeps t16's settings. The margin in hand is 18 ps of skew and 29 ps of
-insertion on t16; the release run's own figures are in the release record. The
-builder's result moved by up to 50 ps between neighbouring settings (700 and
-800 um), so a later change of the netlist or the placement can take these
-margins, and the own clock check at every level is where that shows.
+The flow keeps t16's settings. rc4 added a 24th spare island with the others,
+after the first global placement, and the builder built a level more from the
+changed placement: every register came about 0.13 ns later. rc5 places that
+island after the tree instead (physical plan, Spare cells), and the tree is
+rc3's to the picosecond in the builder's report; routing round the island moved
+the skew by 7 ps. The builder's result moved by up to 50 ps between
+neighbouring settings (700 and 800 um) and by a level with one island, so a
+later change of the netlist or the placement can take the margins in hand, and
+the own clock check at every level is where that shows. The release run's own
+figures are in the release record.
