@@ -124,3 +124,36 @@ The spread of the rows comes mostly from the clock tree: trial-high and
 lattice-23 differ by three islands (about 450 um²), yet the tree's buf_4
 leaves rose by 140 and its buf_8 cells fell by 57, and the routed cells rose
 by 3,516 um².
+
+Release 1.3
+-----------
+
+The 132 MHz grade's netlist and clock gate placement moved the lanes' cells.
+The whole run signoff-10 (commit b5b4552) failed the own spare check at the
+base level::
+
+    spares: FAIL 23 islands, 0 spares used, 334 free, worst reach 305.0 um (u_srch_window.g_lane[9].u_lane.sum_i[16]$_DFF_P_ to spare_19), 1 fault
+
+Four lane cells by the north edge, at about (789, 1285) um, lay over 300 um
+from every island; the lattice's top row stands 163 um below the core's north
+edge there. A 24th island, spare_23, an odd one (no flop), now stands between
+the top row's second and third islands, 120 um above the row:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - island placed
+     - worst reach
+     - clock tree (own clock check, sign-off's parasitics)
+   * - rc4
+     - with the others, after the first global placement
+     - 281.9 um
+     - a level deeper: 135 ps of skew, 1.607 ns of insertion (over 1.5)
+   * - rc5
+     - after the clock tree, before the tree stage's repair and detailed
+       placement
+     - 282.0 um
+     - rc3's tree: 139 ps, 1.476 ns
+
+The flow places spare_23 after the tree (rc5). The islands hold 348 spares.
