@@ -674,8 +674,17 @@ def emit(plan, old, old_registers, by_value, places, islands, edits, report, arg
         if node[0] == "inv":
             options = [k for k in ("inv_0", "inv_1") if k in kinds]
         elif node[0] in ("and2", "or2"):
-            options = [node[0], "split"]
+            options = [node[0], "mux", "split"]
         for option in options:
+            if option == "mux":
+                # a AND b is a MUX2 of 0 and b by a, a OR b one of b and 1 by a,
+                # with the constant from the island's own tie
+                if "mux2" in kinds:
+                    kinds.remove("mux2")
+                    if node[0] == "and2":
+                        return ("mux2", ("leaf", "low"), children[1], children[0])
+                    return ("mux2", children[1], ("leaf", "high"), children[0])
+                continue
             if option == "split":
                 inverted = "nand2" if node[0] == "and2" else "nor2"
                 inverters = [k for k in ("inv_0", "inv_1") if k in kinds]
@@ -790,7 +799,12 @@ def emit(plan, old, old_registers, by_value, places, islands, edits, report, arg
             lines.append(f"new_net {{{net}}}")
             lines.append(f"connect {{{spare}}} {output} {{{net}}}")
             for pin, child in zip(inputs, node[1:]):
-                source = build(child, places[spare])
+                if child == ("leaf", "low"):
+                    source = f"{island}_tied_low_0"
+                elif child == ("leaf", "high"):
+                    source = f"{island}_tied_high"
+                else:
+                    source = build(child, places[spare])
                 lines.append(f"connect {{{spare}}} {pin} {{{source}}}")
             return net
 
