@@ -1,5 +1,70 @@
-regen-sync release 1.2
+regen-sync release 1.3
 ======================
+
+Release 1.3 is a 132 MHz grade of the block, in the same outline: clk_core at
+7.575 ns at the three levels, every other target of release 1.2 held. Search
+and acquisition keep their cycle counts, so a pass and an acquisition take 9%
+less time. The base and the ECO revision keep release 1.2's function, proved
+by ``make equivalence-release`` against release 1.2's RTL.
+
+The release stands on commit 868143e. A whole ``make signoff
+SIGNOFF_ARGS=--record`` run on a clean checkout of it (signoff-11, 59 minutes)
+rebuilt the three levels::
+
+    SIGNOFF PASS regen_sync: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    own-checks: PASS
+    SIGNOFF PASS regen_sync_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+    own-checks: PASS
+    SIGNOFF FAIL regen_sync_meco (not signed off): 29 passed; failed: electrical; not applicable: rebuilt, levels, faults, record
+    own-checks: PASS
+
+``regen_sync`` and ``regen_sync_eco`` are signed off at 132 MHz.
+``regen_sync_meco`` is not: the metal-only change taps one net of a
+one-drive NOR2 from two islands, and its transition reads 1.152 ns against the
+level's 0.9 ns. That item stands open in ``tb/pending`` with two later
+attempts (metal-only change record, Release 1.3); release 1.2's
+``regen_sync_meco`` (commit fece9a9) remains the signed-off metal-fixed
+revision of the 120 MHz grade. RELEASE_RUNS
+
+An earlier whole run on commit b5b4552 (signoff-10) passed the base's sign-off
+but failed the own spare check (four lane cells 305 um from every island), and
+commit 868143e adds a 24th island. The sign-off record is
+``runs/signoff_132.rst``.
+
+Changes in 1.3
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - reason
+   * - clk_core at 7.575 ns in the limits; the core period defined once in the
+       functional constraints, every one-period bound (six functional, four
+       shift) using it, the bench run at the grade's period in both design
+       files, and the own checks taking the period from the design file.
+     - The grade, and bounds that follow it.
+   * - SRAM read data held by a clock gate on the capture flops instead of an
+       enable mux on A_DOUT.
+     - The 512x32 read leaves about 0.6 ns at 7.575 ns; the mux took 0.3 ns
+       of it. 368 muxes fewer, and the flops load only after a read.
+   * - The add-compare-select chooses its two candidate sums by and-or.
+     - Written as a select, synthesis shared one adder behind the decision,
+       the loop's worst path on release 1.2's layout at 7.575 ns (−0.33 ns).
+   * - Clock gates placed at the middle of their registers; the tree builder's
+       estimates on the kit's extraction rules; tree cells up to 800 um apart;
+       the non-default rule on every tree level but the register nets.
+     - clk_core's skew and insertion under 150 ps and 1.5 ns on sign-off's
+       parasitics (clock tree record, Release 1.3).
+   * - A 24th spare island by the north edge, placed after the clock tree.
+     - Four lane cells lay 305 um from every island; placed before the tree,
+       the island changed the tree by a level.
+   * - The metal-only patch names SRAM read data bits by macro and pin, and
+       takes gates from a second island where one island lacks them.
+     - The clock-gated capture flops take A_DOUT's anonymous nets directly.
+
+Release 1.2
+-----------
 
 Release 1.2 makes the block ready for metal-only changes and proves it with
 one. The base carries a revision field built from tie pairs and 23 islands of
@@ -48,7 +113,7 @@ was run again on signoff-9's build after the whole run, with the level's
 design file, so that it read revision 2's copy; it passed.
 
 Changes in 1.2
---------------
+~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1

@@ -32,6 +32,52 @@ below:
      - eco-3
      - base
 
+Release 1.3 layouts
+-------------------
+
+Release 1.3 runs clk_core at 7.575 ns on a new base (the two speed changes of
+the RTL, clock gates at their registers, a new clock tree and a 24th spare
+island), so the ECO ran on it in the whole run signoff-11, and ``make
+eco-record`` made the four runs again on its build (eco-record-6). The ECO
+script did not change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - base
+     - ECO
+   * - hold slack, fast corner, 40 ps (ns)
+     - +0.058 (base40)
+     - +0.057 (eco40)
+   * - hold slack, fast corner, 60 ps (ns)
+     - +0.038 (base60)
+     - +0.037 (eco60)
+   * - setup slack, 250 ps (ns)
+     - +0.185 (base40)
+     - +0.168 (eco60)
+   * - worst transition against 0.9 ns, slow corner (ns)
+     - 0.895 at ``_33152_/B``, none over (base60)
+     - 0.841 at ``load_slew10365/A``, none over (eco60)
+   * - added, resized, moved, removed
+     -
+     - 22, 20, 2, 0 of 37,092 base instances (0.11%)
+   * - hold buffers, share of cell area
+     - 0.48%
+     - 0.49%
+   * - free rows in channels A to D
+     - 68.6, 61.1, 64.6, 66.2%
+     - 68.6, 61.0, 64.6, 66.2%
+
+The base already met the ECO's targets at 7.575 ns: 38 ps of hold at 60 ps
+with 15 endpoints under 60 ps (SRAM data inputs, the worst u_sb1's
+A_DIN[15]) and none under 0, and every pin under 0.9 ns, 5 ps from the limit
+at ``_33152_/B``. The ECO strengthened the drivers of the nets that its own
+extraction read over its 0.72 ns aim, which took the worst transition to
+0.841 ns, and its hold repair left the worst hold where it was (37 ps at 60
+ps). The [frozen] check of eco60 passed, and the ECO netlist passed
+sign-off's equivalence and rtl checks against the RTL in signoff-11.
+
 Release 1.2 layouts
 -------------------
 

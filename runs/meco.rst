@@ -8,6 +8,51 @@ production revision's routed database (``regen_sync_eco``) by spare cells and
 wires alone, in ``make meco``. Figures below are of the release run signoff-9 (a clean checkout of
 commit fece9a9) and of ``make meco-timing`` on its build.
 
+Release 1.3
+-----------
+
+On release 1.3's base (the whole run signoff-11, commit 868143e) the stage
+found the same four cones and the same tie swaps, but ``regen_sync_meco``
+failed sign-off's electrical check, on one net's transition:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - signoff-11
+   * - cells added, removed, resized, moved
+     - 0, 0, 0, 0 (sign-off's frozen check and goals passed)
+   * - spares used
+     - 10 (the flop of spare_02 and nine gates in spare_02 and spare_06)
+   * - nets routed again
+     - 24
+   * - worst transition on a touched net
+     - 1.152 ns on ``_08095_``, 0.294 ns before (limit 0.9)
+
+Synthesis now names the SRAM read data nets afresh in each netlist, since the
+capture flops take A_DOUT directly, so the stage names those bits by the macro
+and pin (commit 2484662); without that, 368 cones read as changed. The flag's
+cone came out as inv(aoi21(flag, nand2(a, and2(b, c)), and2(d, START))), with
+two AND2, which no island holds, so the stage took the island with the flop
+and the nearest second island for the rest. Both cones then tapped
+``_08095_``, a NOR2 of drive 1 with three loads, from spare_02 and spare_06,
+and its transition reached 1.152 ns against the level's 0.9 ns.
+
+Two more attempts followed, neither in a whole run:
+
+- An AND2 may be built from the island's MUX2 with the island's low tie
+  (commit 5e6c9ec), so that the flag's cone fits one island. ``make meco`` on
+  a copy of signoff-11's build then placed the flag's cone in spare_06 alone,
+  but the STATUS read's cone still tapped the same net from spare_02, and
+  sign-off's electrical check read 1.148 ns.
+- Nets driven by a cell of drive 1 with four loads or more were left out of
+  the search's leaves. The search did not end in 35 minutes and was stopped;
+  the change was not kept.
+
+A metal-only change may not resize the NOR2, so the remedy is another net of
+the same value or a spare buffer near the driver; it stands open in
+``tb/pending``. The sections below are release 1.2's.
+
 Cones
 -----
 

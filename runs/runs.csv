@@ -127,3 +127,19 @@ model-check-5,timing models against flat timing (views-7; 1320 figures within 9.
 drc-full-5,sign-off DRC with the extra rules (signoff-9 base layout),-,-,-,-,0,661302,drc_full.rst
 drc-full-5-eco,sign-off DRC with the extra rules (signoff-9 ECO layout),-,-,-,-,0,661547,drc_full.rst
 drc-full-5-meco,sign-off DRC with the extra rules (signoff-9 metal-fixed layout),-,-,-,-,0,661547,drc_full.rst
+signoff-9 at 7.575 ns,release 1.2's routed layout timed again at 7.575 ns (sign-off's slow parasitics),-0.327,-1.95,-,-,-,661302,grade_132.rst
+b0,routed at 7.575 ns (release 1.2's RTL and flow; layout extraction),0.121,-,0.085,-,-,-,grade_132.rst
+t1,routed at 7.575 ns (read data gate; compares before the memory select),0.179,-,0.074,-,-,-,grade_132.rst
+t2,routed at 7.575 ns (read data gate; and-or sums: the grade's RTL),0.373,-,0.075,-,-,-,grade_132.rst
+t4,routed (t2 with clock gates at their registers),0.336,-,0.082,-,-,-,clock_tree.rst
+t8,routed (t4 with the extraction rules before the tree),0.337,-,0.079,-,-,-,clock_tree.rst
+t10,routed (t8 with tree cells up to 800 um apart),0.416,-,0.089,-,-,-,clock_tree.rst
+rc1,routed (t10 rebuilt from the committed files),0.416,-,0.089,-,-,653122,grade_132.rst
+rc3,routed (rc1 with the non-default rule on every tree level),0.418,-,0.087,-,-,654363,grade_132.rst
+rc4,routed (rc3 with a 24th spare island before the tree),0.300,-,0.073,-,-,-,spares.rst
+rc5,routed (rc3 with the 24th island after the tree),0.397,-,0.089,-,-,-,spares.rst
+signoff-10,whole sign-off run (commit b5b4552; own spare check failed; stopped),-,-,-,-,-,654449,signoff_132.rst
+signoff-11,whole sign-off run from a clean checkout (regen_sync; commit 868143e),0.185,0.00,0.058,0,0,654449,signoff_132.rst
+signoff-11-eco,whole sign-off run from a clean checkout (regen_sync_eco),0.168,0.00,0.037,0,0,654692,signoff_132.rst
+signoff-11-meco,whole sign-off run from a clean checkout (regen_sync_meco; failed electrical),0.168,0.00,0.037,0,0,654692,signoff_132.rst
+eco-record-6,ECO record on signoff-11's build,0.168,0.00,0.037,-,-,654692,eco.rst

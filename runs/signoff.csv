@@ -1,55 +1,55 @@
 name,figure,value
 regen_sync,bench_lanes,12
-regen_sync,bench_load_latency_cycles,2405
-regen_sync,bench_pass_cycles,22573
+regen_sync,bench_load_latency_cycles,2407
+regen_sync,bench_pass_cycles,22576
 regen_sync,bench_pass_groups,22
-regen_sync,cell_area_um2,661302
+regen_sync,cell_area_um2,654449
 regen_sync,core_area_um2,2.42584e+06
 regen_sync,die_area_um2,2.49704e+06
-regen_sync,excepted_endpoints,44324
+regen_sync,excepted_endpoints,44412
 regen_sync,exceptions,23
-regen_sync,hold_slack_ns,0.07184
-regen_sync,max_delays_ns,48.333
-regen_sync,period_ns,8.333
-regen_sync,power_mw,12.2809
-regen_sync,search_group_cycles,1026.05
-regen_sync,setup_slack_ns,0.431472
-regen_sync,synth_cells,31550
-regen_sync,timed_endpoints,30736
-regen_sync,wire_length_um,1.94835e+06
+regen_sync,hold_slack_ns,0.058409
+regen_sync,max_delays_ns,47.575
+regen_sync,period_ns,7.575
+regen_sync,power_mw,10.6679
+regen_sync,search_group_cycles,1026.18
+regen_sync,setup_slack_ns,0.185212
+regen_sync,synth_cells,30739
+regen_sync,timed_endpoints,30769
+regen_sync,wire_length_um,1.97902e+06
 regen_sync_eco,bench_lanes,12
-regen_sync_eco,bench_load_latency_cycles,2405
-regen_sync_eco,bench_pass_cycles,22573
+regen_sync_eco,bench_load_latency_cycles,2407
+regen_sync_eco,bench_pass_cycles,22576
 regen_sync_eco,bench_pass_groups,22
-regen_sync_eco,cell_area_um2,661547
+regen_sync_eco,cell_area_um2,654692
 regen_sync_eco,core_area_um2,2.42584e+06
 regen_sync_eco,die_area_um2,2.49704e+06
-regen_sync_eco,excepted_endpoints,44324
+regen_sync_eco,excepted_endpoints,44412
 regen_sync_eco,exceptions,23
-regen_sync_eco,hold_slack_ns,0.061921
-regen_sync_eco,max_delays_ns,48.333
-regen_sync_eco,period_ns,8.333
-regen_sync_eco,power_mw,12.2816
-regen_sync_eco,search_group_cycles,1026.05
-regen_sync_eco,setup_slack_ns,0.431473
-regen_sync_eco,synth_cells,31550
-regen_sync_eco,timed_endpoints,30736
-regen_sync_eco,wire_length_um,1.94852e+06
+regen_sync_eco,hold_slack_ns,0.037393
+regen_sync_eco,max_delays_ns,47.575
+regen_sync_eco,period_ns,7.575
+regen_sync_eco,power_mw,10.6677
+regen_sync_eco,search_group_cycles,1026.18
+regen_sync_eco,setup_slack_ns,0.168284
+regen_sync_eco,synth_cells,30739
+regen_sync_eco,timed_endpoints,30769
+regen_sync_eco,wire_length_um,1.97797e+06
 regen_sync_meco,bench_lanes,12
-regen_sync_meco,bench_load_latency_cycles,2405
-regen_sync_meco,bench_pass_cycles,22573
+regen_sync_meco,bench_load_latency_cycles,2407
+regen_sync_meco,bench_pass_cycles,22576
 regen_sync_meco,bench_pass_groups,22
-regen_sync_meco,cell_area_um2,661547
+regen_sync_meco,cell_area_um2,654692
 regen_sync_meco,core_area_um2,2.42584e+06
 regen_sync_meco,die_area_um2,2.49704e+06
-regen_sync_meco,excepted_endpoints,44328
+regen_sync_meco,excepted_endpoints,44416
 regen_sync_meco,exceptions,23
-regen_sync_meco,hold_slack_ns,0.06192
-regen_sync_meco,max_delays_ns,48.333
-regen_sync_meco,period_ns,8.333
-regen_sync_meco,power_mw,12.2816
-regen_sync_meco,search_group_cycles,1026.05
-regen_sync_meco,setup_slack_ns,0.431472
-regen_sync_meco,synth_cells,31463
-regen_sync_meco,timed_endpoints,30739
-regen_sync_meco,wire_length_um,1.95072e+06
+regen_sync_meco,hold_slack_ns,0.037393
+regen_sync_meco,max_delays_ns,47.575
+regen_sync_meco,period_ns,7.575
+regen_sync_meco,power_mw,10.6681
+regen_sync_meco,search_group_cycles,1026.18
+regen_sync_meco,setup_slack_ns,0.168296
+regen_sync_meco,synth_cells,30750
+regen_sync_meco,timed_endpoints,30772
+regen_sync_meco,wire_length_um,1.98037e+06
