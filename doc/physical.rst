@@ -542,7 +542,7 @@ it for the grade:
   leaf buffer (as before), and its capture flops now sit behind their read
   data gate, a further cell on their side. The own clock check reads each
   macro's clock ahead of its capture flops by the planned amount, at least
-  0.15 ns at the slow corner. The advance helps the read path and the macro
+  0.15 ns at the slow corner (188 ps in signoff-11). The advance helps the read path and the macro
   inputs' hold, and costs the macro inputs' setup, which keep about 3 ns.
 
 Sign-off's slow parasitics scale capacitance by 1.12 and take the kit's via
@@ -550,8 +550,10 @@ resistance, so they read the tree later and wider than the layout session's
 extraction: the release candidate rc1 read 137 ps of skew and 1.350 ns of
 insertion in the layout session and 155 ps and 1.484 ns on sign-off's
 extraction, over the skew limit. The tree settings were then judged on
-sign-off's extraction; the clock tree record lists the trials and the margin
-in hand, and the release record the release run's figures.
+sign-off's extraction; the clock tree record lists the trials. The release
+run signoff-11 reads 139 ps of skew and 1.476 ns of insertion at the base
+(138 ps and 1.475 ns at the ECO revision), 11 and 24 ps inside the limits,
+with every SRAM's clock at least 188 ps ahead of its capture flops.
 
 Scan enable
 -----------
