@@ -298,5 +298,6 @@ rc3's to the picosecond in the builder's report; routing round the island moved
 the skew by 7 ps. The builder's result moved by up to 50 ps between
 neighbouring settings (700 and 800 um) and by a level with one island, so a
 later change of the netlist or the placement can take the margins in hand, and
-the own clock check at every level is where that shows. The release run's own
-figures are in the release record.
+the own clock check at every level is where that shows. The release run
+signoff-11 read 139 ps and 1.476 ns at the base and 138 ps and 1.475 ns at
+the ECO revision, the tree of rc5.
