@@ -26,6 +26,32 @@ The ECO revision printed the same parasitics lines from its own run's folder
 (``build/signoff/regen_sync_eco``). The ECO netlist has 132 cells more than the
 base, which is the number of cells that the ECO added.
 
+Release 1.3 build
+-----------------
+
+``make views`` and ``make model-check`` ran on the build of the whole run
+signoff-11 (commit 868143e, the three levels) after it, as views-8 and
+model-check-6. Every view of the three levels was written and read back in a
+fresh session::
+
+    views: regen_sync func read back with 238 ports, 37044 cells and 3 clocks
+
+The metal-fixed level's views are of a layout that failed sign-off (release
+record), and are not for hand-off. The model check compared 1,320 figures and
+failed, 42 of them over the 20 ps that the models are held to::
+
+    model_check: regen_sync_func_slow 104 figures, largest difference -22.7 ps (scan_out[8] clk_smp max driven inputs)
+    model_check: regen_sync_eco_func_slow 104 figures, largest difference -23.0 ps (scan_out[8] clk_smp max driven inputs)
+    model_check: regen_sync_meco_func_slow 104 figures, largest difference -23.0 ps (scan_out[8] clk_smp max driven inputs)
+    model_check: FAIL 42 faults
+
+Every figure over 20 ps is of a clk_smp port (smp_*, scan_in[8],
+scan_out[8]) at the slow corner, with the hand-off's driving cells on the
+inputs; with ideal inputs every figure is within 3.9 ps. The part of the
+difference that the driving cells add therefore grew at clk_smp from release
+1.2 (9.3 ps in model-check-5); the cause was not traced before the release,
+and it stays open.
+
 Release 1.2 build
 -----------------
 
