@@ -24,7 +24,23 @@ one-drive NOR2 from two islands, and its transition reads 1.152 ns against the
 level's 0.9 ns. That item stands open in ``tb/pending`` with two later
 attempts (metal-only change record, Release 1.3); release 1.2's
 ``regen_sync_meco`` (commit fece9a9) remains the signed-off metal-fixed
-revision of the 120 MHz grade. RELEASE_RUNS
+revision of the 120 MHz grade.
+
+The release runs (``--release``) on the same build, where only the design's
+own bench counts for mutants, gave::
+
+    SIGNOFF PASS regen_sync: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS regen_sync_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+with 27 of 30 mutants and 19 of 20 in control logic caught at each. The ECO
+level's first release run was stopped by the machine's memory limit, beside
+the full DRC of the three levels, and ran again alone. The release run at
+``regen_sync_meco`` was stopped, since that level's electrical miss stands. On
+the same build ``make views`` built and read back every view (views-8), ``make
+model-check`` failed at 42 clk_smp port figures up to 23.1 ps from flat timing
+against 20 ps (model-check-6), ``make eco-record`` renewed the ECO record
+(eco-record-6), and ``make meco-equivalence`` and ``make equivalence-release``
+passed. DRC_FULL
 
 An earlier whole run on commit b5b4552 (signoff-10) passed the base's sign-off
 but failed the own spare check (four lane cells 305 um from every island), and

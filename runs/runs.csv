@@ -143,3 +143,7 @@ signoff-11,whole sign-off run from a clean checkout (regen_sync; commit 868143e)
 signoff-11-eco,whole sign-off run from a clean checkout (regen_sync_eco),0.168,0.00,0.037,0,0,654692,signoff_132.rst
 signoff-11-meco,whole sign-off run from a clean checkout (regen_sync_meco; failed electrical),0.168,0.00,0.037,0,0,654692,signoff_132.rst
 eco-record-6,ECO record on signoff-11's build,0.168,0.00,0.037,-,-,654692,eco.rst
+release-7,release run on signoff-11's build (regen_sync),0.185,0.00,0.058,0,0,654449,signoff_132.rst
+release-7-eco,release run on signoff-11's build (regen_sync_eco; run again after a memory stop),0.168,0.00,0.037,0,0,654692,signoff_132.rst
+views-8,hand-off views of the three levels on signoff-11's build,-,-,-,-,-,-,views.rst
+model-check-6,timing models against flat timing (views-8; failed: 42 of 1320 figures over 20 ps),-,-,-,-,-,-,views.rst

@@ -119,3 +119,12 @@ After the whole run, on its build
   ``_08095_``).
 - ``make eco-record`` renewed the ECO record (eco-record-6).
 - ``make views`` built and read back the views of the three levels.
+- ``make sdc-reread`` on the same build: the constraints kept after the clock
+  tree stage's two readings are the same as after one. The hand-off
+  constraints of views-8 carry 7.575 ns in the functional clock and its five
+  one-period bounds, and in the four bounds of the shift mode.
+- ``make model-check`` failed (model-check-6; views record).
+- The ECO level's release run was killed once by the machine's memory limit,
+  beside the full DRC of the three levels, and ran again alone: SIGNOFF PASS,
+  31 checks. The base's release run passed 30 checks. Both caught 27 of 30
+  mutants and 19 of 20 in control logic by the design's own bench.
