@@ -40,7 +40,8 @@ the same build ``make views`` built and read back every view (views-8), ``make
 model-check`` failed at 42 clk_smp port figures up to 23.1 ps from flat timing
 against 20 ps (model-check-6), ``make eco-record`` renewed the ECO record
 (eco-record-6), and ``make meco-equivalence`` and ``make equivalence-release``
-passed. DRC_FULL
+passed, and sign-off's DRC with the kit's extra rules, 862 rules, found no
+marker on any of the three layouts (drc-full-6, -6-eco and -6-meco).
 
 An earlier whole run on commit b5b4552 (signoff-10) passed the base's sign-off
 but failed the own spare check (four lane cells 305 um from every island), and

@@ -9,6 +9,20 @@ its own (``build/signoff/drc_full_<level>``), from a copy of each
 configuration in which only ``extra_rules`` is set. Density is
 not checked in either kind of run, because the block carries no metal fill.
 
+Release 1.3 layouts
+-------------------
+
+The three layouts of the whole run signoff-11 ran side by side on its build,
+beside the release runs, as drc-full-6, drc-full-6-eco and drc-full-6-meco.
+All three passed with no marker in 862 rules, in 5,136 s, 5,117 s and
+5,055 s::
+
+    PASS  drc          3 of 3 items passed, 5055 s
+
+The moved clock gates, the tree's non-default rule, the 24th spare island and
+the metal-only change's wires brought no new marker. (The metal-fixed layout
+failed sign-off's electrical check, not DRC.)
+
 Release 1.2 layouts
 -------------------
 

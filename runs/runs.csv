@@ -147,3 +147,6 @@ release-7,release run on signoff-11's build (regen_sync),0.185,0.00,0.058,0,0,65
 release-7-eco,release run on signoff-11's build (regen_sync_eco; run again after a memory stop),0.168,0.00,0.037,0,0,654692,signoff_132.rst
 views-8,hand-off views of the three levels on signoff-11's build,-,-,-,-,-,-,views.rst
 model-check-6,timing models against flat timing (views-8; failed: 42 of 1320 figures over 20 ps),-,-,-,-,-,-,views.rst
+drc-full-6,sign-off DRC with the extra rules (signoff-11 base layout),-,-,-,-,0,654449,drc_full.rst
+drc-full-6-eco,sign-off DRC with the extra rules (signoff-11 ECO layout),-,-,-,-,0,654692,drc_full.rst
+drc-full-6-meco,sign-off DRC with the extra rules (signoff-11 metal-fixed layout),-,-,-,-,0,654692,drc_full.rst

@@ -54,7 +54,9 @@ release 1.0.1 on commit 6734794, from which `make signoff` rebuilds them.
 Release runs (`--release`) on signoff-11's build: SIGNOFF PASS at
 `regen_sync` (30 checks, mutants 27 of 30 and 19 of 20 by the design's own
 bench) and at `regen_sync_eco` (31 checks, the same mutants); the one at `regen_sync_meco` was
-stopped, since that level's electrical miss stands. DRC_FULL On the same build
+stopped, since that level's electrical miss stands. Sign-off's DRC with the
+kit's extra rules (862 rules) found no marker on any of the three layouts
+(drc-full-6). On the same build
 `make views` built and read back every view (views-8), and `make model-check`
 failed: 42 of 1,320 figures, all at clk_smp ports with the hand-off's driving
 cells, lie up to 23.1 ps from flat timing against 20 ps (model-check-6,
