@@ -3,16 +3,33 @@
 # port driving its ten leaf buffers directly. Over the kit's fanout limit of eight,
 # the loads are first split by position into groups of at most eight, each behind a
 # buffer of its own, so that the root drives those buffers.
+#
+# A port whose one load stands far from its pin also gets a root by the pin. The
+# builder put clk_smp's first inverter at its sinks' centre, 534 um from the pin
+# (signoff-11), and a timing model takes that port wire as the pin's capacitance
+# alone: the models read the clk_smp ports 21 to 23 ps from flat timing with the
+# hand-off's driving cells (model-check-6), against 20 ps allowed.
 set block [ord::get_db_block]
 set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set fanout_limit 8
+# farthest that a port's one load may stand from the pin, in um (Manhattan)
+set ::clock_root_reach 100.0
 
 foreach port {clk_core clk_smp clk_reg} {
     set bterm [$block findBTerm $port]
     set iterms [[$bterm getNet] getITerms]
     set loads [llength $iterms]
-    if {$loads <= 1} continue
+    if {$loads == 0} continue
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {$loads == 1} {
+        lassign [[[lindex $iterms 0] getInst] getLocation] x y
+        set reach [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
+        if {$reach <= $::clock_root_reach} continue
+        puts "clock_roots: $port drives one load [format %.1f $reach] um from its pin"
+    }
 
     # branch buffers, loads ordered by x
     if {$loads > $fanout_limit} {
@@ -42,8 +59,7 @@ foreach port {clk_core clk_smp clk_reg} {
         set loads [llength [[$bterm getNet] getITerms]]
     }
 
-    set box [[lindex [$bterm getBPins] 0] getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set x [expr {$pin_x / double($dbu)}]
     set y [expr {[$core yMin] / double($dbu) + 2.0}]
     set root [insert_buffer -net $port -buffer_cell sg13g2_buf_16 -location [list $x $y] \
         -buffer_name ${port}_root -net_name ${port}_root]
