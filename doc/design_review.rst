@@ -215,8 +215,8 @@ are numbered S1 to S4 within this release.
        CI's mutants check before it lands; a new survivor gets a case in
        tests/cases run by an existing test, or a row in tb/pending.
      - CI's mutants check (27 of 30 with the grade's two RTL changes); the
-       release runs of the base and ECO levels on signoff-11's build (27 of
-       30 at each; the metal-fixed level's was stopped on its open item)
+       release runs of the three levels on signoff-12's build (27 of 30 at
+       each, release-8)
    * - S2
      - The add-compare-select loop read -0.33 ns on release 1.2's layout at
        7.575 ns, skew has little to give, and a register stage on the four old

@@ -487,7 +487,13 @@ west and south pins.
 Each clock port must drive exactly one load. The tree builder normally gives
 each port a root buffer of its own, but on a trial core of 1,847 x 1,319 um it
 left the clk_reg port driving ten branches. After the tree is built, a port
-with more than one load therefore gets a root buffer at its pin. Putting such
+with more than one load therefore gets a root buffer at its pin. So does a
+port whose one load stands more than 100 um from its pin: in release 1.3's
+first build (signoff-11) the tree builder put clk_smp's first inverter at its
+sinks' centre, 544 um north of the pin, and the timing models, which take a
+port's wire as pin capacitance alone, read the clk_smp ports up to 23.1 ps from
+flat timing (model-check-6); with a root at the pin they are within 2.5 ps
+(hand-off views record). Putting such
 buffers in before the tree was tried first. The tree builder then copied the
 clk_reg buffer four times and put an inverter ahead of the clk_core one, which
 raised clk_core insertion to 1.54 to 1.62 ns, so the buffer is only added
@@ -542,7 +548,7 @@ it for the grade:
   leaf buffer (as before), and its capture flops now sit behind their read
   data gate, a further cell on their side. The own clock check reads each
   macro's clock ahead of its capture flops by the planned amount, at least
-  0.15 ns at the slow corner (188 ps in signoff-11). The advance helps the read path and the macro
+  0.15 ns at the slow corner (188 ps in signoff-11, 181 ps in signoff-12). The advance helps the read path and the macro
   inputs' hold, and costs the macro inputs' setup, which keep about 3 ns.
 
 Sign-off's slow parasitics scale capacitance by 1.12 and take the kit's via
@@ -551,9 +557,12 @@ extraction: the release candidate rc1 read 137 ps of skew and 1.350 ns of
 insertion in the layout session and 155 ps and 1.484 ns on sign-off's
 extraction, over the skew limit. The tree settings were then judged on
 sign-off's extraction; the clock tree record lists the trials. The release
-run signoff-11 reads 139 ps of skew and 1.476 ns of insertion at the base
-(138 ps and 1.475 ns at the ECO revision), 11 and 24 ps inside the limits,
-with every SRAM's clock at least 188 ps ahead of its capture flops.
+run signoff-11 read 139 ps of skew and 1.476 ns of insertion at the base
+(138 ps and 1.475 ns at the ECO revision). The release's run signoff-12,
+with the clk_smp root at its pin, reads 136 ps and 1.471 ns at the base and
+141 ps and 1.477 ns at the metal-fixed revision, 9 and 23 ps inside the
+limits at the worst level, with every SRAM's clock at least 181 ps ahead of
+its capture flops.
 
 Scan enable
 -----------

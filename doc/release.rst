@@ -7,46 +7,44 @@ and acquisition keep their cycle counts, so a pass and an acquisition take 9%
 less time. The base and the ECO revision keep release 1.2's function, proved
 by ``make equivalence-release`` against release 1.2's RTL.
 
-The release stands on commit 868143e. A whole ``make signoff
-SIGNOFF_ARGS=--record`` run on a clean checkout of it (signoff-11, 59 minutes)
+The release stands on commit 38b9609. A whole ``make signoff
+SIGNOFF_ARGS=--record`` run on a clean checkout of it (signoff-12, 62 minutes)
 rebuilt the three levels::
 
     SIGNOFF PASS regen_sync: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
     own-checks: PASS
     SIGNOFF PASS regen_sync_eco: 30 passed; not applicable: rebuilt, levels, faults, record
     own-checks: PASS
-    SIGNOFF FAIL regen_sync_meco (not signed off): 29 passed; failed: electrical; not applicable: rebuilt, levels, faults, record
+    SIGNOFF PASS regen_sync_meco: 30 passed; not applicable: rebuilt, levels, faults, record
     own-checks: PASS
 
-``regen_sync`` and ``regen_sync_eco`` are signed off at 132 MHz.
-``regen_sync_meco`` is not: the metal-only change taps one net of a
-one-drive NOR2 from two islands, and its transition reads 1.152 ns against the
-level's 0.9 ns. That item stands open in ``tb/pending`` with two later
-attempts (metal-only change record, Release 1.3); release 1.2's
-``regen_sync_meco`` (commit fece9a9) remains the signed-off metal-fixed
-revision of the 120 MHz grade.
-
-The release runs (``--release``) on the same build, where only the design's
-own bench counts for mutants, gave::
+The three levels are signed off at 132 MHz, and ``tb/pending`` is empty. The
+release runs (``--release``) on the same build, where only the design's own
+bench counts for mutants, gave::
 
     SIGNOFF PASS regen_sync: 30 passed; not applicable: frozen, rebuilt, levels, faults
     SIGNOFF PASS regen_sync_eco: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS regen_sync_meco: 31 passed; not applicable: rebuilt, levels, faults
 
-with 27 of 30 mutants and 19 of 20 in control logic caught at each. The ECO
-level's first release run was stopped by the machine's memory limit, beside
-the full DRC of the three levels, and ran again alone. The release run at
-``regen_sync_meco`` was stopped, since that level's electrical miss stands. On
-the same build ``make views`` built and read back every view (views-8), ``make
-model-check`` failed at 42 clk_smp port figures up to 23.1 ps from flat timing
-against 20 ps (model-check-6), ``make eco-record`` renewed the ECO record
-(eco-record-6), and ``make meco-equivalence`` and ``make equivalence-release``
-passed, and sign-off's DRC with the kit's extra rules, 862 rules, found no
-marker on any of the three layouts (drc-full-6, -6-eco and -6-meco).
+with 27 of 30 mutants and 19 of 20 in control logic caught at each. On the
+same build ``make views`` built and read back every view (views-9), ``make
+model-check`` passed with 1,320 figures within 10.0 ps of flat timing
+(model-check-7), ``make eco-record`` renewed the ECO record (eco-record-7),
+``make meco-equivalence``, ``make equivalence-release`` and ``make
+sdc-reread`` passed. Sign-off's DRC with the kit's extra rules had not
+ended at this note's commit.
 
-An earlier whole run on commit b5b4552 (signoff-10) passed the base's sign-off
-but failed the own spare check (four lane cells 305 um from every island), and
-commit 868143e adds a 24th island. The sign-off record is
-``runs/signoff_132.rst``.
+Two earlier whole runs did not make the release. signoff-10 (commit b5b4552)
+passed the base's sign-off but failed the own spare check (four lane cells
+305 um from every island), and commit 868143e added a 24th island.
+signoff-11 (commit 868143e) passed the base and the ECO revision, but
+``regen_sync_meco`` failed sign-off's transition limit on one net that the
+metal-only change tapped from two islands (1.152 ns against 0.9 ns), and
+model-check-6 read the clk_smp ports up to 23.1 ps from flat timing. Commit
+38b9609 answers both: the metal-only patch hangs long taps on a weak driver
+behind a spare buffer (metal-only change record, Release 1.3), and a root
+buffer stands at the clk_smp pin (hand-off views record). The sign-off
+record is ``runs/signoff_132.rst``.
 
 Changes in 1.3
 --------------
@@ -79,6 +77,16 @@ Changes in 1.3
    * - The metal-only patch names SRAM read data bits by macro and pin, and
        takes gates from a second island where one island lacks them.
      - The clock-gated capture flops take A_DOUT's anonymous nets directly.
+   * - The metal-only patch builds an AND2 or OR2 from an island's MUX2 and
+       tie, and hangs taps that would add over 200 um of wire to a driver of
+       drive 1 on a spare buffer from the island nearest that driver.
+     - signoff-11's metal-fixed level read 1.152 ns of transition on a NOR2 of
+       drive 1 tapped from two islands; with the buffer it reads 0.609 ns.
+   * - A clock port whose one load stands over 100 um from its pin gets a root
+       buffer at the pin (clk_smp).
+     - The tree builder put clk_smp's first inverter 544 um from its pin, and
+       the timing models read those ports up to 23.1 ps from flat timing;
+       with the root, within 2.6 ps.
 
 Release 1.2
 -----------

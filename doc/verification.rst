@@ -607,7 +607,9 @@ miss in tb/pending.
 Release 1.3's two RTL changes (the read data clock gate in sram_sp and the
 add-compare-select's and-or choice) redrew the mutants. On the grade's RTL the
 design's bench caught 27 of 30 and 19 of 20 in control logic (CI's mutants
-check, trial t2 of the grade's record). The survivors are 21, 23 and 27 and
+check, trial t2 of the grade's record), and the release runs on the build of
+the release's whole run signoff-12 caught the same at each of the three
+levels (release-8). The survivors are 21, 23 and 27 and
 control 100, the same changes as above with the same reasons. Mutant 18 of
 release 1.1's draw (the read data register loading in every cycle) has no
 counterpart among the survivors: the register now loads through a clock gate. The draw has three mutants that the check judged equivalent (8, 19

@@ -298,6 +298,10 @@ rc3's to the picosecond in the builder's report; routing round the island moved
 the skew by 7 ps. The builder's result moved by up to 50 ps between
 neighbouring settings (700 and 800 um) and by a level with one island, so a
 later change of the netlist or the placement can take the margins in hand, and
-the own clock check at every level is where that shows. The release run
+the own clock check at every level is where that shows. The whole run
 signoff-11 read 139 ps and 1.476 ns at the base and 138 ps and 1.475 ns at
-the ECO revision, the tree of rc5.
+the ECO revision, the tree of rc5. The release's run signoff-12 adds a root
+buffer at the clk_smp pin after the tree (physical plan, Clocks), which leaves
+the clk_core tree as built; rerouting moved it to 136 ps and 1.471 ns at the
+base and 141 ps and 1.476 ns at the ECO revision (1.477 ns at the metal-fixed
+one).

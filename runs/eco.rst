@@ -32,8 +32,52 @@ below:
      - eco-3
      - base
 
-Release 1.3 layouts
--------------------
+Release 1.3 layouts, signoff-12
+-------------------------------
+
+The release's whole run signoff-12 (commit 38b9609) rebuilt the base with a
+root buffer at the clk_smp pin, and the ECO ran on it; ``make eco-record`` made
+the four runs again on its build (eco-record-7). The ECO script did not change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - base
+     - ECO
+   * - hold slack, fast corner, 40 ps (ns)
+     - +0.044 (base40)
+     - +0.043 (eco40)
+   * - hold slack, fast corner, 60 ps (ns)
+     - +0.024 (base60)
+     - +0.023 (eco60)
+   * - setup slack, 250 ps (ns)
+     - +0.256 (base40)
+     - +0.224 (eco60)
+   * - worst transition against 0.9 ns, slow corner (ns)
+     - 1.016 at ``_33152_/B``, 11 pins over (base60)
+     - 0.850 at ``u_srch_window.entry[7]$_DFF_P_/D``, none over (eco60)
+   * - added, resized, moved, removed
+     -
+     - 18, 21, 4, 0 of 37,126 base instances (0.11%)
+   * - hold buffers, share of cell area
+     - 0.48%
+     - 0.49%
+   * - free rows in channels A to D
+     - 68.8, 61.0, 64.7, 66.2%
+     - 68.7, 60.9, 64.7, 66.2%
+
+This base missed the ECO's 0.9 ns on 11 pins (the worst 1.016 ns at
+``_33152_/B``, 0.895 ns on signoff-11's base), and the ECO repaired them all.
+Hold at 60 ps is 24 ps on the base, with no endpoint under 0; at 40 ps,
+four SRAM data inputs of u_sb0 and u_sb1 have under 60 ps of slack. The ECO's
+hold repair left the worst at 23 ps.
+The [frozen] check of eco60 passed with no change to clock tree, pins, pin
+order, ports, outline or logic, and the ECO netlist passed sign-off's
+equivalence and rtl checks in signoff-12.
+
+Release 1.3 layouts, signoff-11
+-------------------------------
 
 Release 1.3 runs clk_core at 7.575 ns on a new base (the two speed changes of
 the RTL, clock gates at their registers, a new clock tree and a 24th spare

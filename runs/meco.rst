@@ -11,47 +11,79 @@ commit fece9a9) and of ``make meco-timing`` on its build.
 Release 1.3
 -----------
 
-On release 1.3's base (the whole run signoff-11, commit 868143e) the stage
-found the same four cones and the same tie swaps, but ``regen_sync_meco``
-failed sign-off's electrical check, on one net's transition:
+On release 1.3's base the stage finds the same four cones and the same tie
+swaps as release 1.2. It took three attempts to pass sign-off's 0.9 ns
+transition limit at ``regen_sync_meco``.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - signoff-11
+     - signoff-11 (commit 868143e)
+     - signoff-12 (commit 38b9609)
+   * - sign-off at regen_sync_meco
+     - FAIL, electrical alone
+     - PASS, 30 checks
    * - cells added, removed, resized, moved
+     - 0, 0, 0, 0
      - 0, 0, 0, 0 (sign-off's frozen check and goals passed)
    * - spares used
      - 10 (the flop of spare_02 and nine gates in spare_02 and spare_06)
+     - 10 (the flop of spare_06, eight gates in spare_02 and spare_06, and
+       spare_06_buf)
    * - nets routed again
      - 24
+     - 25
+   * - ``_08095_``: transition before and after
+     - 0.294 ns, 1.152 ns (limit 0.9)
+     - 0.288 ns, 0.609 ns
    * - worst transition on a touched net
-     - 1.152 ns on ``_08095_``, 0.294 ns before (limit 0.9)
+     - 1.152 ns
+     - 0.641 ns (``_08211_``), ``make meco-timing``
+   * - worst transition at the level
+     - 1.152 ns
+     - 0.850 ns, a net of the ECO (sign-off)
 
 Synthesis now names the SRAM read data nets afresh in each netlist, since the
 capture flops take A_DOUT directly, so the stage names those bits by the macro
-and pin (commit 2484662); without that, 368 cones read as changed. The flag's
-cone came out as inv(aoi21(flag, nand2(a, and2(b, c)), and2(d, START))), with
-two AND2, which no island holds, so the stage took the island with the flop
-and the nearest second island for the rest. Both cones then tapped
-``_08095_``, a NOR2 of drive 1 with three loads, from spare_02 and spare_06,
-and its transition reached 1.152 ns against the level's 0.9 ns.
+and pin (commit 2484662); without that, 368 cones read as changed.
 
-Two more attempts followed, neither in a whole run:
+First attempt (signoff-11). The flag's cone came out as
+inv(aoi21(flag, nand2(a, and2(b, c)), and2(d, START))), with two AND2, which
+no island holds, so the stage took the island with the flop and the nearest
+second island for the rest. Both cones then tapped ``_08095_``, a NOR2 of
+drive 1 with three loads, from spare_02 and spare_06, and its transition
+reached 1.152 ns.
 
-- An AND2 may be built from the island's MUX2 with the island's low tie
-  (commit 5e6c9ec), so that the flag's cone fits one island. ``make meco`` on
-  a copy of signoff-11's build then placed the flag's cone in spare_06 alone,
-  but the STATUS read's cone still tapped the same net from spare_02, and
-  sign-off's electrical check read 1.148 ns.
-- Nets driven by a cell of drive 1 with four loads or more were left out of
-  the search's leaves. The search did not end in 35 minutes and was stopped;
-  the change was not kept.
+Second attempt. An AND2 may be built from the island's MUX2 with the
+island's low tie (commit 5e6c9ec), so that the flag's cone fits one island.
+``make meco`` on a copy of signoff-11's build then placed the flag's cone in
+spare_06 alone, but the STATUS read's cone still tapped the same net from
+spare_02, and sign-off's electrical check read 1.148 ns. Leaving nets driven
+by a cell of drive 1 with four loads or more out of the search's leaves was
+tried as well; the search did not end in 35 minutes and was stopped, and that
+change was not kept.
 
-A metal-only change may not resize the NOR2, so the remedy is another net of
-the same value or a spare buffer near the driver; it stands open in
-``tb/pending``. The sections below are release 1.2's.
+Third attempt (commit 7efac6c). A metal-only change may not resize the NOR2.
+The stage now measures the wire that its taps add to each net, from each
+tapping spare to the net's nearest pin. Where that wire on a driver of drive 1
+would exceed 200 um, the taps hang on a spare buffer from the island nearest
+that driver, and the buffer drives them. Here the two taps would have added
+526 um to the NOR2. ``spare_06_buf``, 172 um from it, now takes the NOR2's
+one new load and drives both taps::
+
+    meco_patch: _08095_ (sg13g2_nor2_1) would take 526 um of taps, which spare_06_buf drives from 172 um of its driver
+
+On a copy of signoff-11's build, sign-off's electrical check then passed at
+the level (worst 0.841 ns, a net of the ECO; run ``--only electrical``), and
+``make meco-equivalence`` passed. The whole run signoff-12 on commit 38b9609
+then gave SIGNOFF PASS at the three levels, with the figures in the second
+column above. The 200 um threshold is set from this one net: 526 um raised a
+drive-1 transition by 0.86 ns, so 200 um adds about a third of a nanosecond
+at most to nets that stood near 0.3 ns. It has not been tried on other
+patches.
+
+The sections below are release 1.2's.
 
 Cones
 -----

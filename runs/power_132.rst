@@ -1,7 +1,7 @@
-Workload power of run signoff-11
+Workload power of run signoff-12
 ================================
 
-Written by scripts/power_table.py from the sign-off folder of run signoff-11 and its
+Written by scripts/power_table.py from the sign-off folder of run signoff-12 and its
 layout netlist. Power is sign-off's, on the workload at the typical corner.
 
 Totals (sign-off report)
@@ -9,22 +9,22 @@ Totals (sign-off report)
 =========================== ==========
 figure                      value
 =========================== ==========
-power_mw                        10.668
-internal_power_mw                8.306
-switching_power_mw               2.353
+power_mw                        10.671
+internal_power_mw                8.307
+switching_power_mw               2.354
 leakage_power_mw                 0.010
-clock_power_mw                   3.849
-sequential_power_mw              6.422
-combinational_power_mw           0.363
+clock_power_mw                   3.853
+sequential_power_mw              6.421
+combinational_power_mw           0.362
 macro_power_mw                   0.034
 registers                     5493.000
-cell_area_um2               654448.637
-placed_cells                 37081.000
-setup_slack_ns                   0.185
-hold_slack_ns                    0.058
-clock_latency_ns                 1.341
-clock_skew_ns                    0.133
-utilisation_pct                 56.098
+cell_area_um2               654615.562
+placed_cells                 37115.000
+setup_slack_ns                   0.256
+hold_slack_ns                    0.044
+clock_latency_ns                 1.338
+clock_skew_ns                    0.130
+utilisation_pct                 56.105
 =========================== ==========
 
 By unit, mW. Clock cells are shared out by the registers each one reaches. Logic
@@ -33,18 +33,18 @@ cells carry no unit in their flat names, so all logic stands under top.
 =========================== ======== ======== ======== ======== ======== ========= ====== ===========
 unit                        total    clock    regs     logic    SRAM     registers gated  every cycle
 =========================== ======== ======== ======== ======== ======== ========= ====== ===========
-u_srch_window                  2.969    1.003    1.967    0.000    0.000       720    384         336
-u_srch_energy                  1.742    0.611    1.129    0.000    0.002       286     64         222
-u_smp_buffer                   1.249    0.517    0.699    0.000    0.032       256    128         128
+u_srch_window                  2.970    1.004    1.966    0.000    0.000       720    384         336
+u_srch_energy                  1.744    0.612    1.129    0.000    0.002       286     64         222
+u_smp_buffer                   1.248    0.516    0.699    0.000    0.032       256    128         128
 u_srch_window (lanes)          1.042    0.267    0.774    0.000    0.000      1352   1352           0
-u_vit_acs                      0.853    0.342    0.510    0.000    0.000       440    350          90
-top                            0.687    0.256    0.068    0.363    0.000        12      0          12
-u_vit_trace                    0.561    0.238    0.323    0.000    0.000       176    119          57
-u_cdc_fifo                     0.543    0.209    0.334    0.000    0.000       329      0          55
-u_deint                        0.319    0.121    0.199    0.000    0.000        97     62          35
+u_vit_acs                      0.852    0.342    0.510    0.000    0.000       440    350          90
+top                            0.686    0.256    0.068    0.362    0.000        12      0          12
+u_vit_trace                    0.562    0.239    0.323    0.000    0.000       176    119          57
+u_cdc_fifo                     0.545    0.211    0.334    0.000    0.000       329      0          55
+u_deint                        0.319    0.120    0.199    0.000    0.000        97     62          35
 u_rake_comb                    0.318    0.120    0.198    0.000    0.000       174    139          35
-u_reg_port                     0.193    0.059    0.134    0.000    0.000        68      0           0
-u_tl_loader                    0.057    0.040    0.017    0.000    0.000       268    265           3
+u_reg_port                     0.193    0.060    0.134    0.000    0.000        68      0           0
+u_tl_loader                    0.058    0.041    0.017    0.000    0.000       268    265           3
 u_smp_in                       0.042    0.014    0.028    0.000    0.000        67      0           0
 u_reg_file                     0.035    0.017    0.018    0.000    0.000       114    111           3
 u_rst_core                     0.018    0.007    0.012    0.000    0.000         2      0           2

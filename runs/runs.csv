@@ -150,3 +150,14 @@ model-check-6,timing models against flat timing (views-8; failed: 42 of 1320 fig
 drc-full-6,sign-off DRC with the extra rules (signoff-11 base layout),-,-,-,-,0,654449,drc_full.rst
 drc-full-6-eco,sign-off DRC with the extra rules (signoff-11 ECO layout),-,-,-,-,0,654692,drc_full.rst
 drc-full-6-meco,sign-off DRC with the extra rules (signoff-11 metal-fixed layout),-,-,-,-,0,654692,drc_full.rst
+meco-try-1,metal-only change with the spare buffer on a copy of signoff-11's build; sign-off electrical alone (passed; worst 0.841 ns),-,-,-,-,-,654692,meco.rst
+rc6,release candidate: base with the clk_smp root at its pin (commit bdd9704); sign-off PASS (30) and own checks; models of the base within 9.7 ps,0.256,0.00,0.044,0,0,654616,views.rst
+signoff-12,whole sign-off run from a clean checkout (regen_sync; commit 38b9609),0.256,0.00,0.044,0,0,654616,signoff_132.rst
+signoff-12-eco,whole sign-off run from a clean checkout (regen_sync_eco),0.224,0.00,0.023,0,0,654824,signoff_132.rst
+signoff-12-meco,whole sign-off run from a clean checkout (regen_sync_meco),0.224,0.00,0.023,0,0,654824,signoff_132.rst
+eco-record-7,ECO record on signoff-12's build,0.224,0.00,0.023,-,-,654824,eco.rst
+release-8,release run on signoff-12's build (regen_sync),0.256,0.00,0.044,0,0,654616,signoff_132.rst
+release-8-eco,release run on signoff-12's build (regen_sync_eco),0.224,0.00,0.023,0,0,654824,signoff_132.rst
+release-8-meco,release run on signoff-12's build (regen_sync_meco),0.224,0.00,0.023,0,0,654824,signoff_132.rst
+views-9,hand-off views of the three levels on signoff-12's build,-,-,-,-,-,-,views.rst
+model-check-7,timing models against flat timing (views-9; 1320 figures within 10.0 ps),-,-,-,-,-,-,views.rst

@@ -1,8 +1,116 @@
 Sign-off of release 1.3, the 132 MHz grade
 ===========================================
 
-Two whole runs of ``make signoff SIGNOFF_ARGS=--record``, each on a clean
-checkout with an empty build folder, at clk_core 7.575 ns.
+Three whole runs of ``make signoff SIGNOFF_ARGS=--record``, each on a clean
+checkout with an empty build folder, at clk_core 7.575 ns. The last,
+signoff-12, is the release's.
+
+signoff-12 (commit 38b9609)
+---------------------------
+
+Commit 38b9609 adds to signoff-11's commit a root buffer at the clk_smp pin
+(physical plan, Clocks) and the spare buffer of the metal-only patch
+(metal-only change record, Release 1.3), and empties ``tb/pending``. The run
+took 62 minutes (01:45 to 02:47) and exited 0. Its verdicts::
+
+    SIGNOFF PASS regen_sync: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    own-checks: PASS
+    SIGNOFF PASS regen_sync_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+    own-checks: PASS
+    SIGNOFF PASS regen_sync_meco: 30 passed; not applicable: rebuilt, levels, faults, record
+    own-checks: PASS
+
+Figures (sign-off's record, slow corner for setup, fast for hold; own checks
+where named):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - regen_sync
+     - regen_sync_eco
+     - regen_sync_meco
+   * - setup slack (ns)
+     - +0.256
+     - +0.224
+     - +0.224
+   * - hold slack (ns), 40 / 60 / 60 ps
+     - +0.044
+     - +0.023
+     - +0.023
+   * - worst transition (ns), limit 1.2 / 0.9 / 0.9
+     - 0.425 (an SRAM address, against the macro pin's own 0.595)
+     - 0.850
+     - 0.850
+   * - workload power (mW)
+     - 10.671
+     - 10.669
+     - 10.670
+   * - cell area (um²), utilization
+     - 654,616, 56.11%
+     - 654,824, 56.11%
+     - 654,824, 56.11%
+   * - static IR drop
+     - 0.069%
+     - 0.069%
+     - 0.069%
+   * - clk_core skew, insertion (own clock check)
+     - 136 ps, 1.471 ns
+     - 141 ps, 1.476 ns
+     - 141 ps, 1.477 ns
+   * - SRAM clock ahead of its capture flops, least
+     - 181 ps
+     - 181 ps
+     - 181 ps
+   * - spare islands, worst reach (own spare check)
+     - 24, 282.0 um, 348 free
+     - the same
+     - 10 used, 338 free
+   * - metal-only change
+     -
+     -
+     - 0 cells added, removed, resized or moved; 25 nets routed again
+   * - coverage, lines and branches
+     - 98.98%, 97.64%
+     - the same
+     - 98.99%, 97.64%
+   * - mutants caught
+     - 27 of 30, 19 of 20
+     - the same
+     - the same
+   * - bench: pass cycles, load latency
+     - 22,576 in 22 groups (1,026.2 a group), 2,396 to 2,410 cycles
+     - the same RTL
+     - the same
+
+The worst setup path is still the jump's GF(2) multiply
+(``u_tl_loader.jump_state``), and the worst hold path a sample queue flop into
+an SRAM's data input at the fast corner. The bench check noted 56 to 64 s for
+the twelve runs, over the 40 s guidance, under the run's own load. The power
+breakdown by unit (``runs/power_132.rst``) is renewed from this run.
+
+After the whole run, on its build (one chain of make targets beside the
+release runs, which ran two at a time, the full DRC after the ECO level's):
+
+- ``make meco-timing``: the worst transition on a touched net is 0.641 ns
+  (``_08211_``); ``_08095_`` went from 0.288 to 0.609 ns, and the buffer's
+  output net reads 0.187 ns.
+- ``make meco-equivalence`` and ``make equivalence-release`` passed (334 spare
+  cells outside the release proof).
+- ``make eco-record`` renewed the ECO record (eco-record-7).
+- ``make sdc-reread``: the same constraints after one and two readings. The
+  hand-off constraints of views-9 carry 7.575 ns in the functional clock and
+  its five one-period bounds, and in the four bounds of the shift mode.
+- ``make views`` (views-9) and ``make model-check`` (model-check-7) passed:
+  1,320 figures within 10.0 ps of flat timing (views record).
+- ``make pictures`` drew the layout pictures of the base.
+- Release runs: SIGNOFF PASS regen_sync (30 checks, 32 minutes) and
+  regen_sync_eco (31 checks, 31 minutes), 27 of 30 mutants and 19 of 20 in
+  control logic by the design's own bench at each; after the base's, SIGNOFF
+  PASS regen_sync_meco (31 checks, 33 minutes), the same mutants.
+- ``make drc-full`` (sign-off's DRC with the kit's extra rules at the three
+  levels) started after the ECO level's release run and had not ended at this
+  record's commit.
 
 signoff-10 (commit b5b4552)
 ---------------------------

@@ -26,8 +26,50 @@ The ECO revision printed the same parasitics lines from its own run's folder
 (``build/signoff/regen_sync_eco``). The ECO netlist has 132 cells more than the
 base, which is the number of cells that the ECO added.
 
-Release 1.3 build
------------------
+Release 1.3, signoff-12's build
+-------------------------------
+
+Model-check-6 (below) had read the clk_smp ports 21 to 23 ps from flat timing
+with the hand-off's driving cells, and within 1.6 ps with ideal inputs, at
+every level and mode. Sign-off's slow extraction showed why: the clk_smp port
+net carried 49.8 fF of wire to the tree's first inverter (an inv_16), which
+the tree builder had placed at the sinks' centre, 544 um north of the pin.
+The model takes that wire with the inverter's input as the pin's capacitance
+alone (0.0978 pF at clk_smp, against 0.0489 pF at clk_core), so a driving cell
+on it sees the whole wire as a lumped load, while in flat timing the wire's
+resistance shields part of it.
+It is the same effect as the scan input buffer of release 1.0.1 (below), on
+a clock port. The clock roots step now puts a root buffer at a clock port's
+pin when its one load stands over 100 um away (physical plan, Clocks); on
+signoff-12 only clk_smp takes one.
+
+A trial build of the base with that change (rc6, commit bdd9704; its layout
+is the same DEF as signoff-12's base) passed sign-off (30 checks) and the own
+checks, and its models of the base were within 9.7 ps of flat timing in both
+modes and corners, with every clk_smp figure within 2.5 ps.
+
+``make views`` and ``make model-check`` then ran on the build of the whole run
+signoff-12 (commit 38b9609) after it, as views-9 and model-check-7, beside the
+release runs. Every view of the three levels was written and read back in a
+fresh session without a warning::
+
+    views: regen_sync func read back with 238 ports, 37076 cells and 3 clocks
+    views: regen_sync_eco func read back with 238 ports, 37094 cells and 3 clocks
+    views: regen_sync_meco func read back with 238 ports, 37094 cells and 3 clocks
+
+The model check compared 1,320 figures and passed::
+
+    model_check: regen_sync_func_slow 104 figures, largest difference -9.7 ps (scan_out[1] clk_core max driven inputs)
+    model_check: regen_sync_eco_func_slow 104 figures, largest difference -10.0 ps (scan_out[1] clk_core max driven inputs)
+    model_check: regen_sync_meco_func_slow 104 figures, largest difference -9.9 ps (scan_out[1] clk_core max driven inputs)
+    model_check: PASS 1320 figures within 20 ps
+
+Every clk_smp figure is within 2.6 ps, and with ideal inputs every figure is
+within 4.6 ps. The largest difference is again a clk_core scan output's with
+the driving cell, as in release 1.2 (9.3 ps in model-check-5).
+
+Release 1.3, signoff-11's build
+-------------------------------
 
 ``make views`` and ``make model-check`` ran on the build of the whole run
 signoff-11 (commit 868143e, the three levels) after it, as views-8 and
@@ -47,10 +89,8 @@ failed, 42 of them over the 20 ps that the models are held to::
 
 Every figure over 20 ps is of a clk_smp port (smp_*, scan_in[8],
 scan_out[8]) at the slow corner, with the hand-off's driving cells on the
-inputs; with ideal inputs every figure is within 3.9 ps. The part of the
-difference that the driving cells add therefore grew at clk_smp from release
-1.2 (9.3 ps in model-check-5); the cause was not traced before the release,
-and it stays open.
+inputs; with ideal inputs every figure is within 3.9 ps. The cause, the
+clk_smp port wire, and its remedy are in the section above.
 
 Release 1.2 build
 -----------------

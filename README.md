@@ -15,25 +15,20 @@ macros.
 
 ## Status
 
-Release 1.3, the 132 MHz grade, stands on commit 868143e, and is signed off
-at two of its three levels. One `make signoff SIGNOFF_ARGS=--record` run on a
-clean checkout of that commit (signoff-11) rebuilt every level from the RTL to
-GDS at clk_core 7.575 ns and gave SIGNOFF PASS at `regen_sync` (29 checks) and
-`regen_sync_eco` (30), with every own check passing at both. At
-`regen_sync_meco` it gave SIGNOFF FAIL on the electrical check alone: one net
-that the metal-only change taps twice reads 1.152 ns of transition against the
-level's 0.9 ns (29 other checks and every own check passed). That item stands
-in `tb/pending`, the open list, with the two later attempts. The figures below
-come from signoff-11 and the runs on its build (`runs/signoff_132.rst`).
-Later commits change the metal-only patch script (an attempt at the open item,
-not rebuilt in a whole run), records and documents; they change neither the
-base nor the ECO revision.
+Release 1.3, the 132 MHz grade, stands on commit 38b9609 and is signed off at
+its three levels. One `make signoff SIGNOFF_ARGS=--record` run on a clean
+checkout of that commit (signoff-12, 62 min) rebuilt every level from the RTL
+to GDS at clk_core 7.575 ns and gave SIGNOFF PASS at `regen_sync` (29
+checks), `regen_sync_eco` (30) and `regen_sync_meco` (30), with every own
+check passing at each; `tb/pending`, the open list, is empty. The figures
+below come from signoff-12 and the runs on its build
+(`runs/signoff_132.rst`). Later commits hold records and documents only.
 
 | level | revision of the register map | goes to | made by |
 |---|---|---|---|
 | `regen_sync` | 1 | engineering shuttle | the flow, from the RTL |
 | `regen_sync_eco` | 1 | production | a script on the base's routed database: 60 ps hold uncertainty, 0.9 ns transitions |
-| `regen_sync_meco` | 2 | production, metal-fixed | spare cells and wires on the production revision's routed database (open at release 1.3) |
+| `regen_sync_meco` | 2 | production, metal-fixed | spare cells and wires on the production revision's routed database |
 
 Revision 2 adds STATUS[6] START_IGNORED (set when START is written while BUSY
 is 1, cleared by writing 1 to it and by a core reset, not part of sts_irq) and
@@ -46,72 +41,68 @@ add-compare-select choosing its two sums by and-or; both proved equal to
 release 1.2's RTL; clock gates placed at their registers, the tree builder's
 estimates on the kit's extraction rules, tree cells up to 800 um apart and the
 non-default rule on every tree level; a 24th spare island by the north edge,
-placed after the tree. The timing plan by path class is in the physical plan.
+placed after the tree; a root buffer at the clk_smp pin; and in the
+metal-only patch, a spare buffer in front of the taps on a weak driver. The timing plan by path class is in the physical plan.
 Release 1.2 stands on commit fece9a9, release 1.1 on commit 30439b2 and
 release 1.0.1 on commit 6734794, from which `make signoff` rebuilds them.
 `doc/integration.rst` is written for the chip team.
 
-Release runs (`--release`) on signoff-11's build: SIGNOFF PASS at
+Release runs (`--release`) on signoff-12's build: SIGNOFF PASS at
 `regen_sync` (30 checks, mutants 27 of 30 and 19 of 20 by the design's own
-bench) and at `regen_sync_eco` (31 checks, the same mutants); the one at `regen_sync_meco` was
-stopped, since that level's electrical miss stands. Sign-off's DRC with the
-kit's extra rules (862 rules) found no marker on any of the three layouts
-(drc-full-6). On the same build
-`make views` built and read back every view (views-8), and `make model-check`
-failed: 42 of 1,320 figures, all at clk_smp ports with the hand-off's driving
-cells, lie up to 23.1 ps from flat timing against 20 ps (model-check-6,
-`runs/views.rst`). `make eco-record` renewed the ECO record (eco-record-6),
-and `make meco-equivalence` and `make equivalence-release` passed.
+bench), at `regen_sync_eco` (31 checks, the same mutants) and at
+`regen_sync_meco` (31 checks, the same mutants). Sign-off's DRC with the
+kit's extra rules was still running at this commit. On the same build `make views` built and
+read back every view of the three levels (views-9), and `make model-check`
+passed: 1,320 figures within 10.0 ps of flat timing, the clk_smp ports within
+2.6 ps (model-check-7, `runs/views.rst`). `make eco-record` renewed the ECO
+record (eco-record-7); `make meco-equivalence`, `make equivalence-release`
+and `make sdc-reread` passed.
 
 Open:
 
-- `regen_sync_meco` misses the 0.9 ns transition limit on one net (1.152 ns at
-  six pins, signoff-11): the metal-only change taps a NOR2 of drive 1 with
-  three loads from two islands, and may not resize it (`tb/pending`,
-  `runs/meco.rst`).
-- clk_core keeps 11 ps of skew (139 ps against 150) and 24 ps of insertion
-  (1.476 ns against 1.5) in hand; the tree builder's result moved by a level
-  with one more spare island placed before the tree (`runs/clock_tree.rst`).
-- The bench's runs take 55 to 75 s in sign-off's bench check under load, over
+- clk_core keeps 9 ps of skew (141 ps against 150 at the ECO and metal-fixed
+  levels) and 23 ps of insertion (1.477 ns against 1.5) in hand; the tree
+  builder's result moved by a level with one more spare island placed before
+  the tree (`runs/clock_tree.rst`).
+- The bench's runs take 56 to 81 s in sign-off's bench check under load, over
   the 40 s guidance.
 - The density check, because the block carries no metal fill and the chip's
   fill run owns density.
 - The mutant survivors 21, 23, 27 and control 100, which no input reaches
   (verification plan, Mutants).
 - The metal-only change redrew nine masks (Metal1 to Metal5, Via1 to Via4).
-- The timing models of the clk_smp ports miss flat timing by up to 23.1 ps
-  against 20 ps when the inputs carry the hand-off's driving cells
-  (model-check-6); with ideal inputs every figure is within 3.9 ps. The cause
-  was not traced.
+- The metal-only patch's 200 um threshold for a spare buffer on a weak
+  driver is set from one net and has been tried on this one patch only
+  (`runs/meco.rst`).
 
 | target | limit | base (`regen_sync`) | ECO (`regen_sync_eco`) | metal-fixed (`regen_sync_meco`) | source |
 |---|---|---|---|---|---|
-| workload power | at most 19.4 mW, at the grade's period | 10.67 mW | 10.67 mW | 10.67 mW | sign-off, signoff-11 |
-| core clock | 132 MHz (7.575 ns), 250 ps setup uncertainty, 5% OCV | setup slack +0.185 ns | +0.168 ns | +0.168 ns | sign-off, signoff-11 |
-| hold | 40 ps base, 60 ps ECO and metal-fixed, fast corner | +0.058 ns | +0.037 ns | +0.037 ns | sign-off, signoff-11 |
-| max transition | 1.2 ns base, 0.9 ns ECO and metal-fixed | met | met, worst 0.841 ns (eco-record-6) | missed: 1.152 ns on one net (open) | sign-off electrical check, ECO record |
-| port budgets | samples 40 ns, register port 10.4 ns, bus 3.8 ns, status 3.3 ns; every port 10 ns in shift, scan_en included | met | met | met | sign-off, signoff-11 |
-| metal-only change | no cell added, removed, resized or moved | | | 0, 0, 0, 0; 24 nets rerouted | sign-off frozen check and goals, signoff-11 |
-| scan_en tree | timed in the shift mode | 802 buffers in 7 levels, insertion 1.377 to 2.160 ns, hold slack +0.592 ns (fast) | same tree | same tree | own scan enable check, signoff-11 |
-| outline | die at most 2,500,000 um² | 1,869.60 x 1,335.60 um, 2,497,038 um² | same | same | sign-off goals, signoff-11 |
-| utilization | 56% within half a point | 56.10% | 56.11% | 56.11% | own outline check, signoff-11 |
+| workload power | at most 19.4 mW, at the grade's period | 10.67 mW | 10.67 mW | 10.67 mW | sign-off, signoff-12 |
+| core clock | 132 MHz (7.575 ns), 250 ps setup uncertainty, 5% OCV | setup slack +0.256 ns | +0.224 ns | +0.224 ns | sign-off, signoff-12 |
+| hold | 40 ps base, 60 ps ECO and metal-fixed, fast corner | +0.044 ns | +0.023 ns | +0.023 ns | sign-off, signoff-12 |
+| max transition | 1.2 ns base, 0.9 ns ECO and metal-fixed | met | met, worst 0.850 ns | met, worst 0.850 ns | sign-off electrical check, signoff-12 |
+| port budgets | samples 40 ns, register port 10.4 ns, bus 3.8 ns, status 3.3 ns; every port 10 ns in shift, scan_en included | met | met | met | sign-off, signoff-12 |
+| metal-only change | no cell added, removed, resized or moved | | | 0, 0, 0, 0; 25 nets rerouted | sign-off frozen check and goals, signoff-12 |
+| scan_en tree | timed in the shift mode | 802 buffers in 7 levels, insertion 1.386 to 2.188 ns, hold slack +0.601 ns (fast) | same tree | same tree | own scan enable check, signoff-12 |
+| outline | die at most 2,500,000 um² | 1,869.60 x 1,335.60 um, 2,497,038 um² | same | same | sign-off goals, signoff-12 |
+| utilization | 56% within half a point | 56.11% | 56.11% | 56.11% | own outline check, signoff-12 |
 | aspect | 1.4:1 within 0.5% | die 1.3998 | same | same | own outline check |
-| spare islands | at least 16, every logic cell within 300 um | 24, worst 282.0 um, 348 spares free | same | 10 used, 338 free | own spare check, signoff-11 |
+| spare islands | at least 16, every logic cell within 300 um | 24, worst 282.0 um, 348 spares free | same | 10 used, 338 free | own spare check, signoff-12 |
 | size | about 30,000 cells, ceiling 60,000 | 30,739 synthesized cells | same netlist | 30,750 (revision 2) | sign-off size check |
 | lanes | 12 to 20 | 12 | 12 | 12 | bench |
-| search pass | at most 1,030 cycles a group | 22,576 cycles in 22 groups (1,026) | same RTL | same | bench, signoff-11 |
-| acquisition latency | at most 4,096 core cycles | 2,396 to 2,410 | same RTL | same | bench, signoff-11 |
-| hold buffers | under 8% of cell area | 0.48% | 0.49% | 0.49% | own check, signoff-11 |
-| free rows in channels A to D | at least 15% each | 68.6, 61.1, 64.6, 66.2% | 68.6, 61.0, 64.6, 66.2% | same as ECO | own channel check, signoff-11 |
-| clk_core skew, insertion | under 150 ps, under 1.5 ns | 139 ps, 1.476 ns | 138 ps, 1.475 ns | 138 ps, 1.475 ns | own clock check, signoff-11 |
-| SRAM clock against its capture flops | no later | at least 188 ps earlier | same | same | own clock check, signoff-11 |
-| static IR drop | within 3% per rail | 0.069% (0.825 mV) | 0.069% | 0.069% | sign-off, signoff-11 |
+| search pass | at most 1,030 cycles a group | 22,576 cycles in 22 groups (1,026) | same RTL | same | bench, signoff-12 |
+| acquisition latency | at most 4,096 core cycles | 2,396 to 2,410 | same RTL | same | bench, signoff-12 |
+| hold buffers | under 8% of cell area | 0.48% | 0.49% | 0.49% | own check, signoff-12 |
+| free rows in channels A to D | at least 15% each | 68.8, 61.0, 64.7, 66.2% | 68.7, 60.9, 64.7, 66.2% | same as ECO | own channel check, signoff-12 |
+| clk_core skew, insertion | under 150 ps, under 1.5 ns | 136 ps, 1.471 ns | 141 ps, 1.476 ns | 141 ps, 1.477 ns | own clock check, signoff-12 |
+| SRAM clock against its capture flops | no later | at least 181 ps earlier | same | same | own clock check, signoff-12 |
+| static IR drop | within 3% per rail | 0.069% (0.83 mV) | 0.069% | 0.069% | sign-off, signoff-12 |
 | layers | signals on Metal1 to Metal5, nothing on TopMetal2 | met | met | met | sign-off routing check, own TopMetal2 check |
-| DRC, LVS | clean | clean | clean | clean | sign-off, signoff-11 |
+| DRC, LVS | clean | clean | clean | clean | sign-off, signoff-12 |
 | coverage | 90% of lines and branches | 98.98% and 97.64% | same | 98.99% and 97.64% | sign-off coverage check |
 | mutants | 85% of 30, and 70% of 20 in control | 27 of 30, 19 of 20 | same | 27 of 30, 19 of 20 | sign-off mutants check, design's bench alone |
-| ECO disturbance | at most 4% of instances | | 0.11% (22 added, 20 resized, 2 moved, of 37,092 instances) | | ECO script and [frozen] check |
-| timing models | within 20 ps of flat timing | missed: 22.7 ps at scan_out[8] (clk_smp) | missed: 23.1 ps | missed: 23.1 ps | `make model-check`, model-check-6 |
+| ECO disturbance | at most 4% of instances | | 0.11% (18 added, 21 resized, 4 moved, of 37,126 instances) | | ECO script and [frozen] check, eco-record-7 |
+| timing models | within 20 ps of flat timing | 9.7 ps | 10.0 ps | 9.9 ps | `make model-check`, model-check-7 |
 
 The placement by unit and the routing congestion of the channels are in
 `runs/regen_sync_placed.png` and `runs/regen_sync_congestion.png`.
