@@ -31,8 +31,9 @@ same build ``make views`` built and read back every view (views-9), ``make
 model-check`` passed with 1,320 figures within 10.0 ps of flat timing
 (model-check-7), ``make eco-record`` renewed the ECO record (eco-record-7),
 ``make meco-equivalence``, ``make equivalence-release`` and ``make
-sdc-reread`` passed. Sign-off's DRC with the kit's extra rules had not
-ended at this note's commit.
+sdc-reread`` passed, and sign-off's DRC with the kit's extra rules, 862 rules,
+found no marker on any of the three layouts (drc-full-7, drc-full-7-eco and
+drc-full-7-meco).
 
 Two earlier whole runs did not make the release. signoff-10 (commit b5b4552)
 passed the base's sign-off but failed the own spare check (four lane cells

@@ -9,8 +9,24 @@ its own (``build/signoff/drc_full_<level>``), from a copy of each
 configuration in which only ``extra_rules`` is set. Density is
 not checked in either kind of run, because the block carries no metal fill.
 
-Release 1.3 layouts
--------------------
+Release 1.3 layouts, signoff-12
+-------------------------------
+
+The three layouts of the release's whole run signoff-12 (commit 38b9609) ran
+side by side on its build, after the ECO level's release run and beside the
+metal-fixed level's, as drc-full-7, drc-full-7-eco and drc-full-7-meco. All
+three passed with no marker in 862 rules, in 4,605 s, 4,911 s and 4,949 s::
+
+    PASS  drc          3 of 3 items passed, 4949 s
+        pass gds/wires: 0 shapes of the database are missing from the GDS
+        pass gds/cells: 0 cells differ between the GDS and the database
+        pass deck: ran 862 KLayout rules; markers in .../build/signoff/drc_full_regen_sync_meco/drc
+
+The clk_smp root buffer and the metal-only change's spare buffer and wires
+brought no new marker.
+
+Release 1.3 layouts, signoff-11
+-------------------------------
 
 The three layouts of the whole run signoff-11 ran side by side on its build,
 beside the release runs, as drc-full-6, drc-full-6-eco and drc-full-6-meco.

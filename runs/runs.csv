@@ -161,3 +161,6 @@ release-8-eco,release run on signoff-12's build (regen_sync_eco),0.224,0.00,0.02
 release-8-meco,release run on signoff-12's build (regen_sync_meco),0.224,0.00,0.023,0,0,654824,signoff_132.rst
 views-9,hand-off views of the three levels on signoff-12's build,-,-,-,-,-,-,views.rst
 model-check-7,timing models against flat timing (views-9; 1320 figures within 10.0 ps),-,-,-,-,-,-,views.rst
+drc-full-7,sign-off DRC with the extra rules (signoff-12 base layout),-,-,-,-,0,654616,drc_full.rst
+drc-full-7-eco,sign-off DRC with the extra rules (signoff-12 ECO layout),-,-,-,-,0,654824,drc_full.rst
+drc-full-7-meco,sign-off DRC with the extra rules (signoff-12 metal-fixed layout),-,-,-,-,0,654824,drc_full.rst

@@ -109,8 +109,8 @@ release runs, which ran two at a time, the full DRC after the ECO level's):
   control logic by the design's own bench at each; after the base's, SIGNOFF
   PASS regen_sync_meco (31 checks, 33 minutes), the same mutants.
 - ``make drc-full`` (sign-off's DRC with the kit's extra rules at the three
-  levels) started after the ECO level's release run and had not ended at this
-  record's commit.
+  levels), after the ECO level's release run: no marker in 862 rules on any
+  of the three layouts (drc-full-7; record "DRC with the kit's extra rules").
 
 signoff-10 (commit b5b4552)
 ---------------------------

@@ -51,7 +51,8 @@ Release runs (`--release`) on signoff-12's build: SIGNOFF PASS at
 `regen_sync` (30 checks, mutants 27 of 30 and 19 of 20 by the design's own
 bench), at `regen_sync_eco` (31 checks, the same mutants) and at
 `regen_sync_meco` (31 checks, the same mutants). Sign-off's DRC with the
-kit's extra rules was still running at this commit. On the same build `make views` built and
+kit's extra rules (862 rules) found no marker on any of the three layouts
+(drc-full-7). On the same build `make views` built and
 read back every view of the three levels (views-9), and `make model-check`
 passed: 1,320 figures within 10.0 ps of flat timing, the clk_smp ports within
 2.6 ps (model-check-7, `runs/views.rst`). `make eco-record` renewed the ECO
