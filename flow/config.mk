@@ -30,8 +30,8 @@ export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/outline.tcl
 export FLOORPLAN_UTILIZATION = 0.56
 export FLOORPLAN_ASPECT = 1.4
 export FLOORPLAN_MARGIN = 10
-# the specification's ceiling on the die area, in um2
-export FLOORPLAN_DIE_LIMIT = 2500000
+# die ceiling: die_area_um2 of the outline goal in the limits (2,450,000 um2 from release 1.4)
+export FLOORPLAN_DIE_LIMIT = 2450000
 # routed cell area over the scanned synthesized area, 655,811 / 597,917 um2 in signoff-3
 export FLOORPLAN_GROWTH = 1.097
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
