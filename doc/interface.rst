@@ -337,9 +337,13 @@ A sample is taken at every rising clk_smp edge where smp_valid is high. The
 first sample taken after the sample reset is an on-time sample, and samples
 alternate from there, on-time then half-chip, whatever the gaps between them.
 Each half-chip sample completes one chip word, which reaches the sample buffer
-through an eight-word FIFO. At the air rate smp_valid is high on every fourth
+through a four-word FIFO. At the air rate smp_valid is high on every fourth
 clk_smp cycle. The FIFO is never full while the core runs, because the core
-takes one word per clk_core cycle.
+takes one word per clk_core cycle. Even at a 48 MHz sample clock with
+smp_valid high in every cycle, a word comes every second clk_smp cycle and
+its slot is free again about 100 ns after it was written (three or four
+clk_core edges to read it, then two or three clk_smp edges for the write side
+to see the read), so at most three words are ever held.
 
 The FIFO takes a chip word at the second rising clk_smp edge after the edge
 that takes its half-chip sample. The core writes the word to the sample

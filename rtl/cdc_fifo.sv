@@ -1,6 +1,6 @@
 // Sample FIFO from the sample clock to the core clock
 //
-// Eight chip words are held in flops written on the sample clock. Each side
+// Four chip words are held in flops written on the sample clock. Each side
 // passes its Gray-coded pointer to the other through a synchronizer, and the
 // core side adds one more register so that a pointer cleared by the sample
 // reset is never seen before the reset itself. Each side also sees the other
@@ -20,20 +20,20 @@ module cdc_fifo (
   output logic        smp_alive
 );
 
-  logic [3:0]  wr_bin;
-  logic [3:0]  wr_bin_next;
-  logic [3:0]  wr_gray;
-  logic [3:0]  rd_gray_sync;
+  logic [2:0]  wr_bin;
+  logic [2:0]  wr_bin_next;
+  logic [2:0]  wr_gray;
+  logic [2:0]  rd_gray_sync;
   logic        core_alive;
   logic        full;
   logic        write;
-  logic [31:0] storage [8];
+  logic [31:0] storage [4];
 
-  logic [3:0]  rd_bin;
-  logic [3:0]  rd_bin_next;
-  logic [3:0]  rd_gray;
-  logic [3:0]  wr_gray_sync;
-  logic [3:0]  wr_gray_q;
+  logic [2:0]  rd_bin;
+  logic [2:0]  rd_bin_next;
+  logic [2:0]  rd_gray;
+  logic [2:0]  wr_gray_sync;
+  logic [2:0]  wr_gray_q;
   logic        empty;
 
   // write side
@@ -44,16 +44,16 @@ module cdc_fifo (
     .q     (core_alive)
   );
 
-  sync_2ff #(.WIDTH(4)) u_rd_gray (
+  sync_2ff #(.WIDTH(3)) u_rd_gray (
     .clk   (clk_smp),
     .rst_n (rst_smp_n),
     .d     (rd_gray),
     .q     (rd_gray_sync)
   );
 
-  assign full = wr_gray == {~rd_gray_sync[3:2], rd_gray_sync[1:0]};
+  assign full = wr_gray == {~rd_gray_sync[2:1], rd_gray_sync[0]};
   assign write = wr_valid & core_alive & ~full;
-  assign wr_bin_next = wr_bin + 4'd1;
+  assign wr_bin_next = wr_bin + 3'd1;
 
   always_ff @(posedge clk_smp or negedge rst_smp_n) begin
     if (!rst_smp_n) begin
@@ -70,7 +70,7 @@ module cdc_fifo (
 
   always_ff @(posedge clk_smp) begin
     if (write) begin
-      storage[wr_bin[2:0]] <= wr_word;
+      storage[wr_bin[1:0]] <= wr_word;
     end
   end
 
@@ -82,7 +82,7 @@ module cdc_fifo (
     .q     (smp_alive)
   );
 
-  sync_2ff #(.WIDTH(4)) u_wr_gray (
+  sync_2ff #(.WIDTH(3)) u_wr_gray (
     .clk   (clk_core),
     .rst_n (rst_core_n),
     .d     (wr_gray),
@@ -98,7 +98,7 @@ module cdc_fifo (
   end
 
   assign empty = rd_gray == wr_gray_q;
-  assign rd_bin_next = rd_bin + 4'd1;
+  assign rd_bin_next = rd_bin + 3'd1;
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
@@ -120,7 +120,7 @@ module cdc_fifo (
 
   always_ff @(posedge clk_core) begin
     if (smp_alive && !empty) begin
-      chip_word <= storage[rd_bin[2:0]];
+      chip_word <= storage[rd_bin[1:0]];
     end
   end
 

@@ -3,9 +3,9 @@
 
 module sample_path_tb;
 
-  localparam int CORE_PERIOD = 8333;
   localparam int MIN_RESET = 305175;
 
+  int core_period = 8333;
   int smp_period = 101725;
   int valid_every = 4;
 
@@ -28,7 +28,7 @@ module sample_path_tb;
   initial begin
     #1700;
     forever begin
-      #(CORE_PERIOD / 2);
+      #(core_period / 2);
       clk_core = ~clk_core;
     end
   end
@@ -196,6 +196,29 @@ module sample_path_tb;
     end
   end
 
+  // occupancy
+  // The four-word FIFO must never refuse a word while both sides run: a word
+  // leaves within about 100 ns, and words come at least two clk_smp cycles apart.
+  int unsigned refused = 0;
+  int unsigned most_held = 0;
+  logic [2:0] read_seen;
+
+  always @(posedge clk_smp) begin
+    read_seen = u_cdc_fifo.rd_gray_sync ^ (u_cdc_fifo.rd_gray_sync >> 1) ^ (u_cdc_fifo.rd_gray_sync >> 2);
+    if (checking && u_cdc_fifo.core_alive && 32'(3'(u_cdc_fifo.wr_bin - read_seen)) > most_held) begin
+      most_held = 32'(3'(u_cdc_fifo.wr_bin - read_seen));
+    end
+  end
+
+  always @(posedge clk_smp) begin
+    if (checking && u_cdc_fifo.write === 1'b0 && u_cdc_fifo.wr_valid && u_cdc_fifo.core_alive
+        && u_cdc_fifo.full) begin
+      $error("sample FIFO full with a word to take");
+      refused = refused + 1;
+      errors = errors + 1;
+    end
+  end
+
   // scenarios
   task automatic settle(input int words);
     repeat (words * 2 * valid_every + 20) @(posedge clk_smp);
@@ -235,6 +258,8 @@ module sample_path_tb;
     if ($value$plusargs("smp_period=%d", smp_period)) begin
     end
     if ($value$plusargs("valid_every=%d", valid_every)) begin
+    end
+    if ($value$plusargs("core_period=%d", core_period)) begin
     end
     sweep_steps = 24;
     step_ps = (2 * smp_period * valid_every) / sweep_steps + 37;
@@ -278,9 +303,9 @@ module sample_path_tb;
     $display("joint reset sweep done: %0d words", received);
 
     if (errors == 0 && received > 200) begin
-      $display("TEST PASS sample_path (%0d words)", received);
+      $display("TEST PASS sample_path (%0d words, at most %0d held)", received, most_held);
     end else begin
-      $display("TEST FAIL sample_path (%0d errors, %0d words)", errors, received);
+      $display("TEST FAIL sample_path (%0d errors, %0d words, %0d refused)", errors, received, refused);
     end
     $finish;
   end
