@@ -907,32 +907,36 @@ that takes tl_go (edge 0):
    * - 2
      - ``n = L0 − V`` with ``V = 32768*msg_end_frame + 393216 − 64*PILOT_PN``, a signed 31-bit number
    * - 3
-     - exponent ``e = n`` for ``n ≥ 0`` and ``n − 1`` (sign-extended to 42 bits, that is ``n + 2^42 − 1``) otherwise; state ← LC_STATE, power ← ``x``
+     - exponent ``e = n`` for ``n ≥ 0`` and ``n − 1`` (sign-extended to 42 bits, that is ``n + 2^42 − 1``) otherwise; state ← LC_STATE
    * - 4 to 45
-     - bit ``i`` of ``e`` at edge ``4 + i``: if it is 1, state ← state · power; always power ← power²
+     - bit ``41 − k`` of ``e`` at edge ``4 + k``: state ← state², then state ← state · ``x`` if the bit is 1
    * - 46 on
-     - one chip caught up per edge while chips are pending: state ← state · power, ``n ← n + 1``
+     - one chip caught up per edge while chips are pending: state ← state · ``x``, ``n ← n + 1``
    * - first edge with none pending and chip_tick low
      - load the bus and raise tl_valid
 
 A chip_tick seen at any edge after edge 0 adds one pending chip, since the
-word it marks is not in ``L0``. After 42 squarings the power is ``x^(2^42)``,
-which is ``x`` again in the field of P(x), so the catch-up reuses the
-multiplier. The bus is loaded with the state, ``3*SYS_TIME + floor(n /
+word it marks is not in ``L0``. The jump runs square-and-multiply from the
+exponent's top bit down, but starts from LC_STATE rather than from 1. P(x) is
+irreducible, so its residues form the field GF(2^42), where 42 squarings take
+every element ``s`` to ``s^(2^42) = s``. After the 42 steps the state is
+therefore ``LC_STATE · x^e``, and every multiply of the jump is a multiply by
+``x``, which is a shift and a conditional fold of the top bit. The bus is loaded with the state, ``3*SYS_TIME + floor(n /
 32768)`` rolls modulo 2^36, chip phase ``n mod 32768`` and PILOT_PN. With no
 chip arriving tl_valid rises at edge 46, and each chip that arrives during the
 jump adds one edge. At the air rate that is edge 46 or 47, and with ready high
 the transfer follows at the next edge. At the bench rate, a chip every five
 to seven cycles, the unit testbench sees the bus loaded by edge 57.
 
-The multiplier splits both factors into 21-bit halves and forms three 21 x
-21 carry-less products (Karatsuba), each of them built the same way from
-three 11 x 11 arrays of partial products, and their sum is the 83-bit
-product. Its top
-41 bits are folded back by a fixed network, bit ``42 + k`` adding the
-constant ``x^(42+k) mod P(x)``. The squarer is a fixed network as well, bit
-``i`` of the power adding ``x^(2i) mod P(x)``. The state and power registers
-have their own clock gates, open only when they load.
+The squarer is a fixed XOR network, bit ``i`` of the state adding the
+constant ``x^(2i) mod P(x)``, and the multiply by ``x`` follows it in the
+same cycle. Bits 41 to 32 of the 42-bit exponent repeat its bit 31, so the
+32-bit exponent register holds for the first ten steps and shifts left after
+each later one. The state register and the exponent and step count have their
+own clock gates, open only while they load. Release 1.3 formed the same result
+from the exponent's bottom bit up, with a general 42 x 42 multiplier
+(Karatsuba, 83-bit product folded back) and a power register squared every
+step. The bus sees the same values at the same edges from both.
 
 Bus and chip count
 ~~~~~~~~~~~~~~~~~~

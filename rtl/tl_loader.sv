@@ -1,9 +1,11 @@
 // Timing loader: long-code state, system time and chip phase for the current chip.
 //
-// On tl_go we take the current chip of the timing path as L0, find its distance from the
-// message's valid instant, and multiply LC_STATE by x^e modulo the long-code polynomial,
-// right to left, with one general multiplier and a separate squarer (42 cycles). Chips that
-// arrive meanwhile are caught up one per cycle in the working registers, and only then is the
+// On tl_go we take the current chip of the timing path as L0, find its distance e from the
+// message's valid instant, and form LC_STATE * x^e modulo the long-code polynomial by
+// square-and-multiply from the exponent's top bit down, starting from LC_STATE itself: each
+// cycle squares the state and multiplies it by x where the bit is one (42 cycles). After 42
+// squarings any state s has become s^(2^42) = s, so only the factor x^e remains. Chips that
+// arrive meanwhile are caught up one per cycle in the working register, and only then is the
 // result handed to the bus, which steps once per chip from then on, also after the transfer.
 // tl_cancel stops a jump and withdraws a result that waits for tl_ready.
 module tl_loader (
@@ -35,24 +37,11 @@ module tl_loader (
 
   // P(x) without its x^42 term
   localparam logic [41:0] LONG_CODE_POLY = 42'h0A8E6F04EF;
-  localparam logic [41:0] X = 42'd2;
   localparam logic [30:0] VALID_DELAY = 31'd393216;
   localparam int JUMP_CYCLES = 42;
 
   function automatic logic [41:0] times_x(input logic [41:0] value);
     return {value[40:0], 1'b0} ^ (value[41] ? LONG_CODE_POLY : 42'd0);
-  endfunction
-
-  // x^(42+k) mod P(x), one row per high product bit
-  function automatic logic [40:0][41:0] reduction_table();
-    logic [40:0][41:0] table_rows;
-    logic [41:0] value;
-    value = LONG_CODE_POLY;
-    for (int k = 0; k < 41; k++) begin
-      table_rows[k] = value;
-      value = times_x(value);
-    end
-    return table_rows;
   endfunction
 
   // x^(2i) mod P(x), the square of each single bit
@@ -67,7 +56,6 @@ module tl_loader (
     return table_rows;
   endfunction
 
-  localparam logic [40:0][41:0] REDUCE = reduction_table();
   localparam logic [41:0][41:0] SQUARE = square_table();
 
   typedef enum logic [2:0] {
@@ -86,7 +74,6 @@ module tl_loader (
   logic [5:0]  step_count;
   logic [5:0]  pending;
   logic [41:0] jump_state;
-  logic [41:0] jump_power;
   logic        shown;
 
   // Valid instant along the timing path
@@ -94,52 +81,17 @@ module tl_loader (
 
   assign valid_chip = {msg_end_frame, 15'd0} + VALID_DELAY - {16'd0, pilot_pn, 6'd0};
 
-  // Carry-less products, 11 x 11 by partial products and 21 x 21 by Karatsuba
-  function automatic logic [20:0] part_product(input logic [10:0] a, input logic [10:0] b);
-    logic [20:0] sum;
-    sum = '0;
-    for (int i = 0; i < 11; i++)
-      sum = sum ^ ({10'd0, a & {11{b[i]}}} << i);
-    return sum;
-  endfunction
-
-  function automatic logic [40:0] half_product(input logic [20:0] a, input logic [20:0] b);
-    logic [20:0] low;
-    logic [20:0] high;
-    logic [20:0] middle;
-    low = part_product({1'b0, a[9:0]}, {1'b0, b[9:0]});
-    high = part_product(a[20:10], b[20:10]);
-    middle = part_product({1'b0, a[9:0]} ^ a[20:10], {1'b0, b[9:0]} ^ b[20:10]) ^ low ^ high;
-    return {high, 20'd0} ^ {10'd0, middle, 10'd0} ^ {20'd0, low};
-  endfunction
-
-  // Multiplier: three half products (Karatsuba again), then a fixed reduction of the high half
-  logic [40:0] product_low;
-  logic [40:0] product_high;
-  logic [40:0] product_middle;
-  logic [82:0] product_full;
-  logic [41:0] product;
-
-  assign product_low = half_product(jump_state[20:0], jump_power[20:0]);
-  assign product_high = half_product(jump_state[41:21], jump_power[41:21]);
-  assign product_middle = half_product(jump_state[20:0] ^ jump_state[41:21], jump_power[20:0] ^ jump_power[41:21])
-                          ^ product_low ^ product_high;
-  assign product_full = {product_high, 42'd0} ^ {21'd0, product_middle, 21'd0} ^ {42'd0, product_low};
-
-  always_comb begin
-    product = product_full[41:0];
-    for (int k = 0; k < 41; k++)
-      product = product ^ (REDUCE[k] & {42{product_full[42 + k]}});
-  end
-
-  // Squarer, a fixed XOR network
+  // Jump step: the square, a fixed XOR network, then times x for a one bit
   logic [41:0] square;
+  logic [41:0] jump_step;
 
   always_comb begin
     square = '0;
     for (int i = 0; i < 42; i++)
-      square = square ^ (SQUARE[i] & {42{jump_power[i]}});
+      square = square ^ (SQUARE[i] & {42{jump_state[i]}});
   end
+
+  assign jump_step = exponent[31] ? times_x(square) : square;
 
   // Control
   logic catchup_step;
@@ -165,12 +117,12 @@ module tl_loader (
 
   // Jump registers, exponent and step count
   logic state_enable;
-  logic power_enable;
+  logic step_enable;
   logic state_clk;
-  logic power_clk;
+  logic step_clk;
 
-  assign state_enable = (state == EXPONENT) || ((state == JUMP) && exponent[0]) || catchup_step;
-  assign power_enable = (state == EXPONENT) || (state == JUMP);
+  assign state_enable = (state == EXPONENT) || (state == JUMP) || catchup_step;
+  assign step_enable = (state == EXPONENT) || (state == JUMP);
 
   clk_gate u_state_gate (
     .clk         (clk),
@@ -179,11 +131,11 @@ module tl_loader (
     .gclk        (state_clk)
   );
 
-  clk_gate u_power_gate (
+  clk_gate u_step_gate (
     .clk         (clk),
-    .enable      (power_enable),
+    .enable      (step_enable),
     .test_enable (scan_en),
-    .gclk        (power_clk)
+    .gclk        (step_clk)
   );
 
   always_ff @(posedge offset_clk or negedge rst_n) begin
@@ -239,17 +191,18 @@ module tl_loader (
       chip_offset <= chip_offset + 31'd1;
   end
 
-  // Exponent x^(offset mod 2^42 - 1), taken one bit per jump cycle
-  always_ff @(posedge power_clk or negedge rst_n) begin
+  // Exponent x^(offset mod 2^42 - 1), taken one bit per jump cycle from bit 41 down. Bits 41
+  // to 32 repeat the sign in bit 31, so the register holds for the first ten steps.
+  always_ff @(posedge step_clk or negedge rst_n) begin
     if (!rst_n)
       exponent <= '0;
     else if (state == EXPONENT)
       exponent <= {chip_offset[30], chip_offset} - {31'd0, chip_offset[30]};
-    else if (state == JUMP)
-      exponent <= {exponent[31], exponent[31:1]};
+    else if (state == JUMP && step_count >= 6'd10)
+      exponent <= {exponent[30:0], 1'b0};
   end
 
-  always_ff @(posedge power_clk or negedge rst_n) begin
+  always_ff @(posedge step_clk or negedge rst_n) begin
     if (!rst_n)
       step_count <= '0;
     else if (state == EXPONENT)
@@ -258,23 +211,15 @@ module tl_loader (
       step_count <= step_count + 6'd1;
   end
 
-  // After 42 squarings the power is x^(2^42) = x again, so catch-up steps reuse the multiplier.
   always_ff @(posedge state_clk or negedge rst_n) begin
     if (!rst_n)
       jump_state <= '0;
     else if (state == EXPONENT)
       jump_state <= lc_state;
+    else if (state == JUMP)
+      jump_state <= jump_step;
     else
-      jump_state <= product;
-  end
-
-  always_ff @(posedge power_clk or negedge rst_n) begin
-    if (!rst_n)
-      jump_power <= '0;
-    else if (state == EXPONENT)
-      jump_power <= X;
-    else
-      jump_power <= square;
+      jump_state <= times_x(jump_state);
   end
 
   // Bus values

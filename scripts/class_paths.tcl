@@ -30,7 +30,7 @@ set classes {
     {sram_read from cells {*.u_mem}}
     {sram_input to cells {*.u_mem}}
     {add_compare_select to cells {u_vit_acs.result*}}
-    {jump_multiply to cells {u_tl_loader.jump_state* u_tl_loader.jump_power*}}
+    {jump_step to cells {u_tl_loader.jump_state*}}
     {lane_fanout to cells {u_srch_window.g_lane*}}
     {energy_squarer to cells {u_srch_energy.energy* u_srch_energy.square*}}
     {peak_sorter to cells {u_peak_sort.list*}}

@@ -1,5 +1,5 @@
 #!/bin/sh
-# Lint and unit testbenches of msg_check and tl_loader (Verilator)
+# Lint and unit testbenches of msg_check and tl_loader (Verilator), and the jump's field check
 set -e
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 work=${WORK:-$root/build/loader/unit}
@@ -21,4 +21,6 @@ for bench in tl_loader msg_check; do
     status=1
   fi
 done
+python3 "$here/field_check.py" > "$work/field_check.log" || status=1
+cat "$work/field_check.log"
 exit $status
