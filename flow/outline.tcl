@@ -60,7 +60,9 @@ set aspect $::env(FLOORPLAN_ASPECT)
 set b [expr {2 * $margin_x + 2 * $aspect * $margin_y}]
 set c [expr {4 * $margin_x * $margin_y - $core_area}]
 set die_height [expr {($b + sqrt($b * $b - 4 * $aspect * $c)) / (2 * $aspect)}]
-set height [expr {$die_height - 2 * $margin_y}]
+# The rows' hull, which the outline check divides by, is one row short of the core,
+# so the core gets that row on top of what 56% asks.
+set height [expr {$die_height - 2 * $margin_y + $row_height}]
 if {$height < $column_height} {
     puts "outline: core height [format %.1f $height] um raised to the macro column's [format %.1f $column_height] um"
     set height $column_height
@@ -82,8 +84,8 @@ set ::env(DIE_AREA) [list 0 0 [expr {2 * $margin_x + $width}] [expr {2 * $margin
 
 puts [format "outline: cells %.0f um2 (%d flops), after scan and growth %.0f um2, macros %.0f um2" \
     $cell_area $flops $placed_area $macro_area]
-puts [format "outline: core %.2f x %.2f um, utilization %.1f%%" $width $height \
-    [expr {100 * ($placed_area + $macro_area) / ($width * $height)}]]
+puts [format "outline: core %.2f x %.2f um, utilization %.1f%% of the rows' hull" $width $height \
+    [expr {100 * ($placed_area + $macro_area) / ($width * ($height - $row_height))}]]
 puts [format "outline: die %.2f x %.2f um, %.0f um2, aspect %.4f" [expr {$width + 2 * $margin_x}] \
     [expr {$height + 2 * $margin_y}] [expr {($width + 2 * $margin_x) * ($height + 2 * $margin_y)}] \
     [expr {($width + 2 * $margin_x) / ($height + 2 * $margin_y)}]]

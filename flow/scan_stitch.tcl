@@ -124,6 +124,20 @@ for {set chain 0} {$chain < 8} {incr chain} {
 set chains(8) [route_units $units(clk_smp)]
 set chains(9) [route_units $units(clk_reg)]
 
+# A spare flop never ends a chain: its Q would drive the port, where repair may buffer
+# it, and the spare would no longer be free. It goes in ahead of the last unit.
+for {set chain 0} {$chain < 10} {incr chain} {
+    set last [lindex $chains($chain) end]
+    if {![string match spare_* [$last getName]]} continue
+    set chains($chain) [lrange $chains($chain) 0 end-1]
+    set position [expr {[llength $chains($chain)] - 1}]
+    while {$position > 0 && [lindex $chains($chain) $position] in $followers} {
+        incr position -1
+    }
+    set chains($chain) [linsert $chains($chain) $position $last]
+    puts "scan: [$last getName] moved off the end of chain $chain"
+}
+
 # Stitch: scan_in to the first SCD, each Q to the next SCD, the last Q to scan_out
 # in place of the RTL's tie.
 proc port_net {name} {
