@@ -158,12 +158,14 @@ equivalence: $(RESULTS)/3_place.def
 	  > $(BUILD)/equivalence.log 2>&1 || (tail -20 $(BUILD)/equivalence.log; exit 1)
 	grep '^equivalence:' $(BUILD)/equivalence.log
 
-# the same netlist against the RTL of release 1.2, which the 132 MHz grade keeps at
-# every output and in every cycle: its RTL changes are restructurings for speed (the
-# commit is release 1.2's). The spare cells stand outside the proof: their outputs
-# are open, and the spare flops reach only scan inputs, which the proof holds off.
-# They are listed beside the log.
-EQUIVALENCE_RELEASE ?= fece9a9
+# the same netlist against the RTL of the last commit that removed or re-coded state.
+# Release 1.4's area changes do (a shallower sample FIFO, the loader's jump without
+# its power register), which no proof against release 1.3's RTL can cover; the
+# physical plan gives the chain of commits back to release 1.3 and each link's
+# evidence. The spare cells stand outside the proof: their outputs are open, and the
+# spare flops reach only scan inputs, which the proof holds off. They are listed
+# beside the log.
+EQUIVALENCE_RELEASE ?= cfdb37c
 EQUIVALENCE_RELEASE_DIR := $(BUILD)/equivalence_release
 equivalence-release: $(RESULTS)/3_place.def
 	rm -rf $(EQUIVALENCE_RELEASE_DIR) && mkdir -p $(EQUIVALENCE_RELEASE_DIR)/ref
