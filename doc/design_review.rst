@@ -252,3 +252,71 @@ are numbered S1 to S4 within this release.
        integration notes give the new bounds.
      - ``make sdc-reread``; the views' resolved constraints; the own checks'
        logs; the early run's bounds (7.575 ns at both modes)
+
+Release 1.4: area recovery
+--------------------------
+
+The plan of the cost-down (the same function, grade and targets in a die of at
+most 2,450,000 um², at the three levels, with the bench locked) was read
+against the requirements, the limits and release 1.3's records. Its five cases
+are numbered A1 to A5 within this release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 28 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - A1
+     - The cell-area window was worked out on the core, but the outline script
+       builds whole rows of 3.78 um and the outline check divides by the hull
+       of rows and macros, one row shorter (signoff-12: 1,361,024 um² over
+       1,849.44 x 1,311.66 um is 56.11%). An aim of 616,000 um² for a
+       2,425,000 um² die reads 56.44% on the hull, within the tree builder's
+       3,000 um² of 56.5%.
+     - serious
+     - The window is taken on the hull of the largest die under the goal
+       (344 rows, cells between about 609,000 and 633,000 um²), and the
+       outline script now gives the core one row over what 56% asks, so
+       that 56% holds on the hull.
+     - the own outline check at the three levels; the area budget in the
+       physical plan (section Release 1.4 area budget)
+   * - A2
+     - The flow's die ceiling stayed at 2,500,000 um², so the outline script
+       would round up to a die over the new goal for most of the window.
+     - serious
+     - The ceiling follows the limits' die_area_um2 (2,450,000 um²), and the
+       script takes rows off until the die fits.
+     - sign-off's goals check on die_area_um2 at the three levels
+   * - A3
+     - ``make equivalence-release`` against release 1.3's RTL, which CI runs,
+       fails from the first change that removes or re-codes state, and every
+       later landing with it.
+     - serious
+     - A change that keeps every register is proved against its parent; the
+       release proof names the last commit that changed state, and the
+       physical plan keeps the chain of commits with each link's evidence.
+     - CI's equivalence proofs; the chain in the physical plan
+   * - A4
+     - The limit case named for a state change (48 MHz samples with valid in
+       every cycle during back-to-back searches) fails on release 1.3's RTL
+       whatever the change: the 895 words of room in the 2,048-chip buffer are
+       gone after 4,923 cycles of a 22,576-cycle pass. The bench runs that rate
+       only while no search runs.
+     - serious
+     - Each storage is sized from its own worst case: the sample FIFO at
+       48 MHz with valid in every cycle, which its reader never stalls, and
+       searches at the air rate.
+     - the sample path bench's assertion that the FIFO never refuses a word
+       (at most 2 words held at 48 MHz); the loader changes no storage size
+   * - A5
+     - The bench has twelve runs, the most that sign-off takes, and 56 to 81 s
+       against the 40 s guidance, so a new run for a limit case or a surviving
+       mutant fails CI's design check.
+     - serious
+     - Limit cases go into unit benches or the cases of existing runs; no run
+       is added.
+     - CI's design and bench checks; the release runs

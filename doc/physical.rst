@@ -358,6 +358,188 @@ and 55.9% planned); rc3 reads 654,363 um² of routed cells and 56.09%
 utilization, inside 56% within half a point. The clock tree's non-default rule and the moved clock gates cost no
 cells.
 
+Release 1.4 area budget
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4 keeps the function, the grade and every target in a die of at
+most 2,450,000 um², about 2% under release 1.3's 2,497,038 um². The macros
+are fixed at 706,408 um², so the die moves only with the routed cells. The
+largest die under the goal has 344 rows (1,848.48 x 1,320.48 um), and 56%
+within half a point of its hull (1,828.32 x 1,296.54 um) holds the routed
+cells between about 609,000 and 633,000 um², against 654,616 um² in
+signoff-12. The budget was taken from signoff-12's routed netlist by
+``scripts/area_classes.py``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - cells
+     - um², signoff-12
+     - share
+   * - scan flops
+     - 5,493
+     - 348,909
+     - 53.3%
+   * - other logic
+     - 23,619
+     - 232,918
+     - 35.6%
+   * - timing repair buffers
+     - 2,872
+     - 19,109
+     - 2.9%
+   * - clock tree and clock gates
+     - 1,084
+     - 20,325
+     - 3.1%
+   * - ties (not the spares' or the revision field's)
+     - 1,938
+     - 14,065
+     - 2.1%
+   * - scan-enable tree
+     - 802
+     - 7,945
+     - 1.2%
+   * - spares and the revision field's ties
+     - 380
+     - 3,650
+     - 0.6%
+   * - hold buffers
+     - 321
+     - 3,128
+     - 0.5%
+   * - slew and fanout repair buffers
+     - 388
+     - 2,981
+     - 0.5%
+   * - port buffers and antenna diodes
+     - 218
+     - 1,584
+     - 0.2%
+
+By unit, synthesis of release 1.3's RTL (``make unit-counts``, before the scan
+swap) put 174,716 um² in srch_window with its twelve lanes, 65,246 um² in
+tl_loader, 39,626 um² in vit_acs, 36,463 um² in msg_check, 31,910 um² in
+acq_ctrl, 28,182 um² in srch_energy, 24,670 um² in cdc_fifo and 23,983 um² in
+peak_sort, of 526,182 um² in all. Release 1.2 had found that recovery in the
+flow moves little (section Area and outline), so the cut rests on structure.
+Two of the units held far more than their function needs:
+
+- tl_loader spent about 40,000 um² on a general 42 x 42 multiplier (three
+  Karatsuba half products and a fold of 41 rows) and a power register. The
+  jump now runs from the exponent's top bit and starts from LC_STATE, so
+  every multiply is by ``x`` (specification, section Timing loader). The
+  cycles and the bus are unchanged.
+- cdc_fifo held eight chip words. At a 48 MHz sample clock with valid in every
+  cycle a word comes every second clk_smp cycle, the core reads whenever a word
+  is there, and a slot is free about 100 ns after its write, so at most three
+  words are ever held (integration notes, section Sample input). Four words
+  with 3-bit Gray pointers take two flops off each synchronizer too.
+
+.. list-table::
+   :header-rows: 1
+
+   * - measure
+     - estimate (um²)
+     - synthesis (um²)
+     - routed (um², trial c)
+   * - loader jump from the top bit, no multiplier or power register
+     - 38,000 to 40,000
+     - −33,857 (42 flops)
+     - together −48,006
+   * - sample FIFO of four words
+     - 8,500
+     - −10,599 (137 flops)
+     -
+   * - the core one row over 56% (section above)
+     - none
+     - none
+     - die +6,900 um²
+
+Synthesis of the new RTL put 482,245 um² in all (tl_loader 31,389 um²,
+cdc_fifo 14,071 um²). The routed cells fell by 48,006 um² to 606,610 um²,
+more than synthesis alone, because the scan swap, the trees and repair scale
+with the flops and the logic: 179 scan flops (11,344 um²), 1,776 um² of
+timing repair buffers, 1,237 um² of slew and fanout buffers, 519 um² of clock
+tree and 357 um² of the scan-enable tree came off with them.
+
+Other measures were read or tried and not taken, since the two above met the
+goal with room:
+
+- Ties at the memories' constant inputs (1,388 pins, about 10,100 um²). Eight
+  neighbouring pins of one memory can share a tie, which would leave 202 ties.
+  A trial that merged them after the macros were placed (trial a) found the
+  placement's repair splitting them again, one tie per pin of a block (1,186
+  ties added back). They hold only under dont_touch, which release 1.2 saw
+  leave tie nets unrouted, so this needs a routed trial of its own.
+- Smaller re-codings found by reading the RTL, each about 1,000 to 1,600 um²:
+  the word tags of srch_window (five to seven bits of four stages), msg_end_frame
+  formed from the flush frame, group_addr and one of the two read addresses in
+  srch_window, and the loader's exponent taken from chip_offset.
+- Removing the shadow window would cost six cycles a group, over the locked
+  1,030, and narrower coherent sums would not hold 512 chips of full-scale
+  samples.
+
+The outline script derives the die from the synthesized netlist as before
+(section Area and outline), now with the core one row over what 56% asks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.3 (signoff-12)
+     - release 1.4 (trial c)
+   * - synthesized cells, buffers aside
+     - 505,737 um² (5,493 flops)
+     - 464,085 um² (5,314 flops)
+   * - after scan and growth (1.097)
+     - 653,192 um²
+     - 604,294 um²
+   * - rows
+     - 348
+     - 342
+   * - core
+     - 1,849.44 x 1,315.44 um
+     - 1,817.76 x 1,292.76 um
+   * - die
+     - 1,869.60 x 1,335.60 um, 2,497,038 um²
+     - 1,837.92 x 1,312.92 um, 2,413,042 um²
+   * - routed cells, utilization of the hull
+     - 654,616 um², 56.11%
+     - 606,610 um², 56.04%
+
+Without the extra row the script gave 341 rows and 56.32% (trial b), 0.18 of
+a point under the check's limit.
+
+The changes that removed or re-coded state cannot be proved against release
+1.3's RTL, so each link of the chain has its own evidence, and ``make
+equivalence-release`` proves the placed netlist against the RTL of the last
+link:
+
+.. list-table::
+   :header-rows: 1
+
+   * - commit
+     - change
+     - evidence
+   * - 38b9609
+     - release 1.3
+     - signoff-12 and its release runs
+   * - c065655
+     - sample FIFO of four words
+     - the sample path bench at the air rate and at 48 MHz with valid in every
+       cycle, with an assertion that the FIFO never refuses a word (seen to
+       fire with a 25 MHz core); the design's bench
+   * - cfdb37c
+     - the loader's jump from the top bit
+     - ``field_check.py`` (P(x) irreducible by Rabin's test; both jumps equal
+       on 500 random cases); the loader's unit bench, which checks the bus in
+       every cycle against its reference; the design's bench
+   * - later commits
+     - no RTL change
+     - ``make equivalence-release`` against cfdb37c's RTL
+
 Spare cells and the revision field
 ----------------------------------
 
