@@ -155,3 +155,5 @@ u_vit_trace.u_trace_gate.u_cell                                     55  0.000
 ============================================================ ========= ======
 
 73 clock gates; 4113 of 5505 registers behind one (74.7%).
+
+Units whose every clock gate passes under 0.05% of the clk_core edges of the workload: u_acq_ctrl, u_deint, u_finger_ctrl, u_msg_check, u_rake_comb, u_tl_loader, u_vit_acs, u_vit_trace. The totals are the workload's, so they are not the power of a phase in which these units run.

@@ -236,6 +236,15 @@ def main(argv):
     registers = sum(c['registers'] for c in units.values())
     gated = len(behind)
     print('%d clock gates; %d of %d registers behind one (%.1f%%).' % (len(gates), gated, registers, 100.0 * gated / registers))
+
+    # units that idle on the workload, so that no reader takes its totals for theirs
+    opened = {name.split('.')[0] for name, gate in out['gates'].items() if gate['open'] >= 0.0005}
+    idle = sorted({name.split('.')[0] for name in out['gates']} - opened)
+    out['idle_units'] = idle
+    print()
+    print('Units whose every clock gate passes under 0.05%% of the clk_core edges of the workload: %s. '
+          'The totals are the workload\'s, so they are not the power of a phase in which these units '
+          'run.' % ', '.join(idle))
     if len(argv) == 6:
         json.dump(out, open(argv[5], 'w'), indent=1)
 
