@@ -615,6 +615,34 @@ release 1.1's draw (the read data register loading in every cycle) has no
 counterpart among the survivors: the register now loads through a clock gate. The draw has three mutants that the check judged equivalent (8, 19
 and 30) and two in control logic (102 and 106).
 
+Release 1.4
+~~~~~~~~~~~
+
+Release 1.4's two RTL changes (the sample FIFO of four words and the
+loader's jump from the exponent's top bit) redrew the mutants again. CI's
+mutants check on commit f82d19f caught 27 of 30 and 19 of 20 in control
+logic by the design's own bench. The survivors are 21, 23 and 26 and control
+100. Mutant 26 is the change that was 27 before (bit 0 of the Viterbi's
+end-state candidate metric stuck at 1), and the other three are the same
+changes as before, so every survivor keeps its reason above and none is new.
+No run was added to the bench.
+
+The two changes are checked outside the bench as well, since the bench runs
+neither a 48 MHz sample clock during a search nor a jump of every distance:
+
+- The sample path bench (``make -f tests/unit/io/Makefile sample_path``) runs
+  the FIFO at the air rate and at a 48 MHz sample clock with smp_valid high in
+  every cycle, against a 120 MHz core, the slower of the two grades, through
+  every reset sweep. It asserts that the FIFO never refuses a word while both
+  sides run, and reports the most words held as the write side sees them: 1
+  at the air rate and 2 at 48 MHz, of 4. With a 25 MHz core the assertion
+  fired.
+- The loader's unit bench (``tests/unit/loader/run.sh``) checks the bus in
+  every cycle against its reference, as before, and its ``field_check.py``
+  shows that P(x) is irreducible and that the top-down and bottom-up jumps
+  agree on 500 random states and distances. The check failed on two
+  reducible polynomials.
+
 Sign-off runs of the moved bench
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
