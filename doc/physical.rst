@@ -443,11 +443,11 @@ Two of the units held far more than their function needs:
    * - measure
      - estimate (um²)
      - synthesis (um²)
-     - routed (um², trial c)
+     - routed (um², signoff-14)
    * - loader jump from the top bit, no multiplier or power register
      - 38,000 to 40,000
      - −33,857 (42 flops)
-     - together −48,006
+     - together −48,290
    * - sample FIFO of four words
      - 8,500
      - −10,599 (137 flops)
@@ -458,11 +458,12 @@ Two of the units held far more than their function needs:
      - die +6,900 um²
 
 Synthesis of the new RTL put 482,245 um² in all (tl_loader 31,389 um²,
-cdc_fifo 14,071 um²). The routed cells fell by 48,006 um² to 606,610 um²,
-more than synthesis alone, because the scan swap, the trees and repair scale
-with the flops and the logic: 179 scan flops (11,344 um²), 1,776 um² of
-timing repair buffers, 1,237 um² of slew and fanout buffers, 519 um² of clock
-tree and 357 um² of the scan-enable tree came off with them.
+cdc_fifo 14,071 um²). The routed cells of the release's run signoff-14 fell
+by 48,290 um² to 606,325 um², more than synthesis alone, because the scan
+swap, the trees and repair scale with the flops and the logic: 179 scan flops
+(11,344 um²), 1,776 um² of timing repair buffers, 1,237 um² of slew and fanout
+buffers, 753 um² of clock tree and 357 um² of the scan-enable tree came off
+with them (sign-off record of release 1.4, by class).
 
 Other measures were read or tried and not taken, since the two above met the
 goal with room:
@@ -489,7 +490,7 @@ The outline script derives the die from the synthesized netlist as before
 
    * - figure
      - release 1.3 (signoff-12)
-     - release 1.4 (trial c)
+     - release 1.4 (signoff-14)
    * - synthesized cells, buffers aside
      - 505,737 um² (5,493 flops)
      - 464,085 um² (5,314 flops)
@@ -507,7 +508,7 @@ The outline script derives the die from the synthesized netlist as before
      - 1,837.92 x 1,312.92 um, 2,413,042 um²
    * - routed cells, utilization of the hull
      - 654,616 um², 56.11%
-     - 606,610 um², 56.04%
+     - 606,325 um², 56.03%
 
 Without the extra row the script gave 341 rows and 56.32% (trial b), 0.18 of
 a point under the check's limit.
@@ -629,7 +630,7 @@ their pins toward the logic, and facing pairs share one channel.
 Channels between facing pins are 70 um (channel D 80 um), back-to-back macros
 stand 15 um apart, and every other gap is at least 40 um or blocked. The west
 column is then 2 x (2 x 191.34 + 70) + (2 x 118.78 + 70) + 2 x 15 = 1,243 um
-tall, inside the 1,270 um core. The lanes sit as a compact array east of
+tall, inside the core (1,315.44 um up to release 1.3, 1,292.76 um from 1.4). The lanes sit as a compact array east of
 channels A and B, with the window register at its west end. The Viterbi
 datapath sits in channel D, the traceback above u_sv0 and u_sv1, the register
 file at the south pin field, and the loader in a 100 um strip kept free along
@@ -641,6 +642,44 @@ and 72.9% in D.
 Pins are on the west edge for samples, on the east edge for the timing-load
 bus and status, and on the south edge for the register port, clocks, resets
 and scan.
+
+Release 1.4's die is 342 rows tall instead of 348, with a core of 1,817.76 x
+1,292.76 um. The scripts place every macro by query from the core's edges, so
+the plan stands as it was with these moves:
+
+.. list-table::
+   :header-rows: 1
+
+   * - macros
+     - release 1.3 (um)
+     - release 1.4 (um)
+   * - u_sb0, u_sb1, u_sb2, u_sb3 (west column, the two upper pairs)
+     - y = 1,131.66, 870.32, 663.98, 402.64
+     - 22.68 lower: 1,108.98, 847.64, 641.30, 379.96
+   * - u_se0, u_se1 (west column, bottom pair)
+     - y = 200.12, 11.34
+     - unchanged
+   * - u_di (north edge)
+     - (466.72, 1,204.22)
+     - (466.72, 1,181.54)
+   * - u_pm0, u_pm1 (north edge, channel D)
+     - x = 975.04, y = 1,258.64 and 1,114.28
+     - x = 943.36, y = 1,235.96 and 1,091.60
+   * - u_sv0, u_sv1 (south edge)
+     - x = 1,342.88 and 886.24
+     - x = 1,311.20 and 854.56
+
+The west column's 1,243 um of macros, channels and gaps now stands in 1,292.76
+um of core: the channels keep their 70 um (80 um for channel D) and the
+back-to-back gaps their 15 um, and the one free gap, between u_se0 and u_sb3,
+narrows from 83.7 to 61.1 um. The pins stay on their edges, the east edge's
+buses grouped in the same order from bit 0 at the south end (integration notes,
+section Pins). The spare lattice is fixed to the core's south-west corner and
+was kept: on the smaller core its 24 islands still reach every logic cell
+within 276.5 um (trial c), against 300. The TopMetal1 straps keep their 75.6 um
+pitch from the core's west edge, so the smaller die loses the easternmost VSS
+strap (x = 1,838.08 um), and the IR note's TopMetal2 crossings were regenerated from the placed DEF (217
+for VDD, 218 for VSS, against 217 and 226).
 
 Each input port's buffer stands at its pin. Placement puts such a buffer near
 the port's loads, and on release 1.1's first layout scan_in[1]'s buffer stood
@@ -745,6 +784,29 @@ with the clk_smp root at its pin, reads 136 ps and 1.471 ns at the base and
 141 ps and 1.477 ns at the metal-fixed revision, 9 and 23 ps inside the
 limits at the worst level, with every SRAM's clock at least 181 ps ahead of
 its capture flops.
+
+Release 1.4's smaller die moved most macros (section Floorplan), and the tree
+builder, with the same settings, built a different tree. Its first whole run (signoff-13) read 155 ps
+of skew at the base and 156 ps at the ECO and metal-fixed revisions. The latest registers were
+the five of u_vit_acs.u_q_high_gate's 24 that stand in channel D, north of
+u_pm1, while the gate and the rest stand south of it. No signal layer crosses a
+macro across its pins (Metal1 to Metal4 are blocked and Metal5 runs along
+them), so the branch's net from the gate's side to channel D ran about 580 um
+round u_pm1's east end, which the builder had not foreseen, and those registers
+came 105 ps after the median. A stronger driver there made it worse (the gate's
+one-drive output then drove a larger input), and a copy of each such gate for
+the smaller side (trial e) made the builder build another tree with 208 ps of
+skew. The route stage now weakens leaves instead: a leaf buffer whose registers
+arrive more than 120 ps before the latest on the layout session's extraction,
+or more than 25 ps before its siblings' median, takes the next weaker buffer
+(buf_8 to buf_4, buf_4 to buf_2) before the routed hold repair. In trial g 31
+leaves changed and the own clock check read 142 ps of skew and 1.469 ns of
+insertion on sign-off's extraction, with every SRAM's clock at least 145 ps
+ahead of its capture flops. The later registers of the detour stay the latest,
+so the margin in hand is small: the release's run signoff-14 reads 142 ps
+and 1.469 ns at the base and 144 ps and 1.471 ns at the ECO and metal-fixed
+revisions, 6 ps of skew and 29 ps of insertion inside the limits at the worst
+level.
 
 Scan enable
 -----------

@@ -305,3 +305,57 @@ buffer at the clk_smp pin after the tree (physical plan, Clocks), which leaves
 the clk_core tree as built; rerouting moved it to 136 ps and 1.471 ns at the
 base and 141 ps and 1.476 ns at the ECO revision (1.477 ns at the metal-fixed
 one).
+
+Release 1.4
+-----------
+
+Release 1.4's die is 31.7 um narrower and 22.7 um shorter, and with the same
+settings the builder made a new tree. Its first whole run, signoff-13 (commit
+3788155), passed sign-off at the three levels but failed the own clock check at
+each, with 155, 156 and 156 ps of skew against 150. Every figure below is
+the own clock check's on sign-off's extraction of the base (skew, insertion,
+least SRAM clock margin, in ns):
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - own check
+   * - signoff-13
+     - release 1.3's settings on the smaller die
+     - 0.155, 1.469, +0.145
+   * - e
+     - a copy of each clock gate whose registers lie on both sides of a macro,
+       for the smaller side (eight gates), before detailed placement
+     - 0.208, 1.401, +0.108
+   * - f
+     - after detailed routing, the leaves of the registers clocked more than
+       120 ps before the latest on the session's extraction take the next
+       weaker buffer (22 leaves)
+     - 0.149, 1.468, +0.145
+   * - g
+     - f, and also a leaf over 25 ps ahead of its siblings' median (31 leaves)
+     - 0.142, 1.469, +0.145
+
+In signoff-13 the latest registers were the five of u_vit_acs.u_q_high_gate's
+24 that stand in channel D, across u_pm1 from the gate. No signal layer crosses
+a macro across its pins, so the net from the branch's first inverter (below
+u_pm1) to its channel D inverter ran round u_pm1's east end: 0.145 pF on an
+inv_8, which took those registers 105 ps after the median. An inv_16 there,
+tried on sign-off's parasitics, clocked them 70 ps later still, because the
+gate's one-drive output then drove the larger input. Copying the gates (e)
+made the builder build another tree with wider skew, and the equivalence proof
+of the placed netlist had not ended after 10 minutes, so the copies were
+dropped. The earliest registers in signoff-13 sat behind leaves 40 to 50 ps
+ahead of their siblings, where the builder had given a light cluster buf_8 (for
+example clkbuf_leaf_5__00489_ in u_deint's branch), and behind the branches of
+the ungated registers south of the lanes. f weakened leaves by arrival alone,
+which left u_deint's strong leaf as the earliest (149 ps); g also weakens a
+leaf that leads its siblings, and is the flow's step. The step adds no cell,
+and the routed hold repair that follows it added 61 hold buffers in g.
+
+The release's run signoff-14 reads 142 ps and 1.469 ns at the base and 144 ps
+and 1.471 ns at the ECO and metal-fixed revisions (sign-off record of release
+1.4). The detour's registers stay the latest, so the
+tree keeps 6 to 8 ps of skew and 29 to 31 ps of insertion in hand.

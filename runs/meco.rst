@@ -8,6 +8,25 @@ production revision's routed database (``regen_sync_eco``) by spare cells and
 wires alone, in ``make meco``. Figures below are of the release run signoff-9 (a clean checkout of
 commit fece9a9) and of ``make meco-timing`` on its build.
 
+Release 1.4
+-----------
+
+On release 1.4's base (signoff-14) the stage found the same four cones and the
+same two tie swaps, and the patch took nine spares in two islands with 33
+connections, 2 tie swaps and 24 nets routed again. The buffer step of release
+1.3 acted again, on another net: the flag's cone and the STATUS read's cone
+tapped an OR2 of drive 1 with 204 um of wire, just over the 200 um threshold,
+so spare_06_buf, 92 um from the OR2, drives the taps::
+
+    meco_patch: _02271_ (sg13g2_or2_1) would take 204 um of taps, which spare_06_buf drives from 92 um of its driver
+
+Sign-off passed at the level (30 checks), with the frozen check and the four
+metal-only goals at 0 cells added, removed, resized and moved and the worst
+transition 0.798 ns on a net of the ECO. ``make meco-timing`` read the worst
+transition on a touched net as 0.605 ns (``_02272_``, 0.337 ns before the
+patch), and ``make meco-equivalence`` passed. The 200 um threshold has now
+acted on one net of each of two patches, both on a drive-1 cell.
+
 Release 1.3
 -----------
 

@@ -200,3 +200,20 @@ table is in the two generated files).
 The goal is met at both revisions: 12.52 mW on the base and the same on the
 ECO revision (signoff-7), 35.5% under the 19.4 mW goal and 41.9% under
 release 1.0.1.
+
+Release 1.4
+-----------
+
+Release 1.4's area changes leave the workload power where it was: 10.65 mW on
+the base of signoff-14 against 10.67 mW on signoff-12, both at 132 MHz
+(``runs/power_144.rst`` and ``runs/power_132.rst``). The sample FIFO's 137
+fewer flops took 0.11 mW off cdc_fifo, and the loader, idle in the workload,
+drew 0.04 mW against 0.06 mW.
+
+The figure covers the workload only. That run is a two-dwell search at the air
+rate with four modulation symbols of demodulation on two fingers, and the
+decoder (deint, vit_acs, vit_trace, msg_check), its SRAMs, the loader and the
+acquisition control stay idle in it: each of their clock gates passes under
+0.05% of the clk_core edges, which the generated record lists. The totals are
+therefore not the power of the decode phase or of the load, and no figure for
+those phases was measured.

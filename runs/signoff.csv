@@ -3,53 +3,53 @@ regen_sync,bench_lanes,12
 regen_sync,bench_load_latency_cycles,2407
 regen_sync,bench_pass_cycles,22576
 regen_sync,bench_pass_groups,22
-regen_sync,cell_area_um2,654616
-regen_sync,core_area_um2,2.42584e+06
-regen_sync,die_area_um2,2.49704e+06
-regen_sync,excepted_endpoints,44412
+regen_sync,cell_area_um2,606325
+regen_sync,core_area_um2,2.34306e+06
+regen_sync,die_area_um2,2.41304e+06
+regen_sync,excepted_endpoints,43236
 regen_sync,exceptions,23
-regen_sync,hold_slack_ns,0.043854
+regen_sync,hold_slack_ns,0.074434
 regen_sync,max_delays_ns,47.575
 regen_sync,period_ns,7.575
-regen_sync,power_mw,10.6705
+regen_sync,power_mw,10.6505
 regen_sync,search_group_cycles,1026.18
-regen_sync,setup_slack_ns,0.255627
-regen_sync,synth_cells,30739
-regen_sync,timed_endpoints,30769
-regen_sync,wire_length_um,1.9785e+06
+regen_sync,setup_slack_ns,0.31254
+regen_sync,synth_cells,27303
+regen_sync,timed_endpoints,29823
+regen_sync,wire_length_um,1.84975e+06
 regen_sync_eco,bench_lanes,12
 regen_sync_eco,bench_load_latency_cycles,2407
 regen_sync_eco,bench_pass_cycles,22576
 regen_sync_eco,bench_pass_groups,22
-regen_sync_eco,cell_area_um2,654824
-regen_sync_eco,core_area_um2,2.42584e+06
-regen_sync_eco,die_area_um2,2.49704e+06
-regen_sync_eco,excepted_endpoints,44412
+regen_sync_eco,cell_area_um2,606637
+regen_sync_eco,core_area_um2,2.34306e+06
+regen_sync_eco,die_area_um2,2.41304e+06
+regen_sync_eco,excepted_endpoints,43236
 regen_sync_eco,exceptions,23
-regen_sync_eco,hold_slack_ns,0.02327
+regen_sync_eco,hold_slack_ns,0.053431
 regen_sync_eco,max_delays_ns,47.575
 regen_sync_eco,period_ns,7.575
-regen_sync_eco,power_mw,10.6695
+regen_sync_eco,power_mw,10.6506
 regen_sync_eco,search_group_cycles,1026.18
-regen_sync_eco,setup_slack_ns,0.224379
-regen_sync_eco,synth_cells,30739
-regen_sync_eco,timed_endpoints,30769
-regen_sync_eco,wire_length_um,1.97788e+06
+regen_sync_eco,setup_slack_ns,0.312363
+regen_sync_eco,synth_cells,27303
+regen_sync_eco,timed_endpoints,29823
+regen_sync_eco,wire_length_um,1.84958e+06
 regen_sync_meco,bench_lanes,12
 regen_sync_meco,bench_load_latency_cycles,2407
 regen_sync_meco,bench_pass_cycles,22576
 regen_sync_meco,bench_pass_groups,22
-regen_sync_meco,cell_area_um2,654824
-regen_sync_meco,core_area_um2,2.42584e+06
-regen_sync_meco,die_area_um2,2.49704e+06
-regen_sync_meco,excepted_endpoints,44416
+regen_sync_meco,cell_area_um2,606637
+regen_sync_meco,core_area_um2,2.34306e+06
+regen_sync_meco,die_area_um2,2.41304e+06
+regen_sync_meco,excepted_endpoints,43240
 regen_sync_meco,exceptions,23
-regen_sync_meco,hold_slack_ns,0.023271
+regen_sync_meco,hold_slack_ns,0.053431
 regen_sync_meco,max_delays_ns,47.575
 regen_sync_meco,period_ns,7.575
-regen_sync_meco,power_mw,10.6696
+regen_sync_meco,power_mw,10.6506
 regen_sync_meco,search_group_cycles,1026.18
-regen_sync_meco,setup_slack_ns,0.224378
-regen_sync_meco,synth_cells,30750
-regen_sync_meco,timed_endpoints,30772
-regen_sync_meco,wire_length_um,1.97981e+06
+regen_sync_meco,setup_slack_ns,0.312482
+regen_sync_meco,synth_cells,27372
+regen_sync_meco,timed_endpoints,29826
+regen_sync_meco,wire_length_um,1.85092e+06
