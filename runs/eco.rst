@@ -32,6 +32,50 @@ below:
      - eco-3
      - base
 
+Release 1.4 layouts, signoff-14
+-------------------------------
+
+The release's whole run signoff-14 (commit 2cf2855) rebuilt the base in the
+smaller die, and the ECO ran on it unchanged; ``make eco-record`` made the four
+runs again on its build (eco-record-8).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - base
+     - ECO
+   * - hold slack, fast corner, 40 ps (ns)
+     - +0.074 (base40)
+     - +0.073 (eco40)
+   * - hold slack, fast corner, 60 ps (ns)
+     - +0.054 (base60)
+     - +0.053 (eco60)
+   * - setup slack, 250 ps (ns)
+     - +0.313 (base40)
+     - +0.312 (eco60)
+   * - worst transition against 0.9 ns, slow corner (ns)
+     - 0.940 at ``_34164_/A``, 2 pins over (base60)
+     - 0.800 at ``rebuffer6377/A``, none over (eco60)
+   * - added, resized, moved, removed
+     -
+     - 32, 22, 2, 0 of 33,343 base instances (0.16%)
+   * - hold buffers, share of cell area
+     - 0.48%
+     - 0.50%
+   * - free rows in channels A to D
+     - 67.6, 63.2, 70.9, 69.8%
+     - 67.5, 63.1, 70.7, 69.6%
+
+This base missed the ECO's 0.9 ns on two pins of one net (0.940 ns), and the
+ECO repaired them; its other added cells are hold buffers (16) and the drivers
+and buffers of its transition margin. No endpoint of the base was under 60 ps
+of hold at 40 ps uncertainty, and the base's worst hold at 60 ps was already
++0.054 ns, so the ECO's hold stands at +0.053 ns (u_se1's A_DIN[18] at the
+fast corner). The [frozen] check of eco60 passed with no change to clock
+tree, pins, pin order, ports, outline or logic, and the ECO netlist passed
+sign-off's equivalence and rtl checks in signoff-14.
+
 Release 1.3 layouts, signoff-12
 -------------------------------
 

@@ -164,3 +164,20 @@ model-check-7,timing models against flat timing (views-9; 1320 figures within 10
 drc-full-7,sign-off DRC with the extra rules (signoff-12 base layout),-,-,-,-,0,654616,drc_full.rst
 drc-full-7-eco,sign-off DRC with the extra rules (signoff-12 ECO layout),-,-,-,-,0,654824,drc_full.rst
 drc-full-7-meco,sign-off DRC with the extra rules (signoff-12 metal-fixed layout),-,-,-,-,0,654824,drc_full.rst
+trial-a,routed (release 1.3 RTL; memory ties shared after macro placement),-,-,-,-,-,656287,signoff_144.rst
+trial-b,routed (four-word sample FIFO; loader jump from the top bit; 341 rows),0.332 (layout extraction),-,0.080 (layout extraction),-,-,605547,signoff_144.rst
+trial-c,routed (core one row over 56%; spare flops off the chain ends; 342 rows),0.313,0.00,0.071,-,-,606610,signoff_144.rst
+signoff-13,whole sign-off run from a clean checkout (regen_sync; commit 3788155; own clock check failed),0.313,0.00,0.071,0,0,606610,signoff_144.rst
+signoff-13-eco,whole sign-off run from a clean checkout (regen_sync_eco; own clock check failed),0.312,0.00,0.051,0,0,606900,signoff_144.rst
+signoff-13-meco,whole sign-off run from a clean checkout (regen_sync_meco; own clock check failed),0.312,0.00,0.051,0,0,606900,signoff_144.rst
+trial-e,routed (clock gate copies across a macro; skew 208 ps),0.302,-,0.071,-,-,-,clock_tree.rst
+trial-f,routed (early leaves weakened by arrival; skew 149 ps),0.313,-,0.074,-,0,-,clock_tree.rst
+trial-g,routed (early and sibling-leading leaves weakened; skew 142 ps),0.313,-,0.074,-,-,606325,clock_tree.rst
+signoff-14,whole sign-off run from a clean checkout (regen_sync; commit 2cf2855),0.313,0.00,0.074,0,0,606325,signoff_144.rst
+signoff-14-eco,whole sign-off run from a clean checkout (regen_sync_eco),0.312,0.00,0.053,0,0,606637,signoff_144.rst
+signoff-14-meco,whole sign-off run from a clean checkout (regen_sync_meco),0.312,0.00,0.053,0,0,606637,signoff_144.rst
+eco-record-8,ECO record on signoff-14's build,0.312,0.00,0.053,-,-,606637,eco.rst
+views-10,hand-off views of the three levels on signoff-14's build,-,-,-,-,-,-,views.rst
+model-check-8,timing models against flat timing (views-10; 1320 figures within 4.0 ps),-,-,-,-,-,-,views.rst
+release-9,release run on signoff-14's build (regen_sync),0.313,0.00,0.074,0,0,606325,signoff_144.rst
+release-9-eco,release run on signoff-14's build (regen_sync_eco),0.312,0.00,0.053,0,0,606637,signoff_144.rst

@@ -26,6 +26,32 @@ The ECO revision printed the same parasitics lines from its own run's folder
 (``build/signoff/regen_sync_eco``). The ECO netlist has 132 cells more than the
 base, which is the number of cells that the ECO added.
 
+Release 1.4, signoff-14's build
+-------------------------------
+
+``make views`` and ``make model-check`` ran on the build of the whole run
+signoff-14 (commit 2cf2855) after it, as views-10 and model-check-8, beside
+the release runs. Every view of the three levels was written and read back
+in a fresh session without a warning::
+
+    views: regen_sync func read back with 238 ports, 33294 cells and 3 clocks
+    views: regen_sync_eco func read back with 238 ports, 33326 cells and 3 clocks
+    views: regen_sync_meco func read back with 238 ports, 33326 cells and 3 clocks
+
+The model check compared 1,320 figures and passed, every one within 4.0 ps::
+
+    model_check: regen_sync_func_slow 104 figures, largest difference -3.8 ps (reg_outputs clk_reg max driven inputs)
+    model_check: regen_sync_eco_func_slow 104 figures, largest difference -3.9 ps (scan_out[9] clk_reg max driven inputs)
+    model_check: regen_sync_meco_func_slow 104 figures, largest difference -4.0 ps (scan_out[9] clk_reg max driven inputs)
+    model_check: PASS 1320 figures within 20 ps
+
+On the smaller die the clk_core tree's first inverter stands 426 um from the
+pin, so the clock roots step gave clk_core a root buffer at its pin as well,
+and the ports that release 1.3's models read up to 10.0 ps from flat timing
+(scan_out[1] at clk_core with the driving cell) now read within 4 ps. The
+clk_core model's minimum period at the slow corner is 6.629 ns (6.748 ns in
+views-9).
+
 Release 1.3, signoff-12's build
 -------------------------------
 
