@@ -1,5 +1,85 @@
-regen-sync release 1.3
+regen-sync release 1.4
 ======================
+
+Release 1.4 is the cost-down of the 132 MHz grade: the same function, grade
+and targets at the three levels in a die of 1,837.92 x 1,312.92 um (2,413,042
+um²), against release 1.3's 1,869.60 x 1,335.60 um (2,497,038 um²) and the
+goal of at most 2,450,000 um². The macros are fixed, so the die follows the
+routed cells, which fell from 654,616 to 606,325 um². Search, demodulation and
+the load keep their cycles, and every output sees the same values at the same
+edges.
+
+The release stands on commit 2cf2855. A whole ``make signoff
+SIGNOFF_ARGS=--record`` run on a clean checkout of it (signoff-14, 70
+minutes) rebuilt the three levels::
+
+    SIGNOFF PASS regen_sync: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    own-checks: PASS
+    SIGNOFF PASS regen_sync_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+    own-checks: PASS
+    SIGNOFF PASS regen_sync_meco: 30 passed; not applicable: rebuilt, levels, faults, record
+    own-checks: PASS
+
+The three levels are signed off, and ``tb/pending`` is empty. The release runs
+(``--release``) on the same build, where only the design's own bench counts for
+mutants, gave::
+
+    SIGNOFF PASS regen_sync: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS regen_sync_eco: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS regen_sync_meco: 31 passed; not applicable: rebuilt, levels, faults
+
+with 27 of 30 mutants and 19 of 20 in control logic caught at each, the
+survivors being 21, 23, 26 and control 100 (verification plan, Mutants). On
+the same build ``make views`` built and read back every view (views-10),
+``make model-check`` passed with 1,320 figures within 4.0 ps of flat timing
+(model-check-8), ``make eco-record`` renewed the ECO record (eco-record-8),
+``make meco-equivalence``, ``make equivalence-release`` (against cfdb37c's
+RTL) and ``make sdc-reread`` passed, and ``make meco-timing`` read 0.605 ns as
+the worst transition on a touched net.
+Sign-off's DRC with the kit's extra rules on the three layouts (drc-full-8)
+was still running when this was written.
+
+The first whole run, signoff-13 (commit 3788155), passed sign-off at the three
+levels but failed the own clock check at each, with 155 ps of skew at the
+base against 150. Commit 2cf2855 adds the route stage's clock leaf step (clock
+tree record, Release 1.4). The sign-off record is ``runs/signoff_144.rst``.
+
+Changes in 1.4
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - reason
+   * - The timing loader's jump runs square-and-multiply from the exponent's
+       top bit, starting from LC_STATE: each step squares the state and
+       multiplies it by x where the bit is one.
+     - P(x) is irreducible, so 42 squarings give any state back and only
+       x^e remains. The general 42 x 42 multiplier (about 40,000 um²) and the
+       power register go; the cycles and the bus stay.
+   * - The sample FIFO holds four chip words instead of eight.
+     - At a 48 MHz sample clock with valid in every cycle a word comes every
+       second clk_smp cycle and its slot is free about 100 ns later, so at
+       most three words are held. 137 flops fewer.
+   * - The flow's die ceiling follows the limits' die goal, and the outline
+       script gives the core one row over what 56% asks.
+     - The outline check divides by the hull of rows and macros, one row
+       short of the core; without the row the block read 56.32%.
+   * - A spare flop never ends a scan chain.
+     - On the smaller die a spare flop ended chain 7, the placement buffered
+       its way to scan_out[7], and the spare was no longer free.
+   * - The route stage weakens the clock tree's leaves of the earliest
+       registers and of leaves that lead their siblings.
+     - A branch round u_pm1 to channel D set clk_core's skew at 155 ps on the
+       smaller die; 142 ps with the step.
+   * - The IR sources are regenerated from the new outline's placed DEF.
+     - The smaller die has one VSS strap fewer and moved two strap ends.
+   * - The power record names the units that idle on the workload.
+     - Its totals are not the power of the decode or load phase.
+
+Release 1.3
+-----------
 
 Release 1.3 is a 132 MHz grade of the block, in the same outline: clk_core at
 7.575 ns at the three levels, every other target of release 1.2 held. Search
@@ -48,7 +128,7 @@ buffer stands at the clk_smp pin (hand-off views record). The sign-off
 record is ``runs/signoff_132.rst``.
 
 Changes in 1.3
---------------
+~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1

@@ -625,7 +625,9 @@ logic by the design's own bench. The survivors are 21, 23 and 26 and control
 100. Mutant 26 is the change that was 27 before (bit 0 of the Viterbi's
 end-state candidate metric stuck at 1), and the other three are the same
 changes as before, so every survivor keeps its reason above and none is new.
-No run was added to the bench.
+The release runs on the build of the release's whole run signoff-14 caught
+the same at each of the three levels, with the same survivors (release-9). No
+run was added to the bench.
 
 The two changes are checked outside the bench as well, since the bench runs
 neither a 48 MHz sample clock during a search nor a jump of every distance:

@@ -181,3 +181,4 @@ views-10,hand-off views of the three levels on signoff-14's build,-,-,-,-,-,-,vi
 model-check-8,timing models against flat timing (views-10; 1320 figures within 4.0 ps),-,-,-,-,-,-,views.rst
 release-9,release run on signoff-14's build (regen_sync),0.313,0.00,0.074,0,0,606325,signoff_144.rst
 release-9-eco,release run on signoff-14's build (regen_sync_eco),0.312,0.00,0.053,0,0,606637,signoff_144.rst
+release-9-meco,release run on signoff-14's build (regen_sync_meco),0.312,0.00,0.053,0,0,606637,signoff_144.rst
