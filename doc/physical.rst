@@ -457,6 +457,10 @@ Two of the units held far more than their function needs:
      - none
      - die +6,900 um²
 
+At placement the two RTL changes together took 46,128 um² off the placed cells
+(636,196 um² in signoff-12's ``3_place``, 590,068 um² in signoff-14's, both by
+``scripts/area_classes.py``).
+
 Synthesis of the new RTL put 482,245 um² in all (tl_loader 31,389 um²,
 cdc_fifo 14,071 um²). The routed cells of the release's run signoff-14 fell
 by 48,290 um² to 606,325 um², more than synthesis alone, because the scan
