@@ -36,8 +36,8 @@ the same build ``make views`` built and read back every view (views-10),
 ``make meco-equivalence``, ``make equivalence-release`` (against cfdb37c's
 RTL) and ``make sdc-reread`` passed, and ``make meco-timing`` read 0.605 ns as
 the worst transition on a touched net.
-Sign-off's DRC with the kit's extra rules on the three layouts (drc-full-8)
-was still running when this was written.
+Sign-off's DRC with the kit's extra rules, 862 rules, found no marker on any of
+the three layouts (drc-full-8, drc-full-8-eco and drc-full-8-meco).
 
 The first whole run, signoff-13 (commit 3788155), passed sign-off at the three
 levels but failed the own clock check at each, with 155 ps of skew at the

@@ -9,6 +9,22 @@ its own (``build/signoff/drc_full_<level>``), from a copy of each
 configuration in which only ``extra_rules`` is set. Density is
 not checked in either kind of run, because the block carries no metal fill.
 
+Release 1.4 layouts, signoff-14
+-------------------------------
+
+The three layouts of the release's whole run signoff-14 (commit 2cf2855) ran
+side by side on its build, beside the release runs, as drc-full-8,
+drc-full-8-eco and drc-full-8-meco. All three passed with no marker in 862
+rules, in 5,770 s, 5,706 s and 5,572 s::
+
+    PASS  drc          3 of 3 items passed, 5770 s
+        pass gds/wires: 0 shapes of the database are missing from the GDS
+        pass gds/cells: 0 cells differ between the GDS and the database
+        pass deck: ran 862 KLayout rules; markers in .../build/signoff/drc_full_regen_sync/drc
+
+The smaller die, the clk_core root buffer and the weakened clock leaves
+brought no new marker.
+
 Release 1.3 layouts, signoff-12
 -------------------------------
 

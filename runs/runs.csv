@@ -182,3 +182,6 @@ model-check-8,timing models against flat timing (views-10; 1320 figures within 4
 release-9,release run on signoff-14's build (regen_sync),0.313,0.00,0.074,0,0,606325,signoff_144.rst
 release-9-eco,release run on signoff-14's build (regen_sync_eco),0.312,0.00,0.053,0,0,606637,signoff_144.rst
 release-9-meco,release run on signoff-14's build (regen_sync_meco),0.312,0.00,0.053,0,0,606637,signoff_144.rst
+drc-full-8,sign-off DRC with the extra rules (signoff-14 base layout),-,-,-,-,0,606325,drc_full.rst
+drc-full-8-eco,sign-off DRC with the extra rules (signoff-14 ECO layout),-,-,-,-,0,606637,drc_full.rst
+drc-full-8-meco,sign-off DRC with the extra rules (signoff-14 metal-fixed layout),-,-,-,-,0,606637,drc_full.rst

@@ -196,7 +196,8 @@ runs and the full DRC, all started together):
   26 and control 100; after the base's, SIGNOFF PASS regen_sync_meco (31 checks, 36 minutes), the
   same mutants.
 - ``make drc-full`` (sign-off's DRC with the kit's extra rules at the three
-  levels), beside the release runs: still running when this was written.
+  levels), beside the release runs: no marker in 862 rules on any of the three layouts
+  (drc-full-8; record "DRC with the kit's extra rules").
 
 signoff-13 (commit 3788155)
 ---------------------------

@@ -60,8 +60,8 @@ Release runs (`--release`) on signoff-14's build: SIGNOFF PASS at
 `regen_sync` (30 checks, mutants 27 of 30 and 19 of 20 by the design's own
 bench), at `regen_sync_eco` (31 checks, the same mutants) and at
 `regen_sync_meco` (31 checks, the same mutants). Sign-off's DRC
-with the kit's extra rules (862 rules) on the three layouts (drc-full-8) was
-still running when this was written. On the same build `make views` built and read back every
+with the kit's extra rules (862 rules) found no marker on any of the three
+layouts (drc-full-8). On the same build `make views` built and read back every
 view of the three levels (views-10), and `make model-check` passed: 1,320
 figures within 4.0 ps of flat timing (model-check-8, `runs/views.rst`).
 `make eco-record` renewed the ECO record (eco-record-8); `make
