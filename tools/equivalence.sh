@@ -8,7 +8,7 @@ shift 4
 platform=$FLOW_HOME/platforms/ihp-sg13g2/lib
 memories=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 libraries=("$platform/sg13g2_stdcell_slow_1p08V_125C.lib")
-for macro in 512x32 256x32 256x16 64x64; do
+for macro in ${EQUIVALENCE_MACROS:-512x32 256x32 256x16 64x64}; do
     libraries+=("$memories/RM_IHPSG13_1P_${macro}_c2_bm_bist_slow_1p08V_125C.lib")
 done
 libs=()
