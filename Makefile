@@ -4,13 +4,19 @@ include tools/tools.mk
 
 TOP := regen_sync
 BUILD := build
-RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+# A level with a design file and layout settings of its own (the derivative) runs
+# these rules in a make of its own with the four variables below set.
+DESIGN_FILE ?= design.json
+FLOW_CONFIG ?= flow/config.mk
+SYNTHESIZE ?= synthesize
+LEVEL_INPUTS ?=
+RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["files"]))')
 
 FLOW_WORK := $(CURDIR)/$(BUILD)/flow
 RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/$(TOP)/base
 FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-        DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) $(FLOW_TOOL)
-FLOW_SCRIPTS := $(filter-out flow/picture.tcl,$(wildcard flow/*.tcl flow/*.sdc)) flow/config.mk tools/tools.mk tools/pre_cts.tcl
+        DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) $(FLOW_TOOL)
+FLOW_SCRIPTS := $(filter-out flow/picture.tcl,$(wildcard flow/*.tcl flow/*.sdc)) flow/config.mk tools/tools.mk tools/pre_cts.tcl $(LEVEL_INPUTS)
 SDC := constraints/regen_sync_func.sdc constraints/regen_sync_shift.sdc
 
 .PHONY: all synth unit-counts floorplan place cts route gds routed-timing stage-timing class-paths sdc-reread drc-full signoff check-place equivalence equivalence-release check-floorplan ci-flow early ci clean FORCE
@@ -28,11 +34,11 @@ endef
 
 # synthesis
 SYNTH_NETLIST := $(BUILD)/synth/$(TOP).v
-$(eval $(call content_stamp,synth,$(RTL) $(SDC) tools/synth.tcl tools/tools.mk))
+$(eval $(call content_stamp,synth,$(RTL) $(SDC) tools/synth.tcl tools/tools.mk $(LEVEL_INPUTS)))
 synth: $(SYNTH_NETLIST)
 $(SYNTH_NETLIST): $(STAMPS)/synth.sum
 	rm -rf $(BUILD)/synth && mkdir -p $(BUILD)/synth
-	$(call synthesize,$(TOP),$@,constraints/regen_sync_func.sdc,$(BUILD)/synth/stages,$(RTL)) \
+	$(call $(SYNTHESIZE),$(TOP),$@,constraints/regen_sync_func.sdc,$(BUILD)/synth/stages,$(RTL)) \
 	  > $(BUILD)/synth/synth.log 2>&1 || (tail -20 $(BUILD)/synth/synth.log; exit 1)
 	grep -A12 '^cells ' $(BUILD)/synth/synth.log
 
@@ -111,12 +117,12 @@ sdc-reread: $(RESULTS)/4_cts.def
 	grep -h -E 'WARNING|^sdc_reread' $(FLOW_WORK)/logs/ihp-sg13g2/$(TOP)/base/4_sdc_reread_*.log
 	cmp $(FLOW_WORK)/sdc_reread_1.sdc $(FLOW_WORK)/sdc_reread_2.sdc && echo "sdc-reread: the same constraints"
 
-# DRC of the three levels with the kit's extra rules, which working runs leave out
+# DRC of the four levels with the kit's extra rules, which working runs leave out
 # for their hour on one core; each level's run has its own folder
 DRC_FULL := $(BUILD)/drc_full
-DRC_FULL_LEVELS := $(TOP) $(TOP)_eco $(TOP)_meco
+DRC_FULL_LEVELS := $(TOP) $(TOP)_eco $(TOP)_meco $(TOP)_m8
 drc-full: $(RESULTS)/6_final.gds $(FLOW_WORK)/results/ihp-sg13g2/$(TOP)/eco/6_final.gds \
-          $(FLOW_WORK)/results/ihp-sg13g2/$(TOP)/meco/6_final.gds
+          $(FLOW_WORK)/results/ihp-sg13g2/$(TOP)/meco/6_final.gds m8-gds
 	mkdir -p $(DRC_FULL)
 	for level in $(DRC_FULL_LEVELS); do \
 	  sed 's/^extra_rules = false$$/extra_rules = true/' signoff/$$level.toml > $(DRC_FULL)/$$level.toml; \
@@ -131,9 +137,9 @@ drc-full: $(RESULTS)/6_final.gds $(FLOW_WORK)/results/ihp-sg13g2/$(TOP)/eco/6_fi
 	for pid in $$pids; do wait $$pid || status=1; done; \
 	tail -n 4 $(foreach level,$(DRC_FULL_LEVELS),$(DRC_FULL)/$(level).log); exit $$status
 
-# the whole sign-off of the three levels: the command on the base, the own checks
-# (which read its parasitics), then the ECO and the metal-only change, each with its
-# sign-off and own checks; every part runs, and the target fails at the end if any
+# the whole sign-off of the four levels: the command on the base, the own checks
+# (which read its parasitics), then the ECO, the metal-only change and the
+# derivative, each with its sign-off and own checks; every part runs, and the target fails at the end if any
 # part failed (SIGNOFF_ARGS=--record writes the figures of every level to
 # runs/signoff.csv)
 SIGNOFF_ARGS ?=
@@ -143,6 +149,7 @@ signoff: $(RESULTS)/6_final.gds
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) eco-signoff || status=1; \
 	$(MAKE) meco-signoff || status=1; \
+	$(MAKE) m8-signoff || status=1; \
 	exit $$status
 
 # checks of the placed design: constraints, endpoints, macros and supplies; the
@@ -178,7 +185,7 @@ equivalence-release: $(RESULTS)/3_place.def
 	echo "equivalence-release: $$(wc -l < $(EQUIVALENCE_RELEASE_DIR)/spares.txt) spare cells outside the proof, listed in $(EQUIVALENCE_RELEASE_DIR)/spares.txt"
 
 check-floorplan: $(RESULTS)/3_place.def
-	python3 scripts/check_floorplan.py $(RESULTS)/3_place.def flow/config.mk
+	python3 scripts/check_floorplan.py $(RESULTS)/3_place.def $(FLOW_CONFIG)
 
 ci-flow: check-place equivalence equivalence-release check-floorplan
 
@@ -189,25 +196,30 @@ SIGNOFF_CI_OUT := $(BUILD)/signoff_ci/$(TOP)
 
 # constraints and taps of the placed design in every mode and corner, at every
 # level: the ECO and the metal-only change start from the base's database, so
-# their constraints are read on its placed DEF too
-early: $(RESULTS)/3_place.def meco-src
+# their constraints are read on its placed DEF too, and the derivative's on its own
+early: $(RESULTS)/3_place.def meco-src m8-place
 	status=0; \
 	signoff run signoff/$(TOP).toml --early $(RESULTS)/3_place.def --out $(SIGNOFF_EARLY_OUT) || status=1; \
 	signoff run signoff/$(TOP)_eco.toml --early $(RESULTS)/3_place.def --out $(SIGNOFF_EARLY_OUT)_eco || status=1; \
 	signoff run signoff/$(TOP)_meco.toml --early $(RESULTS)/3_place.def --out $(SIGNOFF_EARLY_OUT)_meco || status=1; \
+	signoff run signoff/$(TOP)_m8.toml --early $(M8_RESULTS)/3_place.def --out $(SIGNOFF_EARLY_OUT)_m8 || status=1; \
 	exit $$status
 
 # what CI runs: the lock, the design, the bench and its mutants, the revision 2
-# bench on its patched copy, then the flow and its checks; every part runs, and
-# CI fails if any of them did
+# bench on its patched copy, the derivative's bench and mutants on its copy, then
+# the flow and its checks at the base and the derivative; every part runs, and CI
+# fails if any of them did
 CI_FUNCTION_CHECKS := lock,design,bench,mutants
 ci:
 	status=0; \
 	signoff run signoff/$(TOP).toml --only $(CI_FUNCTION_CHECKS) --out $(SIGNOFF_CI_OUT) || status=1; \
 	$(MAKE) meco-src || status=1; \
 	signoff run signoff/$(TOP)_meco.toml --only lock,design,bench --out $(SIGNOFF_CI_OUT)_meco || status=1; \
+	$(MAKE) m8-src || status=1; \
+	signoff run signoff/$(TOP)_m8.toml --only $(CI_FUNCTION_CHECKS) --out $(SIGNOFF_CI_OUT)_m8 || status=1; \
 	python3 -m pytest -q -p no:cacheprovider model/test_model.py || status=1; \
 	$(MAKE) ci-flow || status=1; \
+	$(MAKE) m8-ci-flow || status=1; \
 	$(MAKE) early || status=1; \
 	exit $$status
 
@@ -220,3 +232,4 @@ include eco/eco.mk
 include eco/meco.mk
 include views/views.mk
 include runs/pictures.mk
+include m8/m8.mk
