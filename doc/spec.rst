@@ -989,3 +989,95 @@ tl_loaded, at a cancel or at a core reset, which resets the loader as well.
 Each of these leaves the loader idle with tl_valid low, so a tl_go never
 meets a waiting result in the block. The loader still handles that case as
 described above, and its unit testbench covers it.
+
+Derivative regen_sync_m8
+------------------------
+
+``regen_sync_m8`` is a lower-cost production derivative with eight macros
+instead of eleven. It has the function of the metal-fixed revision (register
+map revision 2, CAP[31:16] = 2), the same 132 MHz grade, ports, modes and
+cycle counts, and is built from the kit's 1024-word macros. Its RTL is one
+patch (``m8/eight_macros.patch``) on top of revision 2's patched copy, which
+``make m8-src`` applies, so ``rtl/`` and the three released levels stay as
+they are. The top, the bench and every register are unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - macro
+     - use
+     - address
+   * - u_sb0, u_sb1
+     - RM_IHPSG13_1P_1024x32_c2_bm_bist
+     - sample buffer, two banks
+     - bank ``rx_chip[0]``, word ``rx_chip[10:1]``
+   * - u_se0, u_se1
+     - RM_IHPSG13_1P_256x32_c2_bm_bist
+     - energy sums
+     - as released
+   * - u_di
+     - RM_IHPSG13_1P_256x16_c2_bm_bist
+     - deinterleaver
+     - as released
+   * - u_pm0, u_pm1
+     - RM_IHPSG13_1P_64x64_c2_bm_bist
+     - path metrics
+     - as released
+   * - u_sv0
+     - RM_IHPSG13_1P_1024x32_c2_bm_bist
+     - survivor decisions, one macro
+     - ``{step[6:0], word[2:0]}``
+
+``sram_sp`` gains a 1024x32 branch with the same registered read data, so a
+read at edge ``t`` still gives ``rdata`` after edge ``t + 1``.
+
+Two-bank sample buffer
+~~~~~~~~~~~~~~~~~~~~~~
+
+The buffer keeps its 2,048 chips, its two-word write queue and its read
+priority. Only the bank select changes, to ``rx_chip[0]`` for writes and
+``rd_addr[0]`` for reads. A read stream of consecutive chips still moves to
+the other bank every cycle, so a write held back by a read of its bank finds
+that bank free in the next cycle. A waiting chip word is therefore written at
+most one cycle later, as with four banks, and the queue holds two words only
+when a word arrives while a write is held. For example, with chip
+100 waiting and a stream reading chips 500, 501 and 502, the write of chip 100
+(bank 0) waits in the cycle that reads 500 and goes ahead while 501 (bank 1) is
+read.
+
+Single survivor memory
+~~~~~~~~~~~~~~~~~~~~~~
+
+u_sv0 holds all 128 steps at address ``{t[6:0], q}`` for decision word ``q``
+of step ``t``, and the memory select of the released traceback goes away. The
+decoder writes one word every eight cycles of a step and the traceback reads
+one word a cycle, on the macro's one port, with no arbitration logic. They
+never meet in one cycle. The frame's last decision word is written two
+cycles before end_valid and the traceback's first read comes in the cycle
+after it. trace_busy is high from that cycle until the last bit has left, and
+vit_acs takes the next trellis step only when trace_busy is low, so the next
+step's writes wait for the traceback to end. The address takes the write's
+when dec_valid is high.
+
+Assertions
+~~~~~~~~~~
+
+The patch adds three concurrent assertions, which every RTL simulation of the
+derivative checks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - assertion
+     - unit
+     - holds that
+   * - write_waits_one
+     - smp_buffer
+     - a cycle with a word waiting and no write is followed by a write
+   * - no_word_dropped
+     - smp_buffer
+     - no chip word arrives while two words wait and none is written
+   * - write_apart_from_read
+     - vit_trace
+     - no decision word is written in a cycle with a traceback read

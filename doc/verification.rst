@@ -706,3 +706,221 @@ mutant 12 (CRC_ERRORS 0 where 1 was due). The model repeats that outcome: with
 the quadrature pilot weight's bit 2 inverted, every soft symbol of the case
 changes from ±4 to ∓4 and the decoder finds a 226-octet message in frame 1
 instead of the failing one in frame 0.
+
+Derivative regen_sync_m8
+------------------------
+
+The eight-macro derivative runs revision 2's bench unchanged, with its twelve
+runs, on the copy of the sources that ``make m8-src`` patches. The sign-off
+bench builds it with Verilator from that copy and leaves the simulator's
+assertion checks on, so the patch's three assertions (write_waits_one,
+no_word_dropped and write_apart_from_read) are checked in every run, and a
+failed one fails the run.
+
+Runs
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - command
+     - result
+   * - meco-bench-1
+     - ``signoff run signoff/regen_sync_meco.toml -j 2 --only bench``
+     - bench passing, 12 runs
+   * - m8-function-1
+     - ``signoff run signoff/regen_sync_m8.toml -j 3 --only lock,design,bench,coverage,mutants``
+     - SIGNOFF PARTIAL, with lock, design, bench, coverage and mutants passing
+
+Cycle counts
+~~~~~~~~~~~~
+
+Every line that the twelve runs print, the figures included, is the same in
+meco-bench-1 and in m8-function-1. Only the simulator's own report lines
+(source paths and wall time) differ. The figures are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - pass_cycles
+     - load_latency_cycles
+   * - ``test=workload``
+     - 22,576
+     -
+   * - ``test=resets case=one_path``
+     - 22,575
+     -
+   * - ``test=two_searches``
+     - 22,575 and 22,575
+     -
+   * - ``test=full_scale``
+     - 22,575
+     -
+   * - ``test=edge_paths``
+     - 22,575
+     -
+   * - ``test=ready_hold case=acq_pn0 ready=random``
+     -
+     - 2,407
+   * - ``test=acq_pn511 ready=pulse start_in_load``
+     -
+     - 2,410
+   * - ``test=late_strongest ready=random``
+     -
+     - 2,396
+
+Every run prints lanes 12 and every pass 22 groups. The other four runs print
+no pass or latency figure, and their lines match as well.
+
+Assertions seen to fail
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Scratch copies of the derivative's sources, outside the project, were run
+through the sign-off bench with a copy of the design file that names them
+(``--only bench``). Two of the three assertions failed there:
+
+.. list-table::
+   :header-rows: 1
+
+   * - change in the scratch copy
+     - result
+   * - vit_acs ends a frame without waiting for the final candidate
+       (``end_valid <= cand_valid``), so the traceback reads during the last
+       step's writes
+     - write_apart_from_read failed in five runs (ready_hold, acq_pn511,
+       crc_fail, late_strongest, fading)
+   * - smp_buffer holds a write one more cycle after a read of its bank
+     - write_waits_one failed in seven runs (workload, ready_hold, acq_pn511,
+       crc_fail, late_strongest, controls, fading)
+   * - vit_acs takes a step while trace_busy is high
+     - every run passed
+   * - smp_buffer's queue count never falls
+     - the RX_CHIP check failed first in eleven runs, and no assertion fired
+   * - smp_buffer refuses a write while two words wait and a word arrives
+     - every run passed
+
+The bench never offers a trellis step during a traceback, because at the
+bench's sample rates a frame's symbols come long after the previous frame's
+traceback. The trace_busy wait is therefore exercised only by the unit bench
+below. no_word_dropped cannot fail in the sign-off bench, because the queue's
+second word is never used there (see Coverage above). It failed in
+the unit bench below, whose words come in back-to-back pairs.
+
+Unit benches
+~~~~~~~~~~~~
+
+``tests/unit/m8/run.sh`` lints smp_buffer and vit_trace of the patched copy
+and runs five benches on it with the kit's 1024x32 model. bank, vit and chain
+are the released benches, unchanged. The released sample buffer bench picks
+one of four banks, so two_banks takes its place, and trace_stall is new
+because no released bench offers a step while the traceback runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bench
+     - checks
+     - result
+   * - two_banks
+     - each chip word at bank ``chip[0]``, word ``chip[10:1]`` of the macro
+       model; each waiting word written at most one cycle after it could be;
+       no write to the bank being read; read data; rx_chip and the write count
+     - BENCH PASS, 30,000 words, 62,809 reads checked
+   * - bank (tests/unit/search)
+     - window, lanes, energies, kept paths and finger symbols at 12 lanes
+     - BENCH PASS
+   * - trace_stall
+     - ten frames offered back to back: no step taken while trace_busy is
+       high, and some step waits for it; each decision word at ``{step,
+       word}`` of the macro model; released bits against the sent bits, their
+       order and the frames released
+     - BENCH PASS, 693 cycles of steps waiting on tracebacks
+   * - vit (tests/unit/decode)
+     - decision words against a reference add-compare-select, decoded bits,
+       release order
+     - BENCH PASS, 9,289 checks
+   * - chain (tests/unit/decode)
+     - combiner, deinterleaver and decoder together, latency of the last frame
+     - BENCH PASS, 2,167 cycles
+
+The whole script takes about a minute, mostly building. Each new check was
+seen to fail on a scratch copy of the patched sources:
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - check that failed
+   * - both buffer addresses take ``{chip[1], chip[10:2]}`` as the word
+     - two_banks, bank and word of each chip (reads still pass)
+   * - a write held one more cycle after a read of its bank
+     - write_waits_one, and with the assertions off the bench's own wait check
+   * - read data taken from the bank read one cycle earlier
+     - two_banks, read data
+   * - a write that ignores the read of its bank
+     - two_banks, write and read on one bank
+   * - the queue count never falls
+     - two_banks, a write with no word waiting, then no_word_dropped
+   * - vit_acs takes a step while trace_busy is high
+     - trace_stall, step taken while the traceback is busy
+   * - survivor addresses ``{word, step}`` for writes and reads
+     - trace_stall, decision word not at its address
+   * - the traceback starts from the step before the last
+     - trace_stall, decoded bit wrong
+   * - the flush never releases all frames
+     - trace_stall, frames released
+   * - decision word numbers inverted
+     - trace_stall, decision word numbered wrong
+   * - frames offered 400 cycles apart (``+frame_gap=400``)
+     - trace_stall, no step waited for a traceback
+
+The checks of rx_chip against the write count, of a released frame outside
+the run and of the number of decision words were not seen to fail on their own.
+
+Coverage and mutants
+~~~~~~~~~~~~~~~~~~~~
+
+In m8-function-1 the twelve runs reach 98.97% of the lines (1,636 of 1,653)
+and 97.78% of the branches (662 of 677), with the same exclusions as the
+released levels. vit_trace is covered in full. In smp_buffer only the
+queue's second word stays uncovered, as at the released levels.
+
+The mutants check caught 27 of 30 (the bar is 26) and 18 of 20 in control
+logic (the bar is 14), with four and two more proved equivalent. The
+survivors:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - why no run fails
+   * - 21
+     - lane 2's hold register clock gate always open
+     - as for release 1.0.1 above
+   * - 23
+     - bit 6 of hyp_base inverted in every cycle but the dwell start
+     - as for release 1.0.1 above
+   * - 26
+     - bit 0 of the Viterbi's end-state candidate metric stuck at 1
+     - as for mutant 26 of release 1.4 above
+   * - 99 (control)
+     - the FIFO's ``!empty`` term inverted in the load of its read data
+     - as for control mutant 100 of release 1.1 above
+   * - 111 (control)
+     - peak_sort's ``dwell_end && !last_dwell`` stuck at 0, so a dwell other
+       than the last runs the threshold product before srch_done
+     - srch_done of that dwell comes about ten cycles late, and PATH0 to
+       PATH3's valid bits are formed again from the kept list of the previous
+       search. During a search chips come at the air rate, so the next dwell
+       waits for its chips anyway and no cycle count moves. The valid bits
+       change only if THRESH was written since the previous search, and the
+       bench reads PATH0 to PATH3 only after a search.
+
+Mutant 111 is new in this draw, and inputs do reach it: a PATH read during
+a later dwell of a search that follows a THRESH write, or an ABORT in a dwell
+other than the last, which then sets DONE about ten cycles later (within the
+bound of one pass). The bench makes neither measurement, whatever the case
+file holds. The control bar is met, so the mutant has no row in tb/pending.
