@@ -15,6 +15,7 @@ CHANNEL = 70.0
 CHANNEL_D = 80.0
 BACK_TO_BACK = 15.0
 EAST_STRIP = 100.0
+OPEN_GAP = 40.0
 CHANNEL_DENSITY = 0.85
 SIGNAL_LAYERS = {"Metal1", "Metal2", "Metal3", "Metal4", "Metal5"}
 CHAIN_CLOCKS = ["clk_core"] * 8 + ["clk_smp", "clk_reg"]
@@ -37,6 +38,31 @@ MACROS = {
 # facing pairs: upper unit, lower unit, channel width
 CHANNELS = [("u_sb0", "u_sb1", CHANNEL), ("u_sb2", "u_sb3", CHANNEL),
             ("u_se0", "u_se1", CHANNEL), ("u_pm0", "u_pm1", CHANNEL_D)]
+
+# eight-macro derivative
+M8_MACROS = {
+    "u_sb0": ("RM_IHPSG13_1P_1024x32_c2_bm_bist", "N", {"west", "north"}),
+    "u_sb1": ("RM_IHPSG13_1P_1024x32_c2_bm_bist", "FS", {"west"}),
+    "u_se0": ("RM_IHPSG13_1P_256x32_c2_bm_bist", "N", {"west"}),
+    "u_se1": ("RM_IHPSG13_1P_256x32_c2_bm_bist", "FS", {"west", "south"}),
+    "u_di": ("RM_IHPSG13_1P_256x16_c2_bm_bist", "N", {"north"}),
+    "u_pm0": ("RM_IHPSG13_1P_64x64_c2_bm_bist", "N", {"north"}),
+    "u_pm1": ("RM_IHPSG13_1P_64x64_c2_bm_bist", "FS", set()),
+    "u_sv0": ("RM_IHPSG13_1P_1024x32_c2_bm_bist", "FS", {"south"}),
+}
+M8_CHANNELS = [("u_sb0", "u_sb1", CHANNEL), ("u_se0", "u_se1", CHANNEL), ("u_pm0", "u_pm1", CHANNEL_D)]
+
+# Each plan is chosen by the kit memories of the flow's settings. Back-to-back pairs
+# stand 15 um apart, open gaps hold logic rows, and pins of a pattern sit on their
+# edge between two macros.
+PLANS = {
+    "released": {"macros": MACROS, "channels": CHANNELS, "back_to_back": [("u_sb1", "u_sb2")],
+                 "open_gaps": [], "south_edge": None, "east_half": [], "pin_spans": []},
+    "m8": {"macros": M8_MACROS, "channels": M8_CHANNELS, "back_to_back": [],
+           "open_gaps": [("u_sb1", "u_se0")], "south_edge": {"u_se1", "u_sv0"}, "east_half": ["u_sv0"],
+           "pin_spans": [(re.compile(r"smp_"), "u_sb1", "u_sb0"),
+                         (re.compile(r"(reg_|clk_|rst_|scan_|test_mode)"), "u_se1", "u_sv0")]},
+}
 
 PIN_SIDES = [
     (re.compile(r"smp_"), "west"),
@@ -123,14 +149,36 @@ def store(design, section, words):
                 design["special_layers"].add(words[i + 1])
 
 
-def settings(path):
-    values = {}
+def settings(path, values=None):
+    """Assignments of a settings file and of the files that it includes, in order."""
+    values = {} if values is None else values
+    folder = os.path.dirname(os.path.abspath(path)) + "/"
     with open(path) as config:
-        for line in config:
-            match = re.match(r"\s*export\s+(\w+)\s*[:?]?=\s*(.*?)\s*$", line)
-            if match:
-                values[match.group(1)] = match.group(2)
+        text = config.read().replace("\\\n", " ")
+    for line in text.splitlines():
+        included = re.match(r"\s*include\s+(.*?)\s*$", line)
+        if included:
+            name = included.group(1).replace("$(dir $(abspath $(lastword $(MAKEFILE_LIST))))", folder)
+            if "$" in name:
+                raise ValueError(f"can't follow include {included.group(1)} of {path}")
+            settings(os.path.join(folder, name), values)
+            continue
+        match = re.match(r"\s*(export\s+)?(\w+)\s*([:?+]?)=\s*(.*?)\s*$", line)
+        if match:
+            name, kind, value = match.group(2), match.group(3), match.group(4)
+            if kind == "+" and name in values:
+                value = f"{values[name]} {value}"
+            if kind != "?" or name not in values:
+                values[name] = " ".join(value.split())
     return values
+
+
+def plan_of(flow):
+    memories = set(flow.get("MEMORIES", "").split())
+    for name, plan in PLANS.items():
+        if memories == {master for master, _, _ in plan["macros"].values()}:
+            return name, plan
+    raise ValueError(f"the kit memories {sorted(memories)} match no macro plan")
 
 
 def boxes(design, sizes):
@@ -153,14 +201,20 @@ def main():
     parser.add_argument("config")
     arguments = parser.parse_args()
 
+    try:
+        flow = settings(arguments.config)
+        plan_name, plan = plan_of(flow)
+    except (OSError, ValueError) as problem:
+        print(f"check_floorplan: FAIL settings: {problem}")
+        return 1
+    table = plan["macros"]
     platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2", "lef")
     memories = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref", "sg13g2_sram", "lef")
     sizes = lef_sizes([os.path.join(platform, "sg13g2_stdcell.lef")] +
-                      [os.path.join(memories, master + ".lef") for master, _, _ in MACROS.values()])
+                      [os.path.join(memories, master + ".lef") for master, _, _ in table.values()])
     design = read_def(arguments.def_file)
-    flow = settings(arguments.config)
     problems = []
-    figures = {}
+    figures = {"plan": plan_name}
 
     # flow settings
     expected = {"FLOORPLAN_UTILIZATION": UTILIZATION, "FLOORPLAN_ASPECT": ASPECT}
@@ -177,7 +231,10 @@ def main():
     # outline: the core is the hull of the rows and the macros
     shapes = boxes(design, sizes)
     macros = {}
-    for unit, (master, _, _) in MACROS.items():
+    srams = [name for name, (kind, _) in design["components"].items() if kind.startswith("RM_IHPSG13")]
+    if len(srams) != len(table):
+        problems.append(f"macros: {len(srams)} SRAMs, not the plan's {len(table)}")
+    for unit, (master, _, _) in table.items():
         found = [name for name, (kind, _) in design["components"].items()
                  if kind == master and re.search(rf"(^|[./]){unit}[./](.*[./])?u_mem$", name)]
         if len(found) != 1:
@@ -217,9 +274,10 @@ def main():
     if utilization > UTILIZATION + 0.005:
         problems.append(f"outline: utilization {100 * utilization:.1f}% over {100 * UTILIZATION:.0f}%")
 
-    # macros: orientation, edges, channels, east strip
+    # macros: orientation, edges, channels, gaps, east strip
+    south_edge = set()
     for unit, name in macros.items():
-        master, orientation, edges = MACROS[unit]
+        master, orientation, edges = table[unit]
         place = design["components"][name][1]
         if place is None:
             problems.append(f"macro {unit}: not placed")
@@ -232,22 +290,38 @@ def main():
                     if abs(gap) < 0.01}
         if not edges <= touching:
             problems.append(f"macro {unit}: on edges {sorted(touching)}, not {sorted(edges)}")
+        if "south" in touching:
+            south_edge.add(unit)
         if unit[:4] in ("u_pm", "u_sv") and core[2] - box[2] < EAST_STRIP - 0.01:
             problems.append(f"macro {unit}: inside the {EAST_STRIP:g} um east strip")
-    for upper, lower, width in CHANNELS:
+    for upper, lower, width in plan["channels"]:
         if upper in macros and lower in macros:
             gap = shapes[macros[upper]][1] - shapes[macros[lower]][3]
             if abs(gap - width) > 0.01:
                 problems.append(f"channel {upper}/{lower}: {gap:.2f} um, not {width:g}")
-    if "u_sb1" in macros and "u_sb2" in macros:
-        gap = shapes[macros["u_sb1"]][1] - shapes[macros["u_sb2"]][3]
-        if abs(gap - BACK_TO_BACK) > 0.01:
-            problems.append(f"gap u_sb1/u_sb2: {gap:.2f} um, not {BACK_TO_BACK:g}")
+    for upper, lower in plan["back_to_back"]:
+        if upper in macros and lower in macros:
+            gap = shapes[macros[upper]][1] - shapes[macros[lower]][3]
+            if abs(gap - BACK_TO_BACK) > 0.01:
+                problems.append(f"gap {upper}/{lower}: {gap:.2f} um, not {BACK_TO_BACK:g}")
+    for upper, lower in plan["open_gaps"]:
+        if upper in macros and lower in macros:
+            gap = shapes[macros[upper]][1] - shapes[macros[lower]][3]
+            figures[f"gap_{upper}_{lower}_um"] = f"{gap:.2f}"
+            if gap < OPEN_GAP - 0.01:
+                problems.append(f"gap {upper}/{lower}: {gap:.2f} um, under {OPEN_GAP:g}")
+
+    # The derivative's single survivor macro stands alone in the south-east.
+    if plan["south_edge"] is not None and south_edge != plan["south_edge"]:
+        problems.append(f"macros on the south edge: {sorted(south_edge)}, not {sorted(plan['south_edge'])}")
+    for unit in plan["east_half"]:
+        if unit in macros and sum(shapes[macros[unit]][0::2]) < core[0] + core[2]:
+            problems.append(f"macro {unit}: not in the east half")
 
     # keep-outs: no cell within the halo of a macro, channels at most 85% full
     macro_boxes = [shapes[name] for name in macros.values()]
     channel_boxes = []
-    for upper, lower, _ in CHANNELS:
+    for upper, lower, _ in plan["channels"]:
         if upper in macros and lower in macros:
             top_box, bottom_box = shapes[macros[upper]], shapes[macros[lower]]
             channel_boxes.append((upper, (top_box[0], bottom_box[3], top_box[2], top_box[1])))
@@ -291,6 +365,13 @@ def main():
         actual = {"west": abs(x - die[0]), "east": abs(x - die[2]), "south": abs(y - die[1]), "north": abs(y - die[3])}
         if min(actual, key=actual.get) != side or actual[side] > 1.0:
             problems.append(f"pin {name}: not on the {side} edge")
+        for pattern, first, second in plan["pin_spans"]:
+            if pattern.match(port) and first in macros and second in macros:
+                along = y if side in ("west", "east") else x
+                axis = 1 if side in ("west", "east") else 0
+                low_box, high_box = sorted((shapes[macros[first]], shapes[macros[second]]), key=lambda b: b[axis])
+                if not low_box[axis + 2] < along < high_box[axis]:
+                    problems.append(f"pin {name}: not between {first} and {second}")
         for layer in layers:
             if layer not in SIGNAL_LAYERS:
                 problems.append(f"pin {name}: on {layer}")

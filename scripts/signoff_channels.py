@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Free share of the rows in the SRAM channels A to D, from the DEF."""
+"""Free share of the rows in the SRAM channels A to D, or the level's own, from the DEF."""
 
 import argparse
 import sys
@@ -38,6 +38,8 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--free", type=float, default=FREE_SHARE, help="least free share of each channel's rows")
+    parser.add_argument("--channels", nargs="+", choices=sorted(CHANNELS), default=sorted(CHANNELS),
+                        help="the level's channels")
     arguments = parser.parse_args()
 
     try:
@@ -56,7 +58,8 @@ def main():
             cells.append(placed_box(design, entry, master["size"]))
 
         results = {}
-        for channel, (upper_unit, lower_unit) in CHANNELS.items():
+        for channel in arguments.channels:
+            upper_unit, lower_unit = CHANNELS[channel]
             upper = find_macro(design, masters, upper_unit)
             lower = find_macro(design, masters, lower_unit)
             if upper[1] < lower[1]:

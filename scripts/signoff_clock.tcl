@@ -1,5 +1,17 @@
 # clk_core skew over its flops, insertion over its flops and SRAM clock pins, and every SRAM
-# clocked no later than the flops that capture its read data
+# clocked ahead of the flops that capture its read data by at least its planned advance
+# (OWN_SRAM_ADVANCE: SRAM unit and advance in ns, for every SRAM of the level)
+if {![info exists ::env(OWN_SRAM_ADVANCE)] || [catch {dict size $::env(OWN_SRAM_ADVANCE)} count] || !$count} {
+    puts "clock: FAIL OWN_SRAM_ADVANCE is not a list of SRAM units and advances"
+    exit 1
+}
+set planned_advance $::env(OWN_SRAM_ADVANCE)
+dict for {unit advance} $planned_advance {
+    if {![string is double -strict $advance]} {
+        puts "clock: FAIL planned advance of $unit is '$advance', not a number"
+        exit 1
+    }
+}
 if {[catch {source [file join [file dirname [info script]] signoff_load.tcl]} message]} {
     puts "clock: FAIL $message"
     exit 1
@@ -62,8 +74,27 @@ set status [catch {
         if {![on_clock $pin clk_core]} { error "[$inst getName]/A_CLK is not on clk_core" }
         lappend memories $pin
     }
-    if {[llength $flops] < 1000 || [llength $memories] != 11} {
+    if {[llength $flops] < 1000 || [llength $memories] != [dict size $planned_advance]} {
         error "found [llength $flops] clk_core flops and [llength $memories] SRAM clock pins"
+    }
+
+    # planned advance of each SRAM, by the unit in its name
+    set memory_advance {}
+    set unit_count {}
+    foreach memory $memories {
+        set instance [get_full_name [$memory instance]]
+        set units {}
+        foreach unit [dict keys $planned_advance] {
+            if {[string first ".$unit." ".$instance."] >= 0} { lappend units $unit }
+        }
+        if {[llength $units] != 1} { error "$instance matches [llength $units] SRAM units of the plan" }
+        dict set memory_advance $instance [dict get $planned_advance $units]
+        dict incr unit_count $units
+    }
+    foreach unit [dict keys $planned_advance] {
+        if {![dict exists $unit_count $unit] || [dict get $unit_count $unit] != 1} {
+            error "SRAM unit $unit is not found exactly once"
+        }
     }
 
     # skew among the registers, insertion over every sink
@@ -84,7 +115,7 @@ set status [catch {
     puts [format "clock: latest %.3f ns at %s" {*}$latest]
     puts [format "clock: earliest %.3f ns at %s" {*}$earliest]
 
-    # each SRAM against the flops that its read data reaches first
+    # each SRAM's advance over the flops that its read data reaches first
     set worst {}
     foreach memory $memories {
         set instance [get_full_name [$memory instance]]
@@ -94,14 +125,18 @@ set status [catch {
             if {[$dout isOutputSignal]} { set captures [capture_flops $dout 4 $captures] }
         }
         if {![dict size $captures]} { error "no capture flops behind $instance" }
-        set margin {}
+        set advance {}
         dict for {name pin} $captures {
             set value [expr {[arrival $pin] - $clock_arrival}]
-            if {$margin eq "" || $value < [lindex $margin 0]} { set margin [list $value $name] }
+            if {$advance eq "" || $value < [lindex $advance 0]} { set advance [list $value $name] }
         }
-        puts [format "clock: %s at %.3f ns, %d capture flops, worst margin %+.3f ns (%s)" \
-                  $instance $clock_arrival [dict size $captures] {*}$margin]
-        if {$worst eq "" || [lindex $margin 0] < [lindex $worst 0]} { set worst [concat $margin [list $instance]] }
+        set planned [dict get $memory_advance $instance]
+        set margin [expr {[lindex $advance 0] - $planned}]
+        puts [format "clock: %s at %.3f ns, %d capture flops, advance %+.3f ns (%s), planned %.3f ns, margin %+.3f ns" \
+                  $instance $clock_arrival [dict size $captures] {*}$advance $planned $margin]
+        if {$worst eq "" || $margin < [lindex $worst 0]} {
+            set worst [list $margin [lindex $advance 1] $instance [lindex $advance 0] $planned]
+        }
     }
 } message]
 if {$status} {
@@ -109,10 +144,17 @@ if {$status} {
     exit 1
 }
 
+puts [format "clock: skew %.3f ns, limit %.3f ns, margin %+.3f ns" $skew $skew_limit [expr {$skew_limit - $skew}]]
+puts [format "clock: insertion %.3f ns, limit %.3f ns, margin %+.3f ns" \
+          $insertion $insertion_limit [expr {$insertion_limit - $insertion}]]
+
 set problems {}
 if {$skew >= $skew_limit} { lappend problems "skew over $skew_limit ns" }
 if {$insertion >= $insertion_limit} { lappend problems "insertion over $insertion_limit ns" }
-if {[lindex $worst 0] < 0} { lappend problems "[lindex $worst 2] is clocked after its capture flop [lindex $worst 1]" }
+if {[lindex $worst 0] < 0} {
+    lappend problems [format "%s is clocked %+.3f ns ahead of its capture flop %s, under its planned %.3f ns" \
+                          [lindex $worst 2] [lindex $worst 3] [lindex $worst 1] [lindex $worst 4]]
+}
 set figures [format "clk_core register skew %.3f ns over %d flops, insertion %.3f ns with %d SRAM clock pins, SRAM to capture flop margin %+.3f ns at %s" \
                  $skew [llength $flops] $insertion [llength $memories] [lindex $worst 0] [lindex $worst 2]]
 if {[llength $problems]} {

@@ -13,8 +13,10 @@ lassign [dict get $corner_libraries $::env(OWN_CORNER)] cell_library memory_corn
 
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set memories $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+# kit memories: the released set unless OWN_MACROS names the level's own
 set macros {RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
             RM_IHPSG13_1P_256x16_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist}
+if {[info exists ::env(OWN_MACROS)] && [llength $::env(OWN_MACROS)]} { set macros $::env(OWN_MACROS) }
 set inputs [list $::env(OWN_DEF) $::env(OWN_SPEF) $platform/lef/sg13g2_tech.lef $platform/lef/sg13g2_stdcell.lef \
                 $platform/lib/$cell_library.lib {*}$::env(OWN_SDC)]
 foreach macro $macros {
