@@ -5,10 +5,11 @@ include tools/tools.mk
 TOP := regen_sync
 BUILD := build
 # A level with a design file and layout settings of its own (the derivative) runs
-# these rules in a make of its own with the four variables below set.
+# these rules in a make of its own with the variables below set.
 DESIGN_FILE ?= design.json
 FLOW_CONFIG ?= flow/config.mk
 SYNTHESIZE ?= synthesize
+LEVEL_SYNTH_INPUTS ?=
 LEVEL_INPUTS ?=
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["files"]))')
 
@@ -34,7 +35,7 @@ endef
 
 # synthesis
 SYNTH_NETLIST := $(BUILD)/synth/$(TOP).v
-$(eval $(call content_stamp,synth,$(RTL) $(SDC) tools/synth.tcl tools/tools.mk $(LEVEL_INPUTS)))
+$(eval $(call content_stamp,synth,$(RTL) $(SDC) tools/synth.tcl tools/tools.mk $(LEVEL_SYNTH_INPUTS)))
 synth: $(SYNTH_NETLIST)
 $(SYNTH_NETLIST): $(STAMPS)/synth.sum
 	rm -rf $(BUILD)/synth && mkdir -p $(BUILD)/synth

@@ -3,7 +3,7 @@ set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set memories $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
 read_lef $platform/lef/sg13g2_tech.lef
 read_lef $platform/lef/sg13g2_stdcell.lef
-foreach memory {512x32 256x32 256x16 64x64} {
+foreach memory {1024x32 512x32 256x32 256x16 64x64} {
     read_lef $memories/RM_IHPSG13_1P_${memory}_c2_bm_bist.lef
 }
 read_def $::env(PICTURE_DEF)
@@ -125,6 +125,7 @@ proc macro_box {macro} {
             return [$inst getBBox]
         }
     }
+    return ""
 }
 
 # The viewer's commands work only while it runs, so the drawing is handed to it.
@@ -161,9 +162,10 @@ proc draw {} {
         }
     }
 
-    # macro names
+    # macro names, of the macros that the layout has
     foreach macro {u_sb0 u_sb1 u_sb2 u_sb3 u_se0 u_se1 u_di u_pm0 u_pm1 u_sv0 u_sv1} {
         set box [macro_box $macro]
+        if {$box eq ""} continue
         set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
         set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
         add_label -position [list $x $y] -anchor center -color white -size 14 $macro
@@ -188,6 +190,7 @@ proc draw {} {
     foreach {channel upper lower} {A u_sb0 u_sb1 B u_sb2 u_sb3 C u_se0 u_se1 D u_pm0 u_pm1} {
         set upper_box [macro_box $upper]
         set lower_box [macro_box $lower]
+        if {$upper_box eq "" || $lower_box eq ""} continue
         set x [expr {[$upper_box xMin] / double($dbu) + 20}]
         set y [expr {([$upper_box yMin] + [$lower_box yMax]) / 2.0 / $dbu}]
         add_label -position [list $x $y] -anchor "left center" -color white -size 18 $channel

@@ -24,8 +24,8 @@ $(M8_SRC)/patched: $(STAMPS)/m8_src.sum $(MECO_SRC)/patched
 include tools/m8.mk
 M8_BUILD := $(BUILD)/m8
 M8_MAKE = $(MAKE) --no-print-directory BUILD=$(M8_BUILD) DESIGN_FILE=design_m8.json \
-          FLOW_CONFIG=flow/m8/config.mk SYNTHESIZE=synthesize_m8 \
-          LEVEL_INPUTS="$(sort $(wildcard flow/m8/*)) tools/synth_m8.tcl tools/m8.mk"
+          FLOW_CONFIG=flow/m8/config.mk SYNTHESIZE=synthesize_m8 TREE_ARGS="$(TREE_ARGS_M8)" \
+          LEVEL_SYNTH_INPUTS=tools/synth_m8.tcl LEVEL_INPUTS="$(sort $(wildcard flow/m8/*)) tools/m8.mk"
 M8_RESULTS := $(M8_BUILD)/flow/results/ihp-sg13g2/$(TOP)/base
 
 .PHONY: m8-synth m8-floorplan m8-place m8-cts m8-route m8-gds m8-check-place m8-equivalence \
@@ -43,3 +43,14 @@ m8-signoff: m8-gds
 	signoff run signoff/$(TOP)_m8.toml -D build=$(BUILD) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) own-checks OWN_LEVEL=m8 || status=1; \
 	exit $$status
+
+# layout pictures of the derivative
+.PHONY: m8-pictures
+M8_PICTURES := runs/$(TOP)_m8_placed.png runs/$(TOP)_m8_routed.png runs/$(TOP)_m8_congestion.png
+m8-pictures: $(M8_PICTURES)
+runs/$(TOP)_m8_placed.png: $(M8_RESULTS)/3_place.def flow/picture.tcl
+	$(call picture,placed,$<,m8_placed)
+runs/$(TOP)_m8_routed.png: $(M8_RESULTS)/6_final.def flow/picture.tcl
+	$(call picture,routed,$<,m8_routed)
+runs/$(TOP)_m8_congestion.png: $(M8_RESULTS)/4_cts.def flow/picture.tcl flow/global_route.tcl
+	$(call picture,congestion,$<,m8_congestion)

@@ -12,15 +12,15 @@ pictures: $(PICTURES)
 
 # The viewer writes a full-colour picture. A palette of 64 colours keeps the
 # committed file to about a sixth of that size.
-# $(call picture,view,def)
+# $(call picture,view,def[,file stem])
 define picture
 mkdir -p $(PICTURE_WORK)
-QT_QPA_PLATFORM=offscreen PICTURE_VIEW=$(1) PICTURE_DEF=$(2) PICTURE_PNG=$(abspath $(PICTURE_WORK))/$(1).png \
+QT_QPA_PLATFORM=offscreen PICTURE_VIEW=$(1) PICTURE_DEF=$(2) PICTURE_PNG=$(abspath $(PICTURE_WORK))/$(or $(3),$(1)).png \
   PICTURE_WIDTH=$(PICTURE_WIDTH) MIN_ROUTING_LAYER=$(call flow_setting,MIN_ROUTING_LAYER) \
   MAX_ROUTING_LAYER=$(call flow_setting,MAX_ROUTING_LAYER) \
-  openroad -no_init -exit flow/picture.tcl > $(PICTURE_WORK)/$(1).log 2>&1 \
-  || (tail -20 $(PICTURE_WORK)/$(1).log; exit 1)
-magick $(PICTURE_WORK)/$(1).png -dither None -colors $(PICTURE_COLORS) PNG8:$@
+  openroad -no_init -exit flow/picture.tcl > $(PICTURE_WORK)/$(or $(3),$(1)).log 2>&1 \
+  || (tail -20 $(PICTURE_WORK)/$(or $(3),$(1)).log; exit 1)
+magick $(PICTURE_WORK)/$(or $(3),$(1)).png -dither None -colors $(PICTURE_COLORS) PNG8:$@
 endef
 
 runs/$(TOP)_placed.png: $(RESULTS)/3_place.def flow/picture.tcl
