@@ -29,8 +29,8 @@ M8_MAKE = $(MAKE) --no-print-directory BUILD=$(M8_BUILD) DESIGN_FILE=design_m8.j
 M8_RESULTS := $(M8_BUILD)/flow/results/ihp-sg13g2/$(TOP)/base
 
 .PHONY: m8-synth m8-floorplan m8-place m8-cts m8-route m8-gds m8-check-place m8-equivalence \
-        m8-check-floorplan m8-ci-flow m8-signoff
-m8-synth m8-floorplan m8-place m8-cts m8-route m8-gds m8-check-place m8-check-floorplan: m8-src
+        m8-check-floorplan m8-ci-flow m8-signoff m8-class-paths
+m8-synth m8-floorplan m8-place m8-cts m8-route m8-gds m8-check-place m8-check-floorplan m8-class-paths: m8-src
 	$(M8_MAKE) $(patsubst m8-%,%,$@)
 
 m8-equivalence: m8-src

@@ -28,7 +28,13 @@ proc class_objects {kind patterns} {
 # name, side (from or to), kind (cells or ports), patterns
 set classes {
     {sram_read from cells {*.u_mem}}
+    {sram_read_u_sb0 from cells {u_smp_buffer.u_sb0.*.u_mem}}
+    {sram_read_u_sb1 from cells {u_smp_buffer.u_sb1.*.u_mem}}
+    {sram_read_u_sv0 from cells {u_vit_trace.u_sv0.*.u_mem}}
     {sram_input to cells {*.u_mem}}
+    {sram_input_u_sb0 to cells {u_smp_buffer.u_sb0.*.u_mem}}
+    {sram_input_u_sb1 to cells {u_smp_buffer.u_sb1.*.u_mem}}
+    {sram_input_u_sv0 to cells {u_vit_trace.u_sv0.*.u_mem}}
     {add_compare_select to cells {u_vit_acs.result*}}
     {jump_step to cells {u_tl_loader.jump_state*}}
     {lane_fanout to cells {u_srch_window.g_lane*}}
