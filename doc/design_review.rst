@@ -320,3 +320,83 @@ are numbered A1 to A5 within this release.
      - Limit cases go into unit benches or the cases of existing runs; no run
        is added.
      - CI's design and bench checks; the release runs
+
+Release 1.5: the eight-macro derivative
+---------------------------------------
+
+The plan of regen_sync_m8 (the production function on two 1024x32 sample
+buffer banks and one 1024x32 survivor memory, at the 132 MHz grade, in a die of
+at most 2,330,000 um²) was read against the requirements, the limits, the
+SRAM views and release 1.4's RTL, scripts and records. Its six cases are
+numbered D1 to D6 within this release; the last column names what answers
+each in this release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 26 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D1
+     - A define in ``rtl/`` would change the frozen sources of the three
+       released levels: ``sram_sp`` has no 1024x32 branch, ``smp_buffer``
+       has four banks on rx_chip[1:0], ``vit_trace`` picks u_sv0 or u_sv1
+       by a step bit, and the flow's macro, outline and pin scripts find
+       u_sb2, u_sb3 and u_sv1 by their 512x32 master. Every released level
+       would be built again from changed sources.
+     - serious
+     - ``rtl/``, ``tb/`` and the released flow and constraint files stay as
+       they are. The derivative's RTL is one patch on revision 2's copy, and
+       its outline, macro, pin and clock settings are files of its own under
+       ``flow/m8``, named by its design file and configuration; the released
+       stage rules run on them in a make of their own.
+     - the released levels' content stamps, equal to release 1.4's (synthesis
+       and floorplan stamps compared); ``make equivalence-release``; the
+       derivative's rtl check and placed-netlist proof (``make
+       m8-equivalence``)
+   * - D2
+     - The cell estimate kept the capture flops, gates and read muxes of the
+       removed macros (about 7,000 um²); at 599,000 um², 335 rows read 55.5%.
+     - minor
+     - Planned 334 rows. The first builds read 55.5 to 55.6% at 334 rows on
+       594,000 um² of routed cells, at the floor, so the derivative's
+       settings aim at 56.25% and the core takes 333 rows (56.2% routed).
+     - the own outline check; sign-off's goals check on die_area_um2
+   * - D3
+     - The west column is 1,065.5 um with its channels and gaps, not about
+       1,000, in a core of about 1,263 um.
+     - minor
+     - Order and gaps set from the data flow: the sample buffer hangs from
+       the north edge with the sample pins in the mouth of channel A, the
+       energy pair stands on the south edge, and the 208 um between them
+       hold logic rows (physical plan, Derivative regen_sync_m8).
+     - the CI floorplan check's derivative plan; the placed picture
+   * - D4
+     - The survivor memory's writes and the traceback's reads never meet,
+       because the decoder's next step waits while the traceback is busy, so
+       a one-cycle wait would be dead logic.
+     - minor
+     - No arbitration; the assertion write_apart_from_read in the patch.
+     - the assertion in every bench run of the derivative, seen to fire on a
+       copy whose traceback starts during the last step's writes; the
+       trace-stall unit bench, which makes steps wait on the traceback
+   * - D5
+     - A two-cycle read can't serve the 1024x32 macros (the buffer writes in
+       the free cycle, the macro relaunches A_DOUT at every edge, the
+       traceback reads every cycle), and 0.8 ns of advance is at the edge.
+     - minor
+     - Advance at least 0.85 ns, planned 0.9 to 1.0 ns, from an early
+       branch of an even number of inverters off the clock root.
+     - the own clock check's advance of each macro against its planned
+       amount; the SRAM read classes of u_sb0, u_sb1 and u_sv0 at the
+       derivative's routed layout (sign-off record of release 1.5)
+   * - D6
+     - The plan's release 1.0 sections still give 8.333 ns, an eight-word
+       FIFO, 16 lanes and a 42 x 42 multiplier.
+     - minor
+     - The released documents supersede those figures; the derivative takes
+       its figures from them.
+     - none needed

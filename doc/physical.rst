@@ -1044,3 +1044,122 @@ the clock network draws 4.48 mW and the registers 7.63 mW, against 6.44 and
 14.72 mW in release 1.0.1, and 3,745 of the 5,493 registers (68.2%) sit behind
 one of 62 gates. The release figures are in the power record and the release
 note.
+
+Derivative regen_sync_m8
+------------------------
+
+regen_sync_m8 is the production function (register map revision 2) on eight
+macros: two RM_IHPSG13_1P_1024x32 banks for the sample buffer and one for the
+survivor decisions, with the energy, deinterleaver and path metric memories as
+released. It is laid out by its own flow settings (``flow/m8``), which include
+the released settings and replace the memories, the outline, the macro places,
+the pins and the clock steps; every other script is the released one. It is
+built to the production revision's targets in one pass: 60 ps of hold
+uncertainty at the fast corner and 0.9 ns transitions.
+
+Outline
+~~~~~~~
+
+The macros take 648,630 um² (three 1024x32 at 140,183 um², two 256x32, one
+256x16 and two 64x64), against 706,402 um² for the released eleven. The three
+read-data wrappers that go with the removed macros take their capture flops,
+gates and read muxes with them, and synthesis gives 469,965 um² of logic
+against 474,189 um² for revision 2 on eleven macros. The outline script
+estimates 596,966 um² of placed cells after scan, the tree and repair, and the
+routed layout holds about 599,700 um².
+
+At 56% over the rows' hull and 1.4:1 the core takes 333.5 rows. The core is
+rounded to whole rows, and 334 rows read 55.5 to 55.6% on the routed cells of
+the first builds, at the own check's floor of 55.5%, so the derivative's
+settings aim at 56.25% and the core takes 333 rows: 1,770.24 x 1,258.74 um,
+in a die of 1,790.40 x 1,278.90 um (2,289,743 um², 1.7% under the goal of
+2,330,000 um²). The routed layout reads about 56.2%.
+
+West column and floorplan
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - macros
+     - place
+     - orientation
+   * - u_sb0, u_sb1
+     - west edge, hanging from the north edge, channel A between them
+     - R0 above, MX below
+   * - u_se0, u_se1
+     - west edge, standing on the south edge, channel C
+     - R0, MX
+   * - u_di
+     - north edge, 40 um east of the west column
+     - R0
+   * - u_pm0, u_pm1
+     - north edge, east half, channel D (80 um), clear of the east strip
+     - R0, MX
+   * - u_sv0
+     - south edge, east half, clear of the east strip, pins facing north
+     - MX
+
+The west column is 2 x 336.46 + 70 + 2 x 118.78 + 70 = 1,050.5 um of macros
+and channels, so the core leaves 208.2 um between u_sb1 and u_se0. We put the
+gap there and not at an edge. The sample pins take the mouth of channel A, as
+they took channel B's in the released plan, so the samples enter between the
+two banks that store them, and the sample input, the FIFO and the write queue
+sit in channel A and in front of it. The window register and the lanes stand
+east of the sample buffer, as before. The energy pair stays on the south edge
+by the register port's pin field, and the rows of the gap take the energy and
+peak logic that serves it. No back-to-back gap is left, so no narrow gap
+needs a blockage. Channels A, C and D keep 15% of their rows free for later
+hold buffers.
+
+Read timing and the early clock branch
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At the slow corner the 1024x32 macro's clock to A_DOUT runs 7.25 to 7.55 ns
+over its Liberty table (about 6.4 ns for the 512x32 macro), about 7.7 ns with
+the 5% derate, against 7.325 ns of period less setup uncertainty. A read can't
+be captured one period after a clock that reaches the macro and its capture
+flops together. A two-cycle read is not an option: the two-bank buffer writes
+a bank in the cycle after a read of it, the macro relaunches A_DOUT at every
+clock edge, and the traceback reads u_sv0 in every cycle.
+
+So u_sb0, u_sb1 and u_sv0 take their clock early. Release 1.4's worst read
+kept +0.313 ns with 0.145 ns of advance, the 1024x32 macro is 0.92 ns slower
+with the derate, and the longer unshared clock path costs about 0.05 ns more
+of on-chip variation, so the advance must be at least 0.85 ns, planned at 0.9
+to 1.0 ns. The tree builder leaves the three clock pins alone. After the tree,
+the flow runs a branch of two sg13g2_inv_16 from the clock root at the south
+pin field to each destination, one to the middle of channel A (1,441 um) and
+one to the top edge of u_sv0 (1,033 um), on the tree's non-default rule. Two
+inverters keep the polarity of the root. The arrival at the macros follows the
+number of inverters: with four on each branch the own clock check read 0.889
+to 0.910 ns of advance on sign-off's parasitics (trial s3), and two give about
+0.05 ns more. The figures of the release build are in its sign-off record.
+
+The macros' inputs pay for the advance. Their address, data and enables come
+from registers clocked about 1.3 ns after the root, and the macro now captures
+them 0.9 to 1.0 ns after the root of the next edge, so they keep 3.97 to 4.13
+ns of setup on the routed layout (class paths of the derivative's first
+build), more than the 1.5 ns that the plan allowed. Read data keeps about
+2.1 ns of hold at the fast corner.
+
+Clock tree
+~~~~~~~~~~
+
+The released tree settings (80 ps skew bound, buf_4 and buf_8 leaves) gave the
+derivative registers at 1.40 to 1.52 ns on the layout session's extraction,
+every branch waiting for the Viterbi branch in channel D. A 100 ps bound with
+buf_8 and buf_16 leaves gives 1.22 to 1.32 ns, and the own clock check read
+112 ps of skew and 1.426 ns of insertion on sign-off's parasitics (trial s3).
+The trials are in the clock tree record. The route stage's leaf step is the
+released one.
+
+Power grid
+~~~~~~~~~~
+
+The grid is the released one on the derivative's outline: 23 VDD and 24 VSS
+TopMetal1 straps, 2.2 um wide at a pitch of 75.6 um, and Metal5 straps over
+every SRAM's supply pins. The IR check's TopMetal2 sources are regenerated by
+``scripts/power_sources.py`` from the derivative's placed DEF: 184 VDD and
+192 VSS points, where a VDD/VSS pair every 150 um crosses the TopMetal1
+straps. TopMetal2 holds no shape of the block.

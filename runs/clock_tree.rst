@@ -359,3 +359,85 @@ The release's run signoff-14 reads 142 ps and 1.469 ns at the base and 144 ps
 and 1.471 ns at the ECO and metal-fixed revisions (sign-off record of release
 1.4). The detour's registers stay the latest, so the
 tree keeps 6 to 8 ps of skew and 29 to 31 ps of insertion in hand.
+
+Release 1.5: the derivative's tree
+----------------------------------
+
+regen_sync_m8 has the released block's registers (4,943 on clk_core, with 70
+clock gates) in a die of 1,790.40 x 1,278.90 um, with eight macros. Three of
+them, u_sb0, u_sb1 and u_sv0, take their clock from a branch of their own that
+leaves the clock root ahead of the tree (physical plan, Derivative
+regen_sync_m8), so the tree builder sees them only as a pin to leave alone:
+the flow's step before the tree disconnects their clock pins, and the step
+after it hangs them on the branch. On the first build, with the three macros
+as sinks of the tree, the builder made a tree of ten levels, against eight
+without them.
+
+The trials below ran the derivative's flow through routing at four threads
+each and read the registers' arrivals on the layout session's own extraction
+(no derate). Sign-off's parasitics and derate read later and wider: on trial
+s3 the registers spread over 95 ps here and 112 ps in the own clock check, and
+the latest came 106 ps later (1.320 against 1.426 ns). Trials up to r9 had the
+sample pins in the gap below the sample buffer and 334 rows, trials s1 to s4
+the sample pins in the mouth of channel A and 333 rows, so the two groups
+place differently.
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - tree builder settings and steps
+     - registers, earliest to latest (ns)
+   * - c
+     - skew bound 120 ps
+     - 1.241 to 1.462 (route step weakened 653 leaves)
+   * - v10
+     - skew bound 100 ps
+     - 1.338 to 1.523
+   * - v08d600
+     - 80 ps, cells at most 600 um apart
+     - 1.399 to 1.524
+   * - v12dia60
+     - 120 ps, sink clusters at most 60 um across
+     - 1.245 to 1.434
+   * - r1, r3
+     - v12dia60, and a route step that hangs a late clock gate one level higher
+       and gives a late leaf the next stronger cell
+     - 1.244 to 1.443, 1.244 to 1.442
+   * - r4
+     - r3's step at a 100 ps bound
+     - 1.300 to 1.471
+   * - r5
+     - released settings (80 ps, buf_4 and buf_8 leaves)
+     - 1.316 to 1.498
+   * - r6, r7
+     - r5 and v12dia60 with clk_core's pin at the middle of the south edge
+     - 1.334 to 1.497, 1.310 to 1.455
+   * - r8
+     - 80 ps, buf_8 and buf_16 leaves
+     - 1.280 to 1.397
+   * - r9
+     - 80 ps, trunk of inv_16 and buf_16 only
+     - 1.281 to 1.401
+   * - s1
+     - r8's settings
+     - 1.261 to 1.363
+   * - s3
+     - 100 ps, buf_8 and buf_16 leaves
+     - 1.225 to 1.320
+   * - s4
+     - s3, with two inverters on each early macro branch instead of four
+     - 1.222 to 1.316
+
+At the released 80 ps bound the builder balances every branch to the slowest,
+which on this outline is the Viterbi branch in channel D, so the whole tree
+waits (r5). A looser bound lets the fast branches go early, and the channel D
+registers, behind u_vit_acs's gates, come 80 to 110 ps after the median (c,
+v12dia60). Moving a late gate one level up helped little, because most of the
+nets one level up already drive eight loads (r1 to r4: one or two gates
+moved), so the step was dropped. Stronger leaves (buf_8 and buf_16) shorten the
+leaf stage, about an eighth of the insertion, and at a 100 ps bound the tree
+builder then keeps every branch within 100 ps without waiting for channel D
+(s3). The route stage's leaf step found nothing to weaken in s3 and s4 (spread
+95 and 94 ps on its extraction). s4 is the derivative's flow; its own clock
+figures on sign-off's parasitics are in the sign-off record of release 1.5.
