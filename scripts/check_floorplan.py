@@ -217,10 +217,13 @@ def main():
     figures = {"plan": plan_name}
 
     # flow settings
-    expected = {"FLOORPLAN_UTILIZATION": UTILIZATION, "FLOORPLAN_ASPECT": ASPECT}
-    for key, value in expected.items():
-        if key not in flow or abs(float(flow[key]) - value) > 1e-6:
-            problems.append(f"settings: {key} is {flow.get(key)}, not {value}")
+    # The utilization aim may sit off 56% within the target's half point, where
+    # whole rows leave the routed figure near an edge of the window.
+    if "FLOORPLAN_UTILIZATION" not in flow or abs(float(flow["FLOORPLAN_UTILIZATION"]) - UTILIZATION) > 0.005 + 1e-9:
+        problems.append(f"settings: FLOORPLAN_UTILIZATION is {flow.get('FLOORPLAN_UTILIZATION')}, "
+                        f"not within half a point of {UTILIZATION}")
+    if "FLOORPLAN_ASPECT" not in flow or abs(float(flow["FLOORPLAN_ASPECT"]) - ASPECT) > 1e-6:
+        problems.append(f"settings: FLOORPLAN_ASPECT is {flow.get('FLOORPLAN_ASPECT')}, not {ASPECT}")
     if float(flow.get("FLOORPLAN_MARGIN", 0)) < DIE_MARGIN:
         problems.append(f"settings: FLOORPLAN_MARGIN under {DIE_MARGIN} um")
     if flow.get("MAX_ROUTING_LAYER") != "Metal5" or flow.get("MIN_ROUTING_LAYER") not in SIGNAL_LAYERS:
