@@ -227,10 +227,11 @@ ci:
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/flow $(BUILD)/equivalence $(STAMPS)
 
-# the own sign-off checks and the ECO revision
+# the own sign-off checks, the ECO revision and the derivative, whose results the
+# views take
 include scripts/checks.mk
 include eco/eco.mk
 include eco/meco.mk
+include m8/m8.mk
 include views/views.mk
 include runs/pictures.mk
-include m8/m8.mk

@@ -1,9 +1,9 @@
-# Hand-off views of the three levels, from their routed layouts
+# Hand-off views of the four levels, from their routed layouts
 
 VIEWS := $(BUILD)/views
 VIEWS_WORK_HOME := $(CURDIR)/$(VIEWS)/flow
 VIEWS_SCRIPTS := $(filter-out views/compare_models.tcl views/model_check.py,$(wildcard views/*.tcl views/*.py)) views/views.mk
-VIEWS_REVISIONS := $(TOP) $(TOP)_eco $(TOP)_meco
+VIEWS_REVISIONS := $(TOP) $(TOP)_eco $(TOP)_meco $(TOP)_m8
 VIEWS_MODES := func shift
 VIEWS_CORNERS := slow fast
 
@@ -16,11 +16,17 @@ VIEWS_EXTRACTION ?= signoff
 views_results_$(TOP) := $(RESULTS)
 views_results_$(TOP)_eco := $(ECO_RESULTS)
 views_results_$(TOP)_meco := $(MECO_RESULTS)
+views_results_$(TOP)_m8 := $(abspath $(M8_RESULTS))
 
-# the metal-fixed revision keeps the production revision's constraints
+# The derivative's sessions read its own layout settings, which name its memories'
+# LEFs and Liberty files. The released three read flow/config.mk.
+views_config_$(TOP)_m8 := flow/m8/config.mk
+
+# the metal-fixed revision and the derivative keep the production revision's constraints
 views_sdc_$(TOP) := constraints/$(TOP)
 views_sdc_$(TOP)_eco := constraints/$(TOP)_eco
 views_sdc_$(TOP)_meco := constraints/$(TOP)_eco
+views_sdc_$(TOP)_m8 := constraints/$(TOP)_eco
 
 .PHONY: views
 
@@ -32,6 +38,7 @@ $(STAMPS)/views_extraction: FORCE
 
 # $(call views_session,revision,script,log,settings)
 views_session = $(FLOW) WORK_HOME=$(VIEWS_WORK_HOME) FLOW_VARIANT=$(1) run \
+  $(if $(views_config_$(1)),DESIGN_CONFIG=$(CURDIR)/$(views_config_$(1))) \
   RUN_SCRIPT=$(CURDIR)/views/$(2) RUN_LOG_NAME_STEM=$(3) \
   VIEWS_NAME=$(1) VIEWS_DEF=$(views_results_$(1))/6_final.def \
   VIEWS_OUT=$(CURDIR)/$(VIEWS)/$(1) VIEWS_WORK=$(CURDIR)/$(VIEWS)/$(1)/work $(4) > /dev/null \
@@ -41,7 +48,7 @@ views_log = $(VIEWS_WORK_HOME)/logs/ihp-sg13g2/$(TOP)/$(1)/$(2).log
 # GDS, abstract, netlists and parasitics of one revision
 define views_layout
 $$(eval $$(call content_stamp,views_$(1),$(views_results_$(1))/6_final.def \
-  $(views_results_$(1))/6_final.gds $(wildcard constraints/*.sdc) $(VIEWS_SCRIPTS) \
+  $(views_results_$(1))/6_final.gds $(wildcard constraints/*.sdc) $(VIEWS_SCRIPTS) $(views_config_$(1)) \
   $(wildcard $(SIGNOFF_RUNS)/$(1)/report.json)))
 $(VIEWS)/$(1)/$(1).lef: $(STAMPS)/views_$(1).sum
 	rm -rf $(VIEWS)/$(1) $(VIEWS_WORK_HOME)/logs/ihp-sg13g2/$(TOP)/$(1)
@@ -98,6 +105,19 @@ model_check_libs_slow := $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(foreach macro,$(OWN_MACROS),$(KIT_SRAM)/lib/$(macro)_slow_1p08V_125C.lib)
 model_check_libs_fast := $(PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $(foreach macro,$(OWN_MACROS),$(KIT_SRAM)/lib/$(macro)_fast_1p32V_m55C.lib)
+model_check_lefs := $(OWN_LEFS)
+
+# derivative memories
+model_check_libs_m8_slow := $(firstword $(model_check_libs_slow)) \
+  $(foreach macro,$(own_macros_m8),$(KIT_SRAM)/lib/$(macro)_slow_1p08V_125C.lib)
+model_check_libs_m8_fast := $(firstword $(model_check_libs_fast)) \
+  $(foreach macro,$(own_macros_m8),$(KIT_SRAM)/lib/$(macro)_fast_1p32V_m55C.lib)
+model_check_lefs_m8 := $(filter-out $(KIT_SRAM)/%,$(OWN_LEFS)) \
+  $(foreach macro,$(own_macros_m8),$(KIT_SRAM)/lef/$(macro).lef)
+
+# suffix of a revision's lists
+model_check_set = $(if $(filter $(TOP)_m8,$(1)),_m8)
+
 MODEL_CHECK_FOLDERS := $(foreach revision,$(VIEWS_REVISIONS),$(foreach mode,$(VIEWS_MODES),\
   $(foreach corner,$(VIEWS_CORNERS),$(MODEL_CHECK)/$(revision)_$(mode)_$(corner))))
 
@@ -107,7 +127,8 @@ MODEL_CHECK_FOLDERS := $(foreach revision,$(VIEWS_REVISIONS),$(foreach mode,$(VI
 model_check_session = COMPARE_NAME=$(1) COMPARE_TOP=$(TOP) COMPARE_MODE=$(2) COMPARE_CORNER=$(3) COMPARE_SIDE=$(4) \
   COMPARE_INPUTS=$(5) \
   COMPARE_VIEWS=$(CURDIR)/$(VIEWS)/$(1) COMPARE_WORK=$(CURDIR)/$(MODEL_CHECK)/$(1)_$(2)_$(3) \
-  COMPARE_DEF=$(views_results_$(1))/6_final.def COMPARE_LEFS="$(OWN_LEFS)" COMPARE_LIBS="$(model_check_libs_$(3))" \
+  COMPARE_DEF=$(views_results_$(1))/6_final.def COMPARE_LEFS="$(model_check_lefs$(call model_check_set,$(1)))" \
+  COMPARE_LIBS="$(model_check_libs$(call model_check_set,$(1))_$(3))" \
   openroad -no_init -no_splash -threads $(MODEL_CHECK_THREADS) -exit views/compare_models.tcl \
   > $(MODEL_CHECK)/$(1)_$(2)_$(3)/$(4)$(5).log 2>&1 || (tail -20 $(MODEL_CHECK)/$(1)_$(2)_$(3)/$(4)$(5).log; exit 1)
 
