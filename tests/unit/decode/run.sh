@@ -18,7 +18,7 @@ done
 
 status=0
 for bench in ${BENCHES:-rake deint vit chain}; do
-  verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style \
+  verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -I$here \
     --top-module ${bench}_tb --Mdir "$work/$bench" -o sim $models \
     "$rtl/rake_comb.sv" "$rtl/deint.sv" "$rtl/vit_acs.sv" "$rtl/vit_trace.sv" "$here/${bench}_tb.sv" \
     > "$work/$bench.build.log" 2>&1 || { tail -30 "$work/$bench.build.log"; exit 1; }

@@ -4,8 +4,6 @@
 
 module vit_tb;
 
-  localparam int G0 = 'o753;
-  localparam int G1 = 'o561;
   localparam int MAX_FRAMES = 16;
 
   logic clk = 1'b0;
@@ -20,78 +18,10 @@ module vit_tb;
   logic [5:0]  step_s1 = '0;
   logic        step_last = 1'b0;
   logic [15:0] step_frame = '0;
-  logic        trace_busy;
-  logic        dec_valid;
-  logic [2:0]  dec_word;
-  logic [31:0] dec_bits;
-  logic        end_valid;
-  logic [7:0]  end_state;
-  logic [15:0] end_frame;
   logic        flush_valid = 1'b0;
   logic [15:0] flush_frame = '0;
-  logic        dbit_valid;
-  logic        dbit;
-  logic [15:0] dbit_frame;
-  logic [4:0]  dbit_index;
-  logic        dframe_done;
 
-  vit_acs u_acs (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .scan_en    (1'b0),
-    .fing_start (fing_start),
-    .step_valid (step_valid),
-    .step_ready (step_ready),
-    .step_s0    (step_s0),
-    .step_s1    (step_s1),
-    .step_last  (step_last),
-    .step_frame (step_frame),
-    .trace_busy (trace_busy),
-    .dec_valid  (dec_valid),
-    .dec_word   (dec_word),
-    .dec_bits   (dec_bits),
-    .end_valid  (end_valid),
-    .end_state  (end_state),
-    .end_frame  (end_frame)
-  );
-
-  vit_trace u_trace (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .scan_en     (1'b0),
-    .fing_start  (fing_start),
-    .dec_valid   (dec_valid),
-    .dec_word    (dec_word),
-    .dec_bits    (dec_bits),
-    .end_valid   (end_valid),
-    .end_state   (end_state),
-    .end_frame   (end_frame),
-    .trace_busy  (trace_busy),
-    .flush_valid (flush_valid),
-    .flush_frame (flush_frame),
-    .dbit_valid  (dbit_valid),
-    .dbit        (dbit),
-    .dbit_frame  (dbit_frame),
-    .dbit_index  (dbit_index),
-    .dframe_done (dframe_done)
-  );
-
-  int errors = 0;
-  int checks = 0;
-
-  function automatic int parity9(int value);
-    int result = 0;
-    for (int k = 0; k < 9; k++)
-      result ^= (value >> k) & 1;
-    return result;
-  endfunction
-
-  // Sent bits and the frame numbers of the run
-  bit          sent [MAX_FRAMES][32];
-  int          first_frame;
-  int          frame_count;
-  bit          check_bits;
-  int          encoder_state;
+  `include "vit_pair.svh"
 
   // Reference add-compare-select with the same tie rule (the even predecessor on a tie)
   logic [15:0] metric [256];
@@ -199,60 +129,9 @@ module vit_tb;
     end
   end
 
-  // Released bits, their order and dframe_done
-  int          released [$];
-  int          expect_index = 31;
-  int          bits_frame = -1;
-  bit          done_due = 1'b0;
-
-  always @(posedge clk) begin
-    if (done_due) begin
-      checks++;
-      if (!dframe_done || dbit_valid || (int'(dbit_frame) != bits_frame)) begin
-        $error("dframe_done missing or not alone after frame %0d", bits_frame);
-        errors++;
-      end
-      done_due = 1'b0;
-    end else if (dframe_done) begin
-      $error("dframe_done out of place");
-      errors++;
-    end
-    if (dbit_valid) begin
-      int frame;
-      checks++;
-      frame = int'(dbit_frame);
-      if (expect_index == 31)
-        bits_frame = frame;
-      if (frame != bits_frame || int'(dbit_index) != expect_index) begin
-        $error("released frame %0d bit %0d, expected frame %0d bit %0d", frame, dbit_index, bits_frame,
-               expect_index);
-        errors++;
-      end else if (((frame - first_frame) & 16'hffff) >= frame_count) begin
-        $error("released frame %0d outside the run", frame);
-        errors++;
-      end else if (check_bits && dbit !== sent[(frame - first_frame) & 16'hffff][dbit_index]) begin
-        $error("frame %0d bit %0d decoded wrong", frame, dbit_index);
-        errors++;
-      end
-      if (expect_index == 0) begin
-        released.push_back(frame);
-        done_due = 1'b1;
-        expect_index = 31;
-      end else begin
-        expect_index--;
-      end
-    end
-  end
+  `include "vit_frames.svh"
 
   // Step source: frames are offered whole, as the deinterleaver does
-  typedef struct {
-    logic [5:0]  s0;
-    logic [5:0]  s1;
-    logic        last;
-    logic [15:0] frame;
-  } step_t;
-
-  step_t       queue [$];
   int          stall_percent = 0;
   bit          stall;
   longint      cycle = 0;
@@ -271,57 +150,8 @@ module vit_tb;
     if (dframe_done)
       last_done_cycle = cycle;
     stall = ($urandom_range(99) < stall_percent);
-    if (queue.size() != 0 && !stall) begin
-      step_valid <= 1'b1;
-      step_s0 <= queue[0].s0;
-      step_s1 <= queue[0].s1;
-      step_last <= queue[0].last;
-      step_frame <= queue[0].frame;
-    end else begin
-      step_valid <= 1'b0;
-    end
+    offer_step(stall);
   end
-
-  function automatic int soft_symbol(int code_bit, int amplitude, int noise);
-    int value;
-    value = (code_bit ? -amplitude : amplitude);
-    for (int k = 0; k < 4; k++)
-      value += $urandom_range(2 * noise) - noise;
-    if (value > 31)
-      value = 31;
-    if (value < -32)
-      value = -32;
-    return value;
-  endfunction
-
-  task automatic queue_frame(input int index, input int amplitude, input int noise);
-    // full-scale noise drives the metric spread towards its bound
-    if (!check_bits) begin
-      for (int k = 0; k < 32; k++) begin
-        step_t step;
-        step.s0 = ($urandom_range(1) == 0) ? 6'd31 : 6'b100000;
-        step.s1 = ($urandom_range(3) == 0) ? 6'd31 : 6'b100000;
-        step.last = (k == 31);
-        step.frame = 16'(first_frame + index);
-        queue.push_back(step);
-      end
-      return;
-    end
-    for (int k = 0; k < 32; k++) begin
-      step_t       step;
-      int          register;
-      bit          value;
-      value = bit'($urandom_range(1));
-      sent[index][k] = value;
-      register = (int'(value) << 8) | encoder_state;
-      step.s0 = 6'(soft_symbol(parity9(register & G0), amplitude, noise));
-      step.s1 = 6'(soft_symbol(parity9(register & G1), amplitude, noise));
-      step.last = (k == 31);
-      step.frame = 16'(first_frame + index);
-      encoder_state = register >> 1;
-      queue.push_back(step);
-    end
-  endtask
 
   task automatic wait_idle();
     while (queue.size() != 0 || step_valid)
@@ -332,19 +162,6 @@ module vit_tb;
       @(posedge clk);
     repeat (20)
       @(posedge clk);
-  endtask
-
-  task automatic check_released(input int flush_index);
-    int want [$];
-    for (int n = 2; n < flush_index; n++)
-      want.push_back((first_frame + n - 2) & 16'hffff);
-    for (int n = flush_index; n >= 0 && n >= flush_index - 2; n--)
-      want.push_back((first_frame + n) & 16'hffff);
-    checks++;
-    if (released != want) begin
-      $error("released frames %p, expected %p", released, want);
-      errors++;
-    end
   endtask
 
   // One message: frames first_frame .. first_frame + count - 1, the last one flushed

@@ -48,7 +48,7 @@ for bench in ${BENCHES:-two_banks bank trace_stall vit chain}; do
   params=
   [ "$bench" = bank ] && params=-GLANES=${LANES:-12}
   verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
-    --top-module ${bench}_tb $params --Mdir "$work/$bench" -o sim $models $(bench_files $bench) \
+    -I$search -I$decode --top-module ${bench}_tb $params --Mdir "$work/$bench" -o sim $models $(bench_files $bench) \
     > "$work/$bench.build.log" 2>&1 || { tail -30 "$work/$bench.build.log"; exit 1; }
   "$work/$bench/sim" +verilator+seed+${SEED:-1} > "$work/$bench.log" 2>&1 || true
   grep -v "^- " "$work/$bench.log" | tail -4

@@ -28,7 +28,7 @@ for bench in $benches; do
     name=${bench}_$lanes
     params=
     [ "$bench" = bank ] && params=-GLANES=$lanes
-    verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL --timescale 1ns/1ps \
+    verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL --timescale 1ns/1ps -I$here \
       --top-module ${bench}_tb $params --Mdir "$work/$name" -o sim \
       $sources "$here/${bench}_tb.sv" > "$work/$name.build.log" 2>&1 \
       || { tail -30 "$work/$name.build.log"; exit 1; }
