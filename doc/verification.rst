@@ -815,7 +815,11 @@ Unit benches
 and runs five benches on it with the kit's 1024x32 model. bank, vit and chain
 are the released benches, unchanged. The released sample buffer bench picks
 one of four banks, so two_banks takes its place, and trace_stall is new
-because no released bench offers a step while the traceback runs.
+because no released bench offers a step while the traceback runs. Both take
+their stimulus from the released benches' include files: two_banks the chip
+words, read streams and read check of ``smp_buffer_traffic.svh``, and
+trace_stall the decoder pair of ``vit_pair.svh`` and the coded frames and
+released-bit check of ``vit_frames.svh``.
 
 .. list-table::
    :header-rows: 1
@@ -835,7 +839,7 @@ because no released bench offers a step while the traceback runs.
      - ten frames offered back to back: no step taken while trace_busy is
        high, and some step waits for it; each decision word at ``{step,
        word}`` of the macro model; released bits against the sent bits, their
-       order and the frames released
+       order, dframe_done and the frames released
      - BENCH PASS, 693 cycles of steps waiting on tracebacks
    * - vit (tests/unit/decode)
      - decision words against a reference add-compare-select, decoded bits,

@@ -185,3 +185,15 @@ release-9-meco,release run on signoff-14's build (regen_sync_meco),0.312,0.00,0.
 drc-full-8,sign-off DRC with the extra rules (signoff-14 base layout),-,-,-,-,0,606325,drc_full.rst
 drc-full-8-eco,sign-off DRC with the extra rules (signoff-14 ECO layout),-,-,-,-,0,606637,drc_full.rst
 drc-full-8-meco,sign-off DRC with the extra rules (signoff-14 metal-fixed layout),-,-,-,-,0,606637,drc_full.rst
+m8-build-1,derivative through routing: first build (80 ps tree bound; three 1024x32 macros as tree sinks; 334 rows),-,-,-,0,-,-,clock_tree.rst
+m8-function-1,derivative lock/design/bench/coverage/mutants (27 of 30; 18 of 20),-,-,-,-,-,-,verification.rst
+m8-trial-c,derivative tree trial: 120 ps bound (registers 1.241 to 1.462 ns routed),-,-,-,0,-,-,clock_tree.rst
+m8-trial-v10,derivative tree trial: 100 ps bound (1.338 to 1.523 ns),-,-,-,0,-,-,clock_tree.rst
+m8-trial-v08d600,derivative tree trial: 80 ps and 600 um (1.399 to 1.524 ns),-,-,-,0,-,-,clock_tree.rst
+m8-trial-v12dia60,derivative tree trial: 120 ps and 60 um clusters (1.245 to 1.434 ns),-,-,-,0,-,-,clock_tree.rst
+m8-trial-r1-r4,derivative tree trials with a route step moving late gates up (1.244 to 1.49 ns; dropped),-,-,-,0,-,-,clock_tree.rst
+m8-trial-r5-r9,"derivative tree trials: released settings, centred clock pin, buf_8 and buf_16 leaves, strong trunk (best r8 1.280 to 1.397 ns)",-,-,-,0,-,-,clock_tree.rst
+m8-trial-s1-s4,derivative tree trials with the sample pins in channel A and 333 rows (s3 1.225 to 1.320 ns; s4 the flow),0.163,-,0.099,0,-,599672,clock_tree.rst
+m8-trial-s3-signoff,sign-off parasitics and own clock check on trial s3 (skew 112 ps; insertion 1.426 ns),-,-,-,-,-,599672,clock_tree.rst
+m8-signoff-1,sign-off of the derivative alone on commit c8f2a55's layout (29 passed; record failed for want of a --record row),0.196,0.00,0.082,0,0,599369,signoff_150.rst
+ci-28,.ci/run on a clean clone of c8f2a55 (failed: derivative floorplan check on the utilization setting; 27 min under load),-,-,-,-,-,-,signoff_150.rst

@@ -35,6 +35,24 @@ regen_sync_eco,setup_slack_ns,0.312363
 regen_sync_eco,synth_cells,27303
 regen_sync_eco,timed_endpoints,29823
 regen_sync_eco,wire_length_um,1.84958e+06
+regen_sync_m8,bench_lanes,12
+regen_sync_m8,bench_load_latency_cycles,2407
+regen_sync_m8,bench_pass_cycles,22576
+regen_sync_m8,bench_pass_groups,22
+regen_sync_m8,cell_area_um2,599369
+regen_sync_m8,core_area_um2,2.22158e+06
+regen_sync_m8,die_area_um2,2.28974e+06
+regen_sync_m8,excepted_endpoints,42400
+regen_sync_m8,exceptions,23
+regen_sync_m8,hold_slack_ns,0.082234
+regen_sync_m8,max_delays_ns,47.575
+regen_sync_m8,period_ns,7.575
+regen_sync_m8,power_mw,11.3313
+regen_sync_m8,search_group_cycles,1026.18
+regen_sync_m8,setup_slack_ns,0.196333
+regen_sync_m8,synth_cells,27747
+regen_sync_m8,timed_endpoints,29047
+regen_sync_m8,wire_length_um,1.66773e+06
 regen_sync_meco,bench_lanes,12
 regen_sync_meco,bench_load_latency_cycles,2407
 regen_sync_meco,bench_pass_cycles,22576
