@@ -354,7 +354,8 @@ each in this release.
        ``flow/m8``, named by its design file and configuration; the released
        stage rules run on them in a make of their own.
      - the released levels' content stamps, equal to release 1.4's (synthesis
-       and floorplan stamps compared); ``make equivalence-release``; the
+       and floorplan stamps compared), and signoff-15's released DEFs, the
+       same as signoff-14's byte for byte; ``make equivalence-release``; the
        derivative's rtl check and placed-netlist proof (``make
        m8-equivalence``)
    * - D2
@@ -391,8 +392,9 @@ each in this release.
      - Advance at least 0.85 ns, planned 0.9 to 1.0 ns, from an early
        branch of an even number of inverters off the clock root.
      - the own clock check's advance of each macro against its planned
-       amount; the SRAM read classes of u_sb0, u_sb1 and u_sv0 at the
-       derivative's routed layout (sign-off record of release 1.5)
+       amount (0.977, 0.994 and 0.985 ns in signoff-15); the SRAM read classes
+       of u_sb0, u_sb1 and u_sv0 at the derivative's routed layout (+0.163 to
+       +0.180 ns; sign-off record of release 1.5)
    * - D6
      - The plan's release 1.0 sections still give 8.333 ns, an eight-word
        FIFO, 16 lanes and a 42 x 42 multiplier.

@@ -184,3 +184,41 @@ views and ECO record of that build. Both passed with no marker::
 
 A run on signoff-6's layouts (drc-full-3) was stopped unfinished when the
 input port buffers changed the layout, and gave no result.
+
+Release 1.5 (drc-full-9)
+------------------------
+
+``make drc-full`` now runs the four levels side by side. On signoff-15's build
+it was started with its prerequisites held as made (``-o`` on the three GDS
+files and ``m8-gds``), since the whole run's make was still signing off the
+derivative in the same build folder. The three released levels' runs were
+stopped after 30 minutes, when the release runs beside them left under 5 GB
+of memory free; their GDS files are signoff-14's apart from the dates of the
+library and structure records (every other record compared equal), and
+drc-full-8 found no marker on them. The target therefore exited 2. The
+derivative's run finished::
+
+    PASS  drc          3 of 3 items passed, 4398 s
+        pass gds/wires: 0 shapes of the database are missing from the GDS
+        pass gds/cells: 0 cells differ between the GDS and the database
+        pass deck: ran 862 KLayout rules; markers in .../signoff/drc_full_regen_sync_m8/drc
+        note: density was not checked
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - layout
+     - rules
+     - markers
+     - time
+   * - drc-full-9-m8
+     - signoff-15 (regen_sync_m8)
+     - 862
+     - 0
+     - 1 h 13 min
+   * - drc-full-9, -eco, -meco
+     - signoff-15 (the three released levels)
+     - stopped
+     - none read
+     - 30 min

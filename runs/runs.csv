@@ -197,3 +197,14 @@ m8-trial-s1-s4,derivative tree trials with the sample pins in channel A and 333 
 m8-trial-s3-signoff,sign-off parasitics and own clock check on trial s3 (skew 112 ps; insertion 1.426 ns),-,-,-,-,-,599672,clock_tree.rst
 m8-signoff-1,sign-off of the derivative alone on commit c8f2a55's layout (29 passed; record failed for want of a --record row),0.196,0.00,0.082,0,0,599369,signoff_150.rst
 ci-28,.ci/run on a clean clone of c8f2a55 (failed: derivative floorplan check on the utilization setting; 27 min under load),-,-,-,-,-,-,signoff_150.rst
+signoff-15,whole sign-off run from a clean checkout (regen_sync; commit 4604aa1; layout the same as signoff-14's),0.313,0.00,0.074,0,0,606325,signoff_150.rst
+signoff-15-eco,whole sign-off run from a clean checkout (regen_sync_eco),0.312,0.00,0.053,0,0,606637,signoff_150.rst
+signoff-15-meco,whole sign-off run from a clean checkout (regen_sync_meco),0.312,0.00,0.053,0,0,606637,signoff_150.rst
+signoff-15-m8,whole sign-off run from a clean checkout (regen_sync_m8),0.196,0.00,0.082,0,0,599369,signoff_150.rst
+meco-bench-1,revision 2's bench for the cycle-count comparison with the derivative,-,-,-,-,-,-,verification.rst
+views-11,hand-off views of the four levels on signoff-15's build (read back clean),-,-,-,-,-,-,views.rst
+model-check-9,timing models of the four levels against flat timing (1760 figures within 5.4 ps),-,-,-,-,-,-,views.rst
+drc-full-9-m8,sign-off DRC with the extra rules (signoff-15 derivative layout),-,-,-,-,0,599369,drc_full.rst
+drc-full-9,"sign-off DRC with the extra rules on signoff-15's released layouts (stopped after 30 min for memory; GDS the same as signoff-14's but for dates)",-,-,-,-,-,-,drc_full.rst
+eco-record-9,ECO record on signoff-15's build (the same layouts as eco-record-8),-,-,-,-,-,606637,eco.rst
+ci-29,.ci/run on a clean clone of 6bf4297 with an empty HOME (passed; 17 min 56 s beside the release runs),-,-,-,-,-,-,signoff_150.rst

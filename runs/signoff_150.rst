@@ -59,7 +59,8 @@ hold uncertainty, 0.9 ns transitions) and the base to its own (40 ps, 1.2 ns).
    * - worst transition
      - 0.401 ns (limit 1.2)
      - 0.817 ns (limit 0.9)
-   * - workload power
+   * - workload power (power records of the two runs, ``runs/power_144.rst``
+       and ``runs/power_150_m8.rst``)
      - 10.65 mW (clock network 3.90)
      - 11.33 mW (clock network 4.57)
    * - clk_core skew, insertion (own clock check)

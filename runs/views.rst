@@ -26,6 +26,33 @@ The ECO revision printed the same parasitics lines from its own run's folder
 (``build/signoff/regen_sync_eco``). The ECO netlist has 132 cells more than the
 base, which is the number of cells that the ECO added.
 
+Release 1.5, signoff-15's build
+-------------------------------
+
+``make views`` and ``make model-check`` ran on the build of the whole run
+signoff-15 (commit 4604aa1, views and model check rules of commit a0abc48) as
+views-11 and model-check-9, beside the release runs. The derivative's sessions
+read its own layout settings, so its views carry the 1024x32 macro's LEF and
+Liberty. Every view of the four levels was written and read back in a fresh
+session without a warning::
+
+    views: regen_sync func read back with 238 ports, 33294 cells and 3 clocks
+    views: regen_sync_eco func read back with 238 ports, 33326 cells and 3 clocks
+    views: regen_sync_meco func read back with 238 ports, 33326 cells and 3 clocks
+    views: regen_sync_m8 func read back with 238 ports, 32980 cells and 3 clocks
+
+The model check compared 1,760 figures and passed, every one within 5.4 ps::
+
+    model_check: regen_sync_func_slow 104 figures, largest difference -3.8 ps (reg_outputs clk_reg max driven inputs)
+    model_check: regen_sync_eco_func_slow 104 figures, largest difference -3.9 ps (scan_out[9] clk_reg max driven inputs)
+    model_check: regen_sync_meco_func_slow 104 figures, largest difference -4.0 ps (scan_out[9] clk_reg max driven inputs)
+    model_check: regen_sync_m8_func_slow 104 figures, largest difference -5.4 ps (scan_out[9] clk_reg max driven inputs)
+    model_check: PASS 1760 figures within 20 ps
+
+The released levels' figures are model-check-8's, since their layouts and
+parasitics are signoff-14's. The derivative's ideal-input figures are within
+1.3 ps.
+
 Release 1.4, signoff-14's build
 -------------------------------
 
