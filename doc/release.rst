@@ -1,5 +1,130 @@
-regen-sync release 1.4
+regen-sync release 1.5
 ======================
+
+Release 1.5 adds a fourth level, ``regen_sync_m8``: a lower-cost derivative
+for production with the function of the metal-fixed revision (register map
+revision 2), the 132 MHz grade, the same ports, pin sides, modes and timing
+targets, on eight SRAM macros instead of eleven. The sample buffer moves to two
+RM_IHPSG13_1P_1024x32 banks and the survivor decisions to one, and the die
+falls to 1,790.40 x 1,278.90 um (2,289,743 um²) against the goal of at most
+2,330,000 um² and release 1.4's 2,413,042 um². The three released levels are
+built from the same sources and scripts as in release 1.4, so their layouts
+and figures are release 1.4's.
+
+The release stands on commit 4604aa1. A whole ``make signoff
+SIGNOFF_ARGS=--record`` run on a clean checkout of it (signoff-15, 102
+minutes) rebuilt the four levels::
+
+    SIGNOFF PASS regen_sync: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    own-checks: PASS
+    SIGNOFF PASS regen_sync_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+    own-checks: PASS
+    SIGNOFF PASS regen_sync_meco: 30 passed; not applicable: rebuilt, levels, faults, record
+    own-checks: PASS
+    SIGNOFF PASS regen_sync_m8: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    own-checks: PASS
+
+All four levels are signed off, and ``tb/pending`` is empty. The release runs
+(``--release``) on the same build, where only the design's own bench counts for
+mutants, gave::
+
+    SIGNOFF PASS regen_sync: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS regen_sync_eco: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS regen_sync_meco: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS regen_sync_m8: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+with 27 of 30 mutants and 19 of 20 in control logic caught at the released
+levels and 27 of 30 and 18 of 20 at the derivative (verification plan, Derivative
+regen_sync_m8). On the same build ``make views`` built and read back every view
+of the four levels (views-11), ``make model-check`` passed with 1,760 figures
+within 5.4 ps of flat timing (model-check-9), and ``make meco-equivalence``,
+``make equivalence-release``, ``make m8-equivalence``, ``make sdc-reread`` and
+``make eco-record`` (eco-record-9, the same figures as eco-record-8) passed.
+Sign-off's DRC with the kit's extra rules found no marker on the derivative
+(drc-full-9-m8). Its runs on the released levels were stopped for memory;
+their GDS files are signoff-14's apart from the record dates (drc-full-8 found
+no marker on them).
+
+The derivative beside release 1.4's base, from signoff-15:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - regen_sync (release 1.4)
+     - regen_sync_m8
+   * - macros
+     - 11, 706,402 um²
+     - 8, 648,630 um²
+   * - die
+     - 2,413,042 um²
+     - 2,289,743 um² (goal 2,330,000)
+   * - routed cells, utilization
+     - 606,325 um², 56.03%
+     - 599,369 um², 56.18%
+   * - setup slack, hold slack
+     - +0.313 ns, +0.074 ns at 40 ps
+     - +0.196 ns, +0.082 ns at 60 ps
+   * - worst transition
+     - 0.401 ns (limit 1.2)
+     - 0.817 ns (limit 0.9)
+   * - workload power
+     - 10.65 mW
+     - 11.33 mW
+   * - clk_core skew, insertion
+     - 142 ps, 1.469 ns
+     - 113 ps, 1.418 ns
+   * - static IR drop
+     - 0.072%
+     - 0.071%
+
+The sign-off record is ``runs/signoff_150.rst``.
+
+Changes in 1.5
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - reason
+   * - The derivative's RTL is one patch on revision 2's copy of the sources:
+       ``sram_sp`` gets a 1024x32 branch, the sample buffer two banks on chip
+       bit 0, and the traceback one survivor memory at ``{step, word}``.
+     - The released levels' sources stay as they are (design review D1). A
+       read stream still moves to the other bank every cycle, so a waiting
+       word is written one cycle later, and the decoder's next step waits
+       while the traceback is busy, so a survivor write never meets a read.
+   * - Three assertions in the patch: a waiting word is written in the next
+       cycle, no word is dropped, and no survivor write shares a cycle with a
+       traceback read.
+     - They hold the two claims above in every bench run of the derivative
+       (no arbitration logic is added, D4).
+   * - The derivative has its own layout settings in ``flow/m8``: its
+       memories, an outline of 333 rows, its macro places with the sample
+       pins in the mouth of channel A, and its pin regions.
+     - The west column is 1,050.5 um of macros and channels in a core of
+       1,258.74 um (D3), and 333 rows keep the routed utilization inside the
+       own check's window (D2).
+   * - u_sb0, u_sb1 and u_sv0 take clk_core from a branch of two inverters
+       off the clock root, 0.98 to 0.99 ns ahead of their capture flops.
+     - A 1024x32 read takes 7.25 to 7.55 ns at the slow corner against
+       7.325 ns of period less uncertainty (D5).
+   * - The derivative's tree is built with a 100 ps skew bound and buf_8 and
+       buf_16 leaves.
+     - With the released settings every branch waited for the Viterbi
+       branch in channel D (insertion about 1.6 ns on sign-off's parasitics).
+   * - The own checks, the floorplan check, the views and the class paths
+       take the derivative as a fourth level; CI runs its bench and mutants,
+       its flow through placement with the floorplan and scan check, its
+       proof and its early sign-off.
+     - The derivative is signed off as its own level.
+
+Release 1.4
+-----------
+
+Release 1.4 stands on commit 2cf2855 and is rebuilt by ``make signoff`` from a
+checkout of it.
 
 Release 1.4 is the cost-down of the 132 MHz grade: the same function, grade
 and targets at the three levels in a die of 1,837.92 x 1,312.92 um (2,413,042
@@ -45,7 +170,7 @@ base against 150. Commit 2cf2855 adds the route stage's clock leaf step (clock
 tree record, Release 1.4). The sign-off record is ``runs/signoff_144.rst``.
 
 Changes in 1.4
---------------
+~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1

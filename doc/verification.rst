@@ -928,3 +928,8 @@ a later dwell of a search that follows a THRESH write, or an ABORT in a dwell
 other than the last, which then sets DONE about ten cycles later (within the
 bound of one pass). The bench makes neither measurement, whatever the case
 file holds. The control bar is met, so the mutant has no row in tb/pending.
+
+The release run of the derivative on signoff-15's build (``--release``, where
+only the design's own bench counts) passed with 30 checks, and its mutants
+check caught 27 of 30 and 18 of 20 in control logic, with the same survivors as
+m8-function-1: 21, 23 and 26, and control 99 and 111.

@@ -208,3 +208,7 @@ drc-full-9-m8,sign-off DRC with the extra rules (signoff-15 derivative layout),-
 drc-full-9,"sign-off DRC with the extra rules on signoff-15's released layouts (stopped after 30 min for memory; GDS the same as signoff-14's but for dates)",-,-,-,-,-,-,drc_full.rst
 eco-record-9,ECO record on signoff-15's build (the same layouts as eco-record-8),-,-,-,-,-,606637,eco.rst
 ci-29,.ci/run on a clean clone of 6bf4297 with an empty HOME (passed; 17 min 56 s beside the release runs),-,-,-,-,-,-,signoff_150.rst
+release-10,release run on signoff-15's build (regen_sync),0.313,0.00,0.074,0,0,606325,signoff_150.rst
+release-10-eco,release run on signoff-15's build (regen_sync_eco),0.312,0.00,0.053,0,0,606637,signoff_150.rst
+release-10-meco,release run on signoff-15's build (regen_sync_meco),0.312,0.00,0.053,0,0,606637,signoff_150.rst
+release-10-m8,release run on signoff-15's build (regen_sync_m8; mutants 27 of 30 and 18 of 20),0.196,0.00,0.082,0,0,599369,signoff_150.rst

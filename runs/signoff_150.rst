@@ -28,6 +28,19 @@ signoff-14; their GDS files differ only in the dates of their library and
 structure records. Their figures are therefore signoff-14's (sign-off record
 of release 1.4), which signoff-15's record repeats.
 
+Release runs (release-10) on the same build, where only the design's own bench
+counts for mutants::
+
+    SIGNOFF PASS regen_sync: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS regen_sync_eco: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS regen_sync_meco: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS regen_sync_m8: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Mutants: 27 of 30 and 19 of 20 at the released levels, 27 of 30 and 18 of 20
+at the derivative (survivors 21, 23, 26 and control 99 and 111). The base and
+ECO runs took 36 minutes side by side, then the metal-fixed and derivative
+runs 37 minutes.
+
 The derivative beside release 1.4's base
 ----------------------------------------
 
