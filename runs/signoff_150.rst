@@ -38,8 +38,8 @@ counts for mutants::
 
 Mutants: 27 of 30 and 19 of 20 at the released levels, 27 of 30 and 18 of 20
 at the derivative (survivors 21, 23, 26 and control 99 and 111). The base and
-ECO runs took 36 minutes side by side, then the metal-fixed and derivative
-runs 37 minutes.
+ECO runs took 35 minutes side by side, then the metal-fixed and derivative
+runs 30 minutes.
 
 The derivative beside release 1.4's base
 ----------------------------------------
