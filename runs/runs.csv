@@ -212,3 +212,4 @@ release-10,release run on signoff-15's build (regen_sync),0.313,0.00,0.074,0,0,6
 release-10-eco,release run on signoff-15's build (regen_sync_eco),0.312,0.00,0.053,0,0,606637,signoff_150.rst
 release-10-meco,release run on signoff-15's build (regen_sync_meco),0.312,0.00,0.053,0,0,606637,signoff_150.rst
 release-10-m8,release run on signoff-15's build (regen_sync_m8; mutants 27 of 30 and 18 of 20),0.196,0.00,0.082,0,0,599369,signoff_150.rst
+ci-30,.ci/run on a clean clone of 469661b with an empty HOME (passed; 16 min 38 s),-,-,-,-,-,-,signoff_150.rst

@@ -244,5 +244,6 @@ Not run or not checked
 - No metal-only change was tried on the derivative.
 - CI on commit c8f2a55 (ci-28) failed on the floorplan check, which then held
   the utilization setting to exactly 56%; commit 6d5cdfa lets the setting aim
-  within the target's half point, and CI on the final commit is in the table
-  of runs.
+  within the target's half point. CI then passed on 6bf4297 (ci-29, 17 min 56
+  s beside the release runs) and on 469661b (ci-30, 16 min 38 s), within its
+  time.

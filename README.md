@@ -76,8 +76,9 @@ figures within 5.4 ps of flat timing (model-check-9, `runs/views.rst`).
 `make eco-record` gave the same ECO figures as eco-record-8 (eco-record-9);
 `make meco-equivalence`, `make equivalence-release`, `make m8-equivalence` and
 `make sdc-reread` passed, and `make meco-timing` read 0.605 ns as the worst
-transition on a touched net. `.ci/run` on a clean clone of 6bf4297 with an
-empty HOME passed in 17 min 56 s beside the release runs (ci-29).
+transition on a touched net. `.ci/run` on a clean clone with an empty HOME passed on 6bf4297 in 17 min 56 s
+beside the release runs (ci-29) and on 469661b in 16 min 38 s (ci-30); later
+commits hold documents only.
 
 Open:
 
