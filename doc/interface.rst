@@ -366,15 +366,15 @@ The port takes reg_wr, reg_addr and reg_wdata at the rising clk_reg edge at
 which it accepts the request. On an idle port, with reg_req and reg_ack low at
 the eight edges before the request, that is the second rising edge after
 reg_req rises, and the requester may change them after that edge. Right after
-a transfer the port accepts up to two edges later, and each synchronizer that
-resolves late adds one more, so a requester that does not follow the port's
-state holds them until reg_ack rises.
+a transfer a synchronizer that resolves late can delay the acceptance by one
+edge, so a requester that does not follow the port's state holds them until
+reg_ack rises.
 
 With the clocks at their nominal rates and the port idle, reg_ack rises at
 the fifth or sixth rising clk_reg edge after reg_req rises, depending on the
-phase of clk_core. A new request may be raised as soon as reg_ack has fallen.
-It is taken once the core has closed the previous handshake, which can add
-two edges, so reg_ack then rises by the eighth edge. Each synchronizer that
+phase of clk_core. A new request may be raised as soon as reg_ack has fallen,
+and it is answered as on an idle port, because the core closes its side of
+the previous handshake while reg_ack is high. Each synchronizer that
 resolves late adds one more edge. Each transfer is carried out in one
 clk_core cycle, so a read returns a value of one instant, and reg_rdata holds
 it until the next read is answered. After a write reg_rdata still holds the
@@ -433,10 +433,12 @@ own clock edges.
   word completed while the core is in reset (a word whose half-chip sample is
   presented while rst_core_n is low is never delivered). Chip words whose
   samples are all presented from the third rising clk_smp edge after
-  rst_core_n rises are delivered. A register request waits and is carried out
-  once the core is out of reset. reg_ack may still rise at the first two
-  rising clk_reg edges after rst_core_n falls, with an answer given before
-  the reset, and never later while the core is in reset. tl_valid is low.
+  rst_core_n rises are delivered. A register request that has not been
+  answered waits and is carried out once the core is out of reset, and an
+  answered one is never carried out again, however long reg_req stays high.
+  reg_ack may still rise at the first two rising clk_reg edges after
+  rst_core_n falls, with an answer given before the reset, and never later
+  while the core is in reset. tl_valid is low.
   RX_CHIP starts again from 0.
 - rst_smp_n resets the sample capture and the FIFO's write side. The core sees
   it within three clk_core cycles, drops what is left in the FIFO, and ends a
@@ -518,7 +520,10 @@ commands meet the sequencer, the outcome is as follows.
    * - register write pending over a core reset
      - carried out after the reset. If the core had carried it out before
        the reset without the acknowledge reaching the register side, it is
-       carried out again, which leaves the written value.
+       carried out again, which leaves the written value. A write that
+       reg_ack answers, before the reset or at the first two clk_reg edges
+       of it, is not carried out again, so the register reads its reset
+       value.
 
 Scan
 ----

@@ -6,7 +6,9 @@
 // the earliest valid path sets the timing, the fingers start at the first
 // frame boundary 64 chips or more past the end of the search, and a good
 // message starts the loader. ABORT or a sample reset ends the acquisition,
-// after the running dwell has drained, and stops the loader at once.
+// after the running dwell has drained, and stops the loader at once. A sample
+// reset that ends a dwell early raises SMP_ABORT with DONE, when the dwell has
+// drained.
 module acq_ctrl (
   input  logic         clk,
   input  logic         rst_n,
@@ -95,6 +97,7 @@ module acq_ctrl (
   logic [8:0]  timing_delta;
   logic        stop;
   logic        lost;
+  logic        drain_lost;
   logic [8:0]  next_early_low;
   logic [8:0]  next_early_high;
   logic [8:0]  next_timing_hyp;
@@ -269,6 +272,7 @@ module acq_ctrl (
       acq_start    <= 1'b0;
       acq_done     <= 1'b0;
       smp_abort    <= 1'b0;
+      drain_lost   <= 1'b0;
     end else begin
       srch_start <= 1'b0;
       fing_start <= 1'b0;
@@ -305,12 +309,13 @@ module acq_ctrl (
 
         SEARCH: begin
           if (stop) begin
-            smp_abort <= lost;
             if (srch_done) begin
-              acq_done <= 1'b1;
-              current  <= IDLE;
+              smp_abort <= lost;
+              acq_done  <= 1'b1;
+              current   <= IDLE;
             end else begin
-              current <= DRAIN;
+              drain_lost <= lost;
+              current    <= DRAIN;
             end
           end else if (srch_done) begin
             if (!srch_last) begin
@@ -372,8 +377,9 @@ module acq_ctrl (
 
         DRAIN: begin
           if (srch_done) begin
-            acq_done <= 1'b1;
-            current  <= IDLE;
+            smp_abort <= drain_lost;
+            acq_done  <= 1'b1;
+            current   <= IDLE;
           end
         end
 

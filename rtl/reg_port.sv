@@ -3,10 +3,13 @@
 // A request seen on the pins is held in address and data registers and
 // passed to the core as a request level through a synchronizer. When the
 // core's acknowledge level comes back, the core's answer is copied into the
-// read-data register and reg_ack is raised. reg_ack falls with reg_req, and a
-// new request is only taken once the core has dropped its acknowledge. A core
-// reset clears the acknowledge level, so a request still waiting is served
-// once the core leaves reset.
+// read-data register, reg_ack is raised and the request level falls at the
+// same edge. reg_ack falls with reg_req, and a new request is only taken once
+// reg_ack is low and the core has dropped its acknowledge. A request level
+// that the core sees is therefore always one it has not answered, also after
+// a core reset, which clears the acknowledge level: a request still waiting
+// is served once the core leaves reset, and an answered one is never served
+// again.
 module reg_port (
   input  logic        clk,
   input  logic        rst_n,
@@ -48,8 +51,10 @@ module reg_port (
   );
 
   // handshake
+  // The request level is high only from the acceptance to the answer, and
+  // reg_ack only from the answer until reg_req is seen low.
   assign accept = req_q & ~req_level & ~reg_ack & ~ack_sync;
-  assign answered = req_level & ~reg_ack & ack_sync;
+  assign answered = req_level & ack_sync;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -58,10 +63,10 @@ module reg_port (
     end else if (accept) begin
       req_level <= 1'b1;
     end else if (answered) begin
-      reg_ack <= 1'b1;
-    end else if (reg_ack && !req_q) begin
       req_level <= 1'b0;
-      reg_ack   <= 1'b0;
+      reg_ack   <= 1'b1;
+    end else if (reg_ack && !req_q) begin
+      reg_ack <= 1'b0;
     end
   end
 

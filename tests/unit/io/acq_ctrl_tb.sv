@@ -3,16 +3,22 @@
 
 module acq_ctrl_tb;
 
-  localparam int PERIOD = 8333;
   localparam int CHIP_CYCLES = 3;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
   logic scan_en = 1'b0;
 
+  // clock from +period_ns, 7.575 ns unless given
+  int period = 7575;
+
   initial begin
+    real period_ns;
+    if ($value$plusargs("period_ns=%f", period_ns)) begin
+      period = int'(period_ns * 1000.0);
+    end
     forever begin
-      #(PERIOD / 2);
+      #(period / 2);
       clk = ~clk;
     end
   end
@@ -154,6 +160,9 @@ module acq_ctrl_tb;
     if (rst_n && busy !== (state != 4'd0)) begin
       fail("busy does not follow the state");
     end
+    if (rst_n && smp_abort && !acq_done) begin
+      fail("smp_abort without acq_done");
+    end
   end
 
   // The loader holds a result from tl_go until the transfer or a cancel, and
@@ -285,6 +294,148 @@ module acq_ctrl_tb;
     #500;
     if (busy || dones != dones_before + 1 || smp_aborts != aborts_expected) begin
       fail($sformatf("%s: busy %0d, %0d ends, %0d sample aborts", name, busy, dones - dones_before, smp_aborts));
+    end
+  endtask
+
+  // edges that took srch_start and srch_done
+  int unsigned edges = 0;
+  int unsigned srch_start_edge = 0;
+  int unsigned srch_done_edge = 0;
+
+  always @(posedge clk) begin
+    edges++;
+    if (srch_start) begin
+      srch_start_edge = edges;
+    end
+    if (srch_done) begin
+      srch_done_edge = edges;
+    end
+  end
+
+  // to 700 ps after clk edge number target, for inputs taken at the edge after it
+  task automatic after_edge(input int unsigned target);
+    while (edges < target) begin
+      @(posedge clk);
+      #1;
+    end
+    #699;
+  endtask
+
+  // end checker
+  // Once armed, it expects the acquisition to end at edge number watch_end_edge,
+  // or, when that is 0, at the edge that takes srch_done, with smp_abort as
+  // watch_abort gives and never before. A dwell stopped at watch_stop_edge
+  // reads DRAIN until then.
+  bit watching = 1'b0;
+  string watch_name;
+  int unsigned watch_end_edge;
+  int unsigned watch_stop_edge;
+  int unsigned watch_limit;
+  bit watch_abort;
+
+  always @(posedge clk) begin
+    #1;
+    if (watching) begin
+      if (acq_done) begin
+        if (smp_abort !== watch_abort) begin
+          fail($sformatf("%s: smp_abort %0d with acq_done", watch_name, smp_abort));
+        end
+        if (watch_end_edge == 0 && edges != srch_done_edge) begin
+          fail($sformatf("%s: acq_done %0d edges after the dwell's end", watch_name,
+                         int'(edges) - int'(srch_done_edge)));
+        end
+        if (watch_end_edge != 0 && edges != watch_end_edge) begin
+          fail($sformatf("%s: acq_done at edge %0d, expected %0d", watch_name, edges, watch_end_edge));
+        end
+        watching = 1'b0;
+      end else if (!busy) begin
+        fail($sformatf("%s: idle with no acq_done", watch_name));
+        watching = 1'b0;
+      end else if (edges > watch_limit) begin
+        fail($sformatf("%s: no end", watch_name));
+        watching = 1'b0;
+      end else begin
+        if (smp_abort) begin
+          fail($sformatf("%s: smp_abort before the end", watch_name));
+        end
+        if (watch_end_edge == 0 && watch_stop_edge != 0 && edges >= watch_stop_edge && state != 4'd6) begin
+          fail($sformatf("%s: state %0d after the stop, not DRAIN", watch_name, state));
+        end
+      end
+    end
+  end
+
+  task automatic watch_end(input string name, input int unsigned end_edge, input bit abort_expected,
+                           input int unsigned stop_edge);
+    watch_name = name;
+    watch_end_edge = end_edge;
+    watch_abort = abort_expected;
+    watch_stop_edge = stop_edge;
+    watch_limit = edges + 3 * search_cycles + 5000;
+    watching = 1'b1;
+  endtask
+
+  // sample reset during a dwell
+  localparam int DROP_OFFSETS [11] = '{0, 1, 2, 7, 50, 100, 150, 190, 195, 196, 197};
+
+  // smp_alive is low at the edges offset + 1 to offset + length counted from
+  // the edge that took srch_start of the first dwell, and with abort_offset
+  // of 0 or more ABORT comes first, at edge abort_offset + 1.
+  task automatic dwell_sample_reset(input int dwells, input bit only, input int offset, input int length,
+                                    input int abort_offset);
+    int unsigned started;
+    int unsigned first_edge;
+    int unsigned stop_edge;
+    string name;
+    name = $sformatf("sample reset at dwell edge %0d for %0d cycles", offset + 1, length);
+    if (abort_offset >= 0) begin
+      name = {name, $sformatf(" after ABORT at edge %0d", abort_offset + 1)};
+    end
+    started = srch_start_edge;
+    begin_acquisition(dwells, only);
+    while (srch_start_edge == started) begin
+      @(posedge clk);
+      #1;
+    end
+    first_edge = srch_start_edge;
+    stop_edge = first_edge + 1 + (abort_offset >= 0 ? abort_offset : offset);
+    watch_end(name, 0, abort_offset < 0, stop_edge);
+    if (abort_offset >= 0) begin
+      after_edge(first_edge + abort_offset);
+      abort_cmd = 1'b1;
+      after_edge(first_edge + abort_offset + 1);
+      abort_cmd = 1'b0;
+    end
+    after_edge(first_edge + offset);
+    smp_alive = 1'b0;
+    after_edge(first_edge + offset + length);
+    smp_alive = 1'b1;
+    wait (!watching && !search_running);
+    @(posedge clk);
+    #500;
+    if (busy) begin
+      fail($sformatf("%s: busy after the end", name));
+    end
+  endtask
+
+  // sample reset while waiting for the first dwell's chips
+  task automatic wait_sample_reset(input int offset);
+    int unsigned begun;
+    string name;
+    name = $sformatf("sample reset at WAIT edge %0d", offset + 1);
+    begin_acquisition(1, 1'b1);
+    begun = edges;
+    if (state != 4'd1) begin
+      fail($sformatf("%s: state %0d", name, state));
+    end
+    watch_end(name, begun + offset + 1, 1'b1, 0);
+    after_edge(begun + offset);
+    smp_alive = 1'b0;
+    after_edge(begun + offset + 3);
+    smp_alive = 1'b1;
+    wait (!watching);
+    if (dwells_seen != 0) begin
+      fail($sformatf("%s: a dwell started", name));
     end
   endtask
 
@@ -454,24 +605,48 @@ module acq_ctrl_tb;
     if (busy || srch_start || fing_start || tl_go || acq_done) begin
       fail("core reset did not clear the sequencer");
     end
-    #(3 * PERIOD);
+    #(3 * period);
     rst_n = 1'b1;
     wait (!search_running);
     dones_before = dones;
     set_paths(9'd128, 9'd129, 9'd130, 9'd131, 4'b1111);
     full_run(2, 15'h0101);
+    $display("core reset done");
+
+    // sample resets that end a dwell early, SMP_ABORT with DONE at its end
+    foreach (DROP_OFFSETS[k]) begin
+      for (int length = 1; length <= 4; length += 3) begin
+        dwell_sample_reset(1, 1'b1, DROP_OFFSETS[k], length, -1);
+      end
+    end
+    dwell_sample_reset(2, 1'b1, 100, 3, -1);
+    dwell_sample_reset(1, 1'b0, 60, 4, -1);
+    // in the cycle srch_done comes, and over it
+    dwell_sample_reset(1, 1'b1, search_cycles, 1, -1);
+    dwell_sample_reset(1, 1'b1, search_cycles, 3, -1);
+    dwell_sample_reset(1, 1'b1, search_cycles - 1, 2, -1);
+    dwell_sample_reset(1, 1'b1, search_cycles - 2, 5, -1);
+    // after ABORT, in its drain
+    dwell_sample_reset(1, 1'b1, 80, 3, 20);
+    dwell_sample_reset(1, 1'b1, 1, 2, 0);
+    dwell_sample_reset(1, 1'b1, search_cycles - 1, 4, 20);
+    // in WAIT
+    wait_sample_reset(0);
+    wait_sample_reset(10);
+    wait_sample_reset(1000);
+    $display("sample resets against a dwell done");
 
     if (errors == 0) begin
-      $display("TEST PASS acq_ctrl");
+      $display("BENCH PASS");
     end else begin
-      $display("TEST FAIL acq_ctrl (%0d errors)", errors);
+      $display("BENCH FAIL acq_ctrl, %0d errors", errors);
     end
     $finish;
   end
 
   initial begin
-    #(64'd5_000_000_000);
-    $display("TEST FAIL acq_ctrl watchdog");
+    #(64'd10_000_000_000);
+    $display("BENCH FAIL acq_ctrl watchdog");
     $finish;
   end
 

@@ -3,7 +3,6 @@
 
 module reg_path_tb;
 
-  localparam int CORE_PERIOD = 8333;
   localparam int REG_PERIOD = 20833;
   localparam int CORE_RESET = 305175;
   localparam int REG_RESET = 41666;
@@ -14,10 +13,17 @@ module reg_path_tb;
   logic rst_core_n = 1'b0;
   logic rst_reg_n = 1'b0;
 
+  // clk_core from +period_ns, 7.575 ns unless given
+  int core_period = 7575;
+
   initial begin
+    real period_ns;
+    if ($value$plusargs("period_ns=%f", period_ns)) begin
+      core_period = int'(period_ns * 1000.0);
+    end
     #1300;
     forever begin
-      #(CORE_PERIOD / 2);
+      #(core_period / 2);
       clk_core = ~clk_core;
     end
   end
@@ -209,8 +215,10 @@ module reg_path_tb;
     resets_seen++;
   end
 
+  // A gap of -1 waits 1 to 8 clk_reg cycles before the request, and 0 raises
+  // it just after reg_ack has been seen low.
   task automatic access(input bit write, input logic [15:0] address, input logic [31:0] data,
-                        output logic [31:0] value, output bit completed);
+                        output logic [31:0] value, output bit completed, input int gap = -1);
     int cycles;
     int latency;
     int unsigned resets_before;
@@ -218,7 +226,11 @@ module reg_path_tb;
     completed = 1'b0;
     resets_before = resets_seen;
     value = 'x;
-    repeat (1 + $urandom % 8) @(posedge clk_reg);
+    if (gap < 0) begin
+      repeat (1 + $urandom % 8) @(posedge clk_reg);
+    end else begin
+      repeat (gap) @(posedge clk_reg);
+    end
     #1000;
     idle = since_ack_fall >= 6 && since_reset >= 8;
     reg_wr = write;
@@ -328,8 +340,11 @@ module reg_path_tb;
   // reset values and the map
   localparam logic [31:0] CTRL_RESET = 32'h0000_0220;
 
+  // CAP revision from +revision, 1 unless given
+  int revision = 1;
+
   task automatic check_reset_values();
-    expect_reg(16'h000, {16'd1, 4'd0, 4'd4, 8'(LANES)});
+    expect_reg(16'h000, {16'(revision), 4'd0, 4'd4, 8'(LANES)});
     expect_reg(16'h004, CTRL_RESET);
     expect_reg(16'h008, 32'h0);
     expect_reg(16'h00C, 32'h0);
@@ -383,7 +398,7 @@ module reg_path_tb;
     end
     // read-only registers ignore writes
     write_reg(16'h000, 32'h0);
-    expect_reg(16'h000, {16'd1, 4'd0, 4'd4, 8'(LANES)});
+    expect_reg(16'h000, {16'(revision), 4'd0, 4'd4, 8'(LANES)});
     write_reg(16'h018, 32'h0);
     expect_reg(16'h018, rx_chip);
   endtask
@@ -572,7 +587,219 @@ module reg_path_tb;
     end
   endtask
 
+  // answered write against a core reset
+  // The requester holds reg_req for hold clk_reg cycles after reg_ack, and
+  // rst_core_n falls delay ps after the request, or after reg_ack is seen.
+  // A write answered before the reset, or at the first two clk_reg edges
+  // after rst_core_n falls, must leave the reset value behind, and one
+  // answered after the reset must leave the written value.
+  localparam int FAST_CORE_RESET = 62500;
+  localparam int HOLDS [8] = '{0, 1, 2, 3, 6, 12, 25, 30};
+  localparam int REQUEST_HOLDS [5] = '{0, 1, 2, 3, 25};
+  localparam logic [31:0] PILOT_WRITTEN = 32'd27538;
+  localparam logic [31:0] CTRL_START = 32'h0000_0105;
+
+  int unsigned reg_edges = 0;
+  int unsigned answered_before = 0;
+  int unsigned answered_after = 0;
+
+  always @(posedge clk_reg) begin
+    reg_edges++;
+  end
+
+  task automatic answered_write_reset(input logic [15:0] address, input logic [31:0] data,
+                                      input logic [31:0] read_back, input logic [31:0] reset_value,
+                                      input bit from_ack, input int delay, input int length, input int hold);
+    int unsigned ack_edge;
+    int unsigned fall_edge;
+    int unsigned starts_after;
+    realtime ack_time;
+    realtime rise_time;
+    logic [31:0] value;
+    bit acknowledged;
+    bit completed;
+    bit prior;
+    int cycles;
+    acknowledged = 1'b0;
+    repeat (10) @(posedge clk_reg);
+    #1000;
+    fork
+      begin
+        if (!from_ack && delay < 0) begin
+          #(-delay);
+        end
+        reg_wr = 1'b1;
+        reg_addr = address;
+        reg_wdata = data;
+        reg_req = 1'b1;
+        cycles = 0;
+        while (!reg_ack && cycles <= watchdog_cycles) begin
+          @(posedge clk_reg);
+          #1000;
+          cycles++;
+        end
+        if (!reg_ack) begin
+          fail($sformatf("no acknowledge for %h over a core reset", address));
+        end
+        ack_edge = reg_edges;
+        ack_time = $realtime - 1000;
+        acknowledged = 1'b1;
+        repeat (hold) begin
+          @(posedge clk_reg);
+          #1000;
+        end
+        reg_req = 1'b0;
+        reg_wr = 1'bx;
+        reg_addr = 'x;
+        reg_wdata = 'x;
+        cycles = 0;
+        while (reg_ack && cycles <= watchdog_cycles) begin
+          @(posedge clk_reg);
+          #1000;
+          cycles++;
+        end
+        if (cycles != 2) begin
+          fail($sformatf("reg_ack fell at edge %0d after reg_req, %0d cycles held", cycles, hold));
+        end
+      end
+      begin
+        if (from_ack) begin
+          wait (acknowledged);
+          #(delay);
+        end else if (delay > 0) begin
+          #(delay);
+        end
+        // Reset times are odd in ps and clk_reg edges even, so the edge count
+        // at the fall is never ambiguous.
+        #7;
+        rst_core_n = 1'b0;
+        fall_edge = reg_edges;
+        #(length);
+        rst_core_n = 1'b1;
+        rise_time = $realtime;
+        starts_after = starts;
+      end
+    join
+
+    if (ack_edge <= fall_edge || ack_edge - fall_edge <= 2) begin
+      prior = 1'b1;
+      answered_before++;
+    end else begin
+      prior = 1'b0;
+      answered_after++;
+      if (ack_time < rise_time) begin
+        fail($sformatf("reg_ack rose at edge %0d of a core reset", ack_edge - fall_edge));
+      end
+    end
+
+    repeat (4) @(posedge clk_core);
+    access(1'b0, address, '0, value, completed);
+    if (!completed || value !== (prior ? reset_value : read_back)) begin
+      fail($sformatf("%s %h after a %0d ps core reset %0d ps from %s, reg_ack at clk_reg edge %0d from the reset, %0d cycles held: reads %h, expected %h",
+                     prior ? "answered write" : "write carried out after", address, length, delay,
+                     from_ack ? "reg_ack" : "reg_req", int'(ack_edge) - int'(fall_edge), hold, value,
+                     prior ? reset_value : read_back));
+    end
+    if (address == 16'h004 && starts != starts_after + (prior ? 0 : 1)) begin
+      fail($sformatf("%0d start pulses after a core reset, write answered %s it",
+                     starts - starts_after, prior ? "before" : "after"));
+    end
+  endtask
+
+  // sweep plan
+  // A row runs count cases, with the reset at delay, delay + step and so on.
+  // Every case goes through one call site, because Verilator's coverage
+  // build, which splits large functions, loses the join of a fork inlined at
+  // many sites.
+  typedef struct {
+    logic [15:0] address;
+    bit          from_ack;
+    int          delay;
+    int          step;
+    int          count;
+    int          length;
+    int          hold;
+  } sweep_row_t;
+
+  task automatic core_reset_sweep();
+    sweep_row_t rows[$];
+    logic [31:0] data;
+    logic [31:0] read_back;
+    logic [31:0] reset_value;
+    rows.push_back('{16'h00C, 1'b1, 79000, 0, 1, CORE_RESET, 25});
+    rows.push_back('{16'h004, 1'b1, 79000, 0, 1, CORE_RESET, 25});
+    foreach (REQUEST_HOLDS[h]) begin
+      rows.push_back('{16'h00C, 1'b0, -150000, 3702, 96, CORE_RESET, REQUEST_HOLDS[h]});
+      rows.push_back('{16'h00C, 1'b0, -150000, 3702, 96, FAST_CORE_RESET, REQUEST_HOLDS[h]});
+    end
+    // A requester that drops reg_req at once meets a replay only when reg_ack
+    // rises late in the second clk_reg cycle of a short reset, so that window
+    // is swept finely.
+    rows.push_back('{16'h00C, 1'b0, 60000, 502, 64, FAST_CORE_RESET, 0});
+    foreach (HOLDS[h]) begin
+      rows.push_back('{16'h00C, 1'b1, 0, 27404, 24, CORE_RESET, HOLDS[h]});
+      rows.push_back('{16'h00C, 1'b1, 13702, 27404, 24, FAST_CORE_RESET, HOLDS[h]});
+    end
+
+    foreach (rows[r]) begin
+      if (rows[r].address == 16'h004) begin
+        data = CTRL_START;
+        read_back = 32'h0000_0104;
+        reset_value = CTRL_RESET;
+      end else begin
+        data = PILOT_WRITTEN;
+        read_back = PILOT_WRITTEN;
+        reset_value = 32'h0;
+      end
+      for (int k = 0; k < rows[r].count; k++) begin
+        answered_write_reset(rows[r].address, data, read_back, reset_value, rows[r].from_ack,
+                             rows[r].delay + k * rows[r].step, rows[r].length, rows[r].hold);
+      end
+    end
+  endtask
+
+  // transfers back to back
+  // Each request is raised just after reg_ack falls, and each read returns
+  // the write before it.
+  task automatic back_to_back();
+    logic [15:0] address;
+    logic [31:0] data;
+    logic [31:0] mask;
+    logic [31:0] value;
+    bit completed;
+    for (int k = 0; k < 24; k++) begin
+      case (k % 3)
+        0: begin
+          address = 16'h00C;
+          mask = 32'h7fff;
+        end
+        1: begin
+          address = 16'h010;
+          mask = 32'hff;
+        end
+        default: begin
+          address = 16'h014;
+          mask = 32'hf;
+        end
+      endcase
+      data = $urandom;
+      access(1'b1, address, data, value, completed, 0);
+      if (!completed) begin
+        fail($sformatf("write %h not completed back to back", address));
+      end
+      access(1'b0, address, '0, value, completed, 0);
+      if (!completed || value !== (data & mask)) begin
+        fail($sformatf("read %h back to back gave %h, expected %h", address, value, data & mask));
+      end
+    end
+  endtask
+
   initial begin
+    int seed;
+    if ($value$plusargs("seed=%d", seed)) begin
+      void'($urandom(seed));
+    end
+    void'($value$plusargs("revision=%d", revision));
     repeat (2) @(posedge clk_reg);
     checking = 1'b1;
     #(CORE_RESET);
@@ -603,6 +830,16 @@ module reg_path_tb;
       joint_reset(k * 4111 + 500, (k % 5 - 2) * 20000 + 40000);
     end
     $display("joint reset sweep done");
+
+    back_to_back();
+    $display("back-to-back transfers done");
+
+    core_reset_sweep();
+    $display("answered writes against a core reset: %0d answered before it, %0d after it",
+             answered_before, answered_after);
+    if (answered_before == 0 || answered_after == 0) begin
+      fail("the core reset sweep did not reach both outcomes");
+    end
     rst_core_n = 1'b0;
     rst_reg_n = 1'b0;
     #(CORE_RESET);
@@ -612,16 +849,16 @@ module reg_path_tb;
 
     $display("reg_ack at the %0dth to %0dth rising clk_reg edge after reg_req", ack_latency_min, ack_latency_max);
     if (errors == 0) begin
-      $display("TEST PASS reg_path");
+      $display("BENCH PASS");
     end else begin
-      $display("TEST FAIL reg_path (%0d errors)", errors);
+      $display("BENCH FAIL reg_path, %0d errors", errors);
     end
     $finish;
   end
 
   initial begin
-    #(64'd2_000_000_000);
-    $display("TEST FAIL reg_path watchdog");
+    #(64'd4_000_000_000);
+    $display("BENCH FAIL reg_path watchdog");
     $finish;
   end
 
