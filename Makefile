@@ -167,13 +167,14 @@ equivalence: $(RESULTS)/3_place.def
 	grep '^equivalence:' $(BUILD)/equivalence.log
 
 # the same netlist against the RTL of the last commit that removed or re-coded state.
-# Release 1.4's area changes do (a shallower sample FIFO, the loader's jump without
-# its power register), which no proof against release 1.3's RTL can cover; the
-# physical plan gives the chain of commits back to release 1.3 and each link's
-# evidence. The spare cells stand outside the proof: their outputs are open, and the
-# spare flops reach only scan inputs, which the proof holds off. They are listed
-# beside the log.
-EQUIVALENCE_RELEASE ?= cfdb37c
+# Release 1.4's area changes (a shallower sample FIFO, the loader's jump without its
+# power register) and the register handshake and sequencer mend after release 1.5
+# change state, which no proof against release 1.3's RTL can cover; the physical
+# plan gives the chain of commits back to release 1.3 and each link's evidence.
+# The spare cells stand outside the proof: their outputs are open, and the spare
+# flops reach only scan inputs, which the proof holds off. They are listed beside
+# the log.
+EQUIVALENCE_RELEASE ?= b413b86
 EQUIVALENCE_RELEASE_DIR := $(BUILD)/equivalence_release
 equivalence-release: $(RESULTS)/3_place.def
 	rm -rf $(EQUIVALENCE_RELEASE_DIR) && mkdir -p $(EQUIVALENCE_RELEASE_DIR)/ref
@@ -206,16 +207,16 @@ early: $(RESULTS)/3_place.def meco-src m8-place
 	signoff run signoff/$(TOP)_m8.toml --early $(M8_RESULTS)/3_place.def --out $(SIGNOFF_EARLY_OUT)_m8 || status=1; \
 	exit $$status
 
-# what CI runs: the lock, the design, the bench and its mutants, the revision 2
-# bench on its patched copy, the derivative's bench and mutants on its copy, then
-# the flow and its checks at the base and the derivative; every part runs, and CI
-# fails if any of them did
-CI_FUNCTION_CHECKS := lock,design,bench,mutants
+# what CI runs: the lock, the design, the bench, its mutants and coverage, the
+# revision 2 bench and coverage on its patched copy, the derivative's bench,
+# mutants and coverage on its copy, then the flow and its checks at the base and
+# the derivative; every part runs, and CI fails if any of them did
+CI_FUNCTION_CHECKS := lock,design,bench,mutants,coverage
 ci:
 	status=0; \
 	signoff run signoff/$(TOP).toml --only $(CI_FUNCTION_CHECKS) --out $(SIGNOFF_CI_OUT) || status=1; \
 	$(MAKE) meco-src || status=1; \
-	signoff run signoff/$(TOP)_meco.toml --only lock,design,bench --out $(SIGNOFF_CI_OUT)_meco || status=1; \
+	signoff run signoff/$(TOP)_meco.toml --only lock,design,bench,coverage --out $(SIGNOFF_CI_OUT)_meco || status=1; \
 	$(MAKE) m8-src || status=1; \
 	signoff run signoff/$(TOP)_m8.toml --only $(CI_FUNCTION_CHECKS) --out $(SIGNOFF_CI_OUT)_m8 || status=1; \
 	python3 -m pytest -q -p no:cacheprovider model/test_model.py || status=1; \

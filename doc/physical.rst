@@ -541,9 +541,15 @@ link:
      - ``field_check.py`` (P(x) irreducible by Rabin's test; both jumps equal
        on 500 random cases); the loader's unit bench, which checks the bus in
        every cycle against its reference; the design's bench
+   * - b413b86
+     - the register port's request level falls at the answer; a sample reset
+       during a dwell sets SMP_ABORT at the dwell's end
+     - the register path bench (1,410 core resets against an answered write)
+       and the sequencer bench, extra benches of every level's sign-off, each
+       seen to fail on cfdb37c's RTL; the design's bench
    * - later commits
      - no RTL change
-     - ``make equivalence-release`` against cfdb37c's RTL
+     - ``make equivalence-release`` against b413b86's RTL
 
 Spare cells and the revision field
 ----------------------------------

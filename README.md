@@ -169,13 +169,13 @@ SG13G2 kit in `$PDK_ROOT`, OpenROAD-flow-scripts in `$FLOW_HOME`, and the
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench and mutants through `signoff`, revision 2's bench on its copy, the derivative's bench and mutants on its copy, the base's and the derivative's flow through placement with their checks, the equivalence proofs of the placed netlists, and the early sign-off runs of the four levels |
+| `make ci` | the test command: lock, design, bench, mutants and coverage through `signoff`, revision 2's bench and coverage on its copy, the derivative's bench, mutants and coverage on its copy, the base's and the derivative's flow through placement with their checks, the equivalence proofs of the placed netlists, and the early sign-off runs of the four levels |
 | `make place`, `make gds` | the layout to placement, or to the final GDS |
 | `make signoff` | rebuilds every stage from a clean checkout to GDS, the ECO, the metal-only change and the derivative included, and runs the sign-off command and the own checks at the four levels (`SIGNOFF_ARGS=--record` records the figures) |
 | `make m8-src`, `make m8-gds`, `make m8-signoff`, `make m8-equivalence`, `make m8-class-paths` | the derivative: its patched copy, its layout in `build/m8`, its sign-off and own checks, its placed netlist's proof, and its path classes |
 | `make eco`, `make eco-record`, `make eco-equivalence` | the ECO revision on the routed base, its before-and-after figures, and its equivalence proof against the RTL |
 | `make meco`, `make meco-equivalence`, `make meco-timing` | revision 2 on the production revision's routed database by spares and wires (`make meco-src` patches the copy of the sources that `design_meco.json` names), its proof against revision 2's RTL, and the touched nets' timing before and after |
-| `make equivalence-release` | the base's placed netlist against the RTL of the last commit that changed state (cfdb37c), with the spare cells listed outside the proof |
+| `make equivalence-release` | the base's placed netlist against the RTL of the last commit that changed state (b413b86), with the spare cells listed outside the proof |
 | `make views` | the hand-off views of the four levels into `build/views/` (GDS, LEF abstract, Liberty at the slow and fast corners, netlists, sign-off's SPEF, resolved SDC by mode), read back in a fresh session; it needs the sign-off runs of `make signoff` |
 | `make model-check` | each timing model against flat timing of the same netlist, parasitics and constraints |
 | `make drc-full` | sign-off's DRC of the four levels with the kit's extra rules, side by side (over an hour on one core each) |
