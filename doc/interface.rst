@@ -24,7 +24,7 @@ Ports
      - in
      - 1
      -
-     - sample clock, 9.8304 MHz (chip x8) in use, up to 48 MHz
+     - sample clock, 9.8304 MHz (chip x8), the one rate timed
    * - clk_reg
      - in
      - 1
@@ -299,7 +299,8 @@ and MSG_GOOD, LOADED, CRC_FAIL and SMP_ABORT tell why it ended.
      - a message fails its check or is rejected, which ends the acquisition
      - W1C
    * - SMP_ABORT
-     - a sample reset meets a running acquisition
+     - a sample reset meets a running acquisition, though not while an ABORT
+       drains the dwell
      - W1C
    * - START_IGNORED (revision 2)
      - a START is ignored because an acquisition runs
@@ -312,18 +313,27 @@ An acquisition ends in one of these ways:
 - A good message has been loaded. MSG_GOOD, LOADED and DONE are all set, and
   DONE rises one clk_core cycle after LOADED.
 - A message fails its check. CRC_FAIL and DONE are set and CRC_ERRORS counts
-  up by one.
+  up by one. CRC_FAIL is set, and BUSY falls, one clk_core cycle before DONE.
 - ABORT is written. During a dwell the dwell runs to its end first, which takes
   at most one pass (about 22,600 clk_core cycles at 12 lanes). In LOAD the
   loader stops at once and DONE is set.
 - The sample side is reset. SMP_ABORT and DONE are set, after the running
   dwell if there is one. In LOAD the loader stops at once.
 
+In WAIT, PATHS and DEMOD, ABORT or a sample reset ends the acquisition at once,
+as in LOAD.
+
 The result registers (PATH, ENERGY, the message fields, LC_STATE and
 SYS_TIME) keep their values until the unit behind them writes new ones, and a
-core reset clears them. FRAMES is cleared by START and counts the
-demodulation frames whose last modulation symbol has been demodulated by a
-finger. CRC_ERRORS counts from the core reset, modulo 2^16.
+core reset clears them. From the second clk_core cycle of the last dwell until
+the last cycle before STATE leaves SEARCH or DRAIN, PATH0 to PATH3 and ENERGY0
+to ENERGY3 show the peak sorter's list as it forms, with the valid bits 0, and
+the valid bits are set in that last cycle. A last dwell drained by ABORT or a
+sample reset leaves its full result, valid bits included.
+
+FRAMES is cleared by START and counts the demodulation frames whose last
+modulation symbol has been demodulated by a finger. CRC_ERRORS counts from the
+core reset, modulo 2^16.
 
 The status outputs follow the STATUS flags one clk_core cycle later.
 sts_irq is high while IRQ_EN is 1 and any of DONE, LOADED, CRC_FAIL and
@@ -339,16 +349,24 @@ alternate from there, on-time then half-chip, whatever the gaps between them.
 Each half-chip sample completes one chip word, which reaches the sample buffer
 through a four-word FIFO. At the air rate smp_valid is high on every fourth
 clk_smp cycle. The FIFO is never full while the core runs, because the core
-takes one word per clk_core cycle. Even at a 48 MHz sample clock with
-smp_valid high in every cycle, a word comes every second clk_smp cycle and
-its slot is free again about 100 ns after it was written (three or four
-clk_core edges to read it, then two or three clk_smp edges for the write side
-to see the read), so at most three words are ever held.
+takes one word per clk_core cycle. The function allows a sample clock of up
+to 48 MHz, which is not timed. Even then, with smp_valid high in every cycle,
+a word comes every second clk_smp cycle and its slot is free again about
+100 ns after it was written (three or four clk_core edges to read it, then
+two or three clk_smp edges for the write side to see the read), so at most
+three words are ever held.
 
 The FIFO takes a chip word at the second rising clk_smp edge after the edge
 that takes its half-chip sample. The core writes the word to the sample
 buffer, and RX_CHIP counts it, at the sixth rising clk_core edge after that
-FIFO edge. A synchronizer that resolves late adds one edge.
+FIFO edge, or the seventh when a read of the buffer holds the write back. A
+synchronizer that resolves late adds one edge.
+
+During a search, chip words must come no faster than one every
+ceil(256/LANES) clk_core cycles (22 at 12 lanes), or a dwell reads chips that
+newer words have overwritten. At 14 and 18 lanes one more cycle is needed (20
+and 16), because a dwell that starts in the cycles in which the one before it
+drains runs with its lanes off.
 
 Register port
 -------------

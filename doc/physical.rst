@@ -960,7 +960,8 @@ Metal5 straps cross every SRAM's Metal4 supply pins (VDD!, VDDARRAY!, VSS!).
 TopMetal2 belongs to the chip and holds no shape of the block. Static IR drop
 is judged with the chip's TopMetal2 straps taken as one VDD/VSS pair every
 150 um, which feed the TopMetal1 straps only where they cross, and must stay
-within 3% per rail.
+within 0.25% per rail, the block's share of the 3%. The chip keeps the other
+2.75% down to its TopMetal2 straps, because the two drops add.
 
 Workload power
 --------------

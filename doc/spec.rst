@@ -788,10 +788,10 @@ good message ``R`` equals the residue 0x34EFA55A, which is what we compare.
 The result pulse follows in the next cycle: msg_good when the residue matches
 and MSG_TYPE is 1, msg_bad otherwise. flush_valid falls with the result.
 
-The first six frames of the message also load the field register, message
-bit ``m`` from frame ``f0 + m div 31``, bit ``1 + m mod 31``. The fields lie
-at fixed message bits, so LC_STATE, for one, straddles frames ``f0 + 2`` and
-``f0 + 3``:
+The first six frames of a measured message also load the field register,
+message bit ``m`` from frame ``f0 + m div 31``, bit ``1 + m mod 31``. The
+fields lie at fixed message bits, so LC_STATE, for one, straddles frames
+``f0 + 2`` and ``f0 + 3``:
 
 .. list-table::
    :header-rows: 1
@@ -831,8 +831,12 @@ at fixed message bits, so LC_STATE, for one, straddles frames ``f0 + 2`` and
 
 Each field is sent most significant bit first. The core reset clears the
 field register, flush_frame and msg_end_frame, and a message start clears the
-fields past frame ``f0 + 3``, so a field past the end of a short message reads
-0 (every message has the first four frames).
+fields past frame ``f0 + 3`` (a measured message has at least four frames).
+Once a message's check has ended, field bits past message bit
+``8*MSG_LENGTH − 1`` read 0. An acquisition that ABORT or a sample reset ends
+during the check can leave an earlier message's values in the bits below 124
+that the check has not reached. A message rejected for MSG_LENGTH under 12
+loads no field, but its start still clears the fields past frame ``f0 + 3``.
 After msg_good the unit holds its fields and ignores released bits until the
 next fing_start, so the loader and the register file read one message.
 After msg_bad it hunts again from the next released frame.

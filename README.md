@@ -132,7 +132,7 @@ Open:
 | free rows in channels A to D | at least 15% each | 67.6, 63.2, 70.9, 69.8% | 67.5, 63.1, 70.7, 69.6% | same as ECO | A 62.2, C 64.8, D 64.4% (no channel B) | own channel check, signoff-15 |
 | clk_core skew, insertion | under 150 ps, under 1.5 ns | 142 ps, 1.469 ns | 144 ps, 1.471 ns | 144 ps, 1.471 ns | 113 ps, 1.418 ns | own clock check, signoff-15 |
 | SRAM clock against its capture flops | no later (derivative's 1024x32 macros at least 0.85 ns earlier) | at least 145 ps earlier | same | same | u_sb0, u_sb1, u_sv0 0.977, 0.994, 0.985 ns ahead (at least 0.85 asked); the others at least 99 ps | own clock check, signoff-15 |
-| static IR drop | within 3% per rail | 0.072% (0.86 mV) | 0.072% | 0.072% | 0.071% (0.86 mV) | sign-off, signoff-15 |
+| static IR drop | within 0.25% per rail, the block's share of 3% (the chip keeps 2.75%) | 0.072% (0.86 mV) | 0.072% | 0.072% | 0.071% (0.86 mV) | sign-off at the workload's power, signoff-15 |
 | layers | signals on Metal1 to Metal5, nothing on TopMetal2 | met | met | met | met | sign-off routing check, own TopMetal2 check |
 | DRC, LVS | clean | clean | clean | clean | clean | sign-off, signoff-15 |
 | coverage | 90% of lines and branches | 98.97% and 97.78% | same | 98.97% and 97.79% | 98.97% and 97.78% | sign-off coverage check |
