@@ -441,3 +441,77 @@ builder then keeps every branch within 100 ps without waiting for channel D
 (s3). The route stage's leaf step found nothing to weaken in s3 and s4 (spread
 95 and 94 ps on its extraction). s4 is the derivative's flow; its own clock
 figures on sign-off's parasitics are in the sign-off record of release 1.5.
+
+After release 1.5: the handshake mend's netlist
+-----------------------------------------------
+
+The register handshake and sequencer mend (b413b86) added one flop and
+changed a few gates, and the first whole run on it (signoff-16 on 2cd09a6)
+failed the own clock check at the base and the ECO revision::
+
+    clock: FAIL clk_core register skew 0.157 ns over 5046 flops, insertion 1.539 ns
+    clock: FAIL clk_core register skew 0.156 ns over 5046 flops, insertion 1.538 ns
+    clock: FAIL clk_core register skew 0.143 ns over 4944 flops, insertion 1.511 ns   (derivative)
+
+On sign-off's parasitics the base's registers lay at a median of 1.436 ns,
+with 1,471 over 1.45 ns. The latest were u_vit_acs.s2_from_pm1, behind
+u_stage_gate: the gate and its branch buffer stand south of u_pm1 and two of
+the branch's seven leaves north of it, so the branch net (0.191 pF on a buf_8)
+runs round u_pm1's west end and the far leaves took 230 ps from a 0.24 ns
+edge. The next latest were buf_4 and buf_8 leaves of eight sinks spread over
+83 to 200 um (u_vit_acs.hold_q_low, hold_p_low, u_srch_window lane 1).
+
+Trials from signoff-16's synthesized netlist, each through routing at 8
+threads, judged by the sign-off command's parasitics (``signoff run --only
+parasitics``) and the own clock check:
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - change
+     - skew, insertion (ns)
+   * - t45, t70
+     - routed step: next stronger leaf for the registers within 45 or 70 ps
+       of the latest on the session's extraction (65 and 241 leaves)
+     - 0.171, 1.553; 0.172, 1.553
+   * - clone
+     - tree builder allowed to copy clock gates (it made none)
+     - 0.157, 1.539
+   * - diam
+     - leaf clusters at most 100 um across
+     - 0.149, 1.416
+   * - diam2, a070, a060
+     - diam, and the routed step's weaker-leaf aim at 85, 70 or 60 ps (37,
+       165, 315 leaves)
+     - 0.149, 1.416; 0.150, 1.416; 0.150, 1.416
+   * - s06
+     - diam, with a 60 ps skew bound
+     - 0.188, 1.355
+   * - lb15
+     - diam, and the next stronger leaf within 15 ps of the latest (27 leaves)
+     - 0.170, 1.436
+   * - lag
+     - diam, and the next stronger leaf for a leaf 25 ps behind its siblings'
+       median on the session's extraction (2 leaves, neither of them the
+       latest at sign-off)
+     - 0.149, 1.416
+   * - m8d, m8d150
+     - the derivative's settings with clusters at most 100 or 150 um across
+     - 0.166, 1.444; 0.174, 1.605
+   * - m8d08
+     - m8d with the released 80 ps skew bound
+     - 0.135, 1.475
+
+With the bound the base's registers lie at a median of 1.323 ns (10% at
+1.296, 90% at 1.359), from 1.266 ns (u_msg_check.head behind u_head_gate) to
+1.416 ns (u_pm0.read_q and u_pm1.read_q behind one buf_4 leaf in channel D).
+A stronger leaf loads its parent and delays its siblings, so t45, t70 and
+lb15 came later. A buf_2 in place of a buf_4 on seven sinks added 3 ps at
+sign-off (0.163 against 0.160 ns), so the weaker-leaf step barely moves this
+tree's early registers. A tighter skew bound made the builder give up
+balancing (its own estimate went from 75 to 100 ps). The released levels take
+diam; the skew has 1 ps in hand at the base. The derivative takes m8d08:
+with short leaf nets the released 80 ps bound no longer makes its tree wait
+for the channel D branch, and its 1024x32 macros stay 0.986 to 1.047 ns ahead
+of their capture flops.
