@@ -496,6 +496,10 @@ parasitics``) and the own clock check:
        median on the session's extraction (2 leaves, neither of them the
        latest at sign-off)
      - 0.149, 1.416
+   * - pc
+     - diam, and each driver onto whose net an SRAM clock pin moves ahead of
+       its leaf takes the next stronger cell (6 buf_8 to buf_16)
+     - 0.154, 1.395 (the derivative: 0.218, 1.486)
    * - m8d, m8d150
      - the derivative's settings with clusters at most 100 or 150 um across
      - 0.166, 1.444; 0.174, 1.605
@@ -507,7 +511,10 @@ With the bound the base's registers lie at a median of 1.323 ns (10% at
 1.296, 90% at 1.359), from 1.266 ns (u_msg_check.head behind u_head_gate) to
 1.416 ns (u_pm0.read_q and u_pm1.read_q behind one buf_4 leaf in channel D).
 A stronger leaf loads its parent and delays its siblings, so t45, t70 and
-lb15 came later. A buf_2 in place of a buf_4 on seven sinks added 3 ps at
+lb15 came later. In diam the two latest leaves share a buf_8 net with the
+clock pins of u_pm0 and u_pm1, which the step after the tree hangs one level
+up; a stronger driver there (pc) took them earlier but the tree's earliest
+registers earlier still. A buf_2 in place of a buf_4 on seven sinks added 3 ps at
 sign-off (0.163 against 0.160 ns), so the weaker-leaf step barely moves this
 tree's early registers. A tighter skew bound made the builder give up
 balancing (its own estimate went from 75 to 100 ps). The released levels take
