@@ -213,3 +213,10 @@ release-10-eco,release run on signoff-15's build (regen_sync_eco),0.312,0.00,0.0
 release-10-meco,release run on signoff-15's build (regen_sync_meco),0.312,0.00,0.053,0,0,606637,signoff_150.rst
 release-10-m8,release run on signoff-15's build (regen_sync_m8; mutants 27 of 30 and 18 of 20),0.196,0.00,0.082,0,0,599369,signoff_150.rst
 ci-30,.ci/run on a clean clone of 469661b with an empty HOME (passed; 16 min 38 s),-,-,-,-,-,-,signoff_150.rst
+signoff-16,whole run on 2cd09a6 (regen_sync; own clock check failed at 157 ps and 1.539 ns),0.372,0.00,0.074,0,0,-,signoff_160.rst
+signoff-16-eco,whole run on 2cd09a6 (regen_sync_eco; own clock check failed at 156 ps and 1.538 ns; stopped),0.372,0.00,0.054,0,0,-,signoff_160.rst
+ci-31,.ci/run on a clean clone of 2cd09a6 with an empty HOME (passed; 20 min 31 s),-,-,-,-,-,-,signoff_160.rst
+signoff-17,whole run on d0f2660 (regen_sync; own checks passed),0.314,0.00,0.058,0,0,606164,signoff_160.rst
+signoff-17-eco,whole run on d0f2660 (regen_sync_eco; own clock check failed at 153 ps),0.314,0.00,0.038,0,0,606387,signoff_160.rst
+signoff-17-meco,whole run on d0f2660 (regen_sync_meco; own clock check failed at 153 ps),0.314,0.00,0.038,0,0,606387,signoff_160.rst
+m8-signoff-2,make m8-signoff on 759b40f (regen_sync_m8; own checks passed),0.200,0.00,0.079,0,0,603246,signoff_160.rst
