@@ -416,6 +416,31 @@ start_edge`` runs it on ``rtl/`` and ``start_edge_meco`` on the patched copy,
 and both passed. The same bench fails on a revision 2 that sets the flag from
 the START write itself, which marks the START of the last cycle as ignored.
 
+Two rules of the interface reach no run of the top-level bench, so the unit
+benches of the register path and the sequencer carry them. Both benches print
+BENCH PASS and run as extra benches of every level's sign-off configuration,
+so the coverage and mutants checks run them at each level and in CI:
+
+- ``reg_path_tb`` (reg_port and reg_file, clk_reg 20.833 ns, clk_core from
+  +period_ns) writes PILOT_COARSE against a core reset in 1,410 cases: resets
+  of 305 ns and 62.5 ns, starting from before the core can answer to 644 ns
+  after reg_ack (0.5 ns steps over the narrow window where a requester drops
+  reg_req at once), with reg_req held 0 to 30 cycles after reg_ack. A write
+  whose reg_ack rose before the reset or at its first two clk_reg edges must
+  read the reset value afterwards, and one answered after the reset the
+  written value. The report's case of a CTRL write with START must start no
+  acquisition. It also checks reg_ack's fall two edges after reg_req and 24
+  back-to-back write and read pairs.
+- ``acq_ctrl_tb`` drops smp_alive at 11 points of a dwell, in WAIT, in the
+  srch_done cycle and across it, in a two-dwell and a full acquisition, and
+  after an ABORT. smp_abort must never come without acq_done, must come with
+  it at the edge that takes srch_done after a drained dwell, and must not
+  come when ABORT started the drain.
+
+On the RTL before b413b86 the first failed 188 cases (the first being the
+report's PILOT_COARSE read of 0x6B92 where 0 was due) and the second 79, both
+through sign-off's coverage check with a design file pointing at that RTL.
+
 Coverage
 --------
 
@@ -628,6 +653,14 @@ changes as before, so every survivor keeps its reason above and none is new.
 The release runs on the build of the release's whole run signoff-14 caught
 the same at each of the three levels, with the same survivors (release-9). No
 run was added to the bench.
+
+The handshake and sequencer mend (b413b86) left the draw over all modules as
+it was and moved the control draw by one: with the two unit benches as extra
+benches, signoff-17 caught 27 of 30 and 19 of 20 at each released level,
+with survivors 21, 23, 26 and control 99 (the change that was control 100),
+and m8-signoff-2 caught 27 of 30 and 18 of 20 at the derivative, with
+survivors 21, 23, 26 and control 98 and 110 (the changes that were 99 and
+111). Every survivor keeps its reason.
 
 The two changes are checked outside the bench as well, since the bench runs
 neither a 48 MHz sample clock during a search nor a jump of every distance:
