@@ -500,6 +500,11 @@ parasitics``) and the own clock check:
      - diam, and each driver onto whose net an SRAM clock pin moves ahead of
        its leaf takes the next stronger cell (6 buf_8 to buf_16)
      - 0.154, 1.395 (the derivative: 0.218, 1.486)
+   * - pc2
+     - diam, and only a driver that gets two or more SRAM clock pins takes the
+       next stronger cell (4 buf_8 to buf_16); on signoff-17's layout, with its
+       parasitics, the one under u_pm0 and u_pm1 alone read 134 ps
+     - 0.164, 1.407 (the derivative: 0.146, 1.487)
    * - m8d, m8d150
      - the derivative's settings with clusters at most 100 or 150 um across
      - 0.166, 1.444; 0.174, 1.605

@@ -147,6 +147,8 @@ CI
 --
 
 ``.ci/run`` on a clean clone of 2cd09a6 with an empty HOME passed in 20 min
-31 s (ci-31), beside signoff-16. It now runs sign-off's coverage check at the
+31 s (ci-31), beside signoff-16, and on 18a1fd3 (the derivative's and the
+released levels' settings of the runs above) in 19 min 22 s (ci-32), beside
+the last tree trials. It now runs sign-off's coverage check at the
 base, revision 2's copy and the derivative's copy, and the unit benches of the
 register path and the sequencer through the coverage and mutants checks.

@@ -41,8 +41,8 @@ m8-signoff-2 did. `tb/pending` is empty.
 The release runs (`--release`), `make views`, `make model-check` and `make
 drc-full` were not run on these layouts; their last results (release-10,
 views-11, model-check-9, drc-full-8 and drc-full-9-m8) are of release 1.5's
-layouts. `.ci/run` on a clean clone with an empty HOME passed on 2cd09a6 in
-20 min 31 s (ci-31), beside signoff-16.
+layouts. `.ci/run` on a clean clone with an empty HOME passed on 18a1fd3 in
+19 min 22 s (ci-32); later commits hold documents and records only.
 
 | level | revision of the register map | macros | goes to | made by |
 |---|---|---|---|---|
