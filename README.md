@@ -80,8 +80,10 @@ Open:
   153 ps against the physical plan's 150 ps (insertion 1.420 ns against
   1.5 ns). The base reads 149 ps, so its tree keeps 1 ps in hand, and the
   ECO's 24 hold buffers and rerouted nets add 4 ps at the latest leaf, whose
-  buf_8 parent also drives the clock pins of u_pm0 and u_pm1. Eleven tree
-  trials are in `runs/clock_tree.rst`; none gave the base more margin.
+  buf_8 parent also drives the clock pins of u_pm0 and u_pm1. A buf_16 for
+  that parent alone read 134 ps in a timing-only probe of signoff-17's base,
+  but the flow's rules that would pick it also sped up early branches (trials
+  pc and pc2 in `runs/clock_tree.rst`, with the other tree trials).
 - ECO-level hold is +0.038 ns at 60 ps on sign-off's fast corner, passing
   but thin.
 - The release runs, views, model check and extra-rules DRC of these layouts,
