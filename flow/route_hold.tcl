@@ -81,6 +81,54 @@ foreach name $leaves {
 }
 puts [format "route_hold: clk_core spread %.3f ns, %d leaves of the earliest registers weakened" \
     [expr {$latest - [lindex $arrivals 0 0]}] [llength $leaves]]
+
+# A tree buffer that also drives SRAM clock pins, hung there after the tree was
+# built, is slow for its leaves. Where those leaves clock registers within 15 ps
+# of the latest, it takes the next stronger cell and is legalized alone.
+set stronger {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
+set loaded {}
+foreach arrival [lreverse $arrivals] {
+    lassign $arrival time register
+    if {$time < $latest - 0.015} break
+    set leaf [driver_of [[$register findITerm CLK] getNet]]
+    if {$leaf eq "" || [$leaf findITerm A] eq "NULL"} continue
+    set net [[$leaf findITerm A] getNet]
+    set parent [driver_of $net]
+    if {$parent eq "" || [$parent getName] in $loaded
+        || ![dict exists $stronger [[$parent getMaster] getName]]} continue
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
+            lappend loaded [$parent getName]
+            break
+        }
+    }
+}
+foreach name $loaded {
+    set parent [$block findInst $name]
+    replace_cell $name [dict get $stronger [[$parent getMaster] getName]]
+    foreach iterm [$parent getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+}
+if {[llength $loaded]} {
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getName] ni $loaded && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement
+}
+puts "route_hold: [llength $loaded] tree buffers with SRAM clock pins strengthened: $loaded"
+set leaves [concat $leaves $loaded]
 if {[llength $leaves]} {
     detailed_route {*}$::all_args
     if {[check_antennas]} {
