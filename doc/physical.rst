@@ -823,11 +823,14 @@ netlist a little, and the builder with the same settings drew leaf clusters up
 to 200 um wide and a gated branch of u_vit_acs round u_pm1 again: 157 ps of
 skew and 1.539 ns of insertion at the base (signoff-16's first build). A leaf
 cluster of the released levels now spans at most 100 um, which keeps each leaf
-net short and gave 149 ps and 1.416 ns on the same netlist. The insertion has
-84 ps in hand, the skew 1 ps. Stronger leaves for the latest registers made
-both worse, because each loads its parent and so delays its siblings, and a
-weaker leaf on a light cluster moved its registers by only a few ps (clock
-tree record). The derivative takes the same bounds with its buf_8 and buf_16
+net short and gave 149 ps and 1.416 ns on the same netlist. The latest two
+leaves then shared a buf_8 net with the clock pins of u_pm0 and u_pm1, which
+the step after the tree hangs one level up. After routing, the parent of a
+leaf that clocks registers within 15 ps of the latest takes the next stronger
+cell where its net carries a macro clock pin: one buffer, and 134 ps and
+1.400 ns. Stronger leaves for the latest registers made both worse, because
+each loads its parent and so delays its siblings, and a weaker leaf on a
+light cluster moved its registers by only a few ps (clock tree record). The derivative takes the same bounds with its buf_8 and buf_16
 leaves: 135 ps and 1.475 ns, where its 100 ps skew bound without the span
 bound read 143 ps and 1.511 ns.
 

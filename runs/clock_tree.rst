@@ -505,6 +505,11 @@ parasitics``) and the own clock check:
        next stronger cell (4 buf_8 to buf_16); on signoff-17's layout, with its
        parasitics, the one under u_pm0 and u_pm1 alone read 134 ps
      - 0.164, 1.407 (the derivative: 0.146, 1.487)
+   * - tce
+     - diam, and after routing the parent of a leaf within 15 ps of the latest
+       takes the next stronger cell where its net carries a macro clock pin
+       (clkbuf_7_26__f_clk_core, buf_8 to buf_16)
+     - 0.134, 1.400 (the derivative: no buffer changed)
    * - m8d, m8d150
      - the derivative's settings with clusters at most 100 or 150 um across
      - 0.166, 1.444; 0.174, 1.605
@@ -523,7 +528,9 @@ registers earlier still. A buf_2 in place of a buf_4 on seven sinks added 3 ps a
 sign-off (0.163 against 0.160 ns), so the weaker-leaf step barely moves this
 tree's early registers. A tighter skew bound made the builder give up
 balancing (its own estimate went from 75 to 100 ps). The released levels take
-diam; the skew has 1 ps in hand at the base. The derivative takes m8d08:
+diam and, from 93d1404, tce's step: the timing-only probe picked the one
+buffer that matters, and the step finds it on the session's extraction
+because its leaves are among the latest there too. The derivative takes m8d08:
 with short leaf nets the released 80 ps bound no longer makes its tree wait
 for the channel D branch, and its 1024x32 macros stay 0.986 to 1.047 ns ahead
 of their capture flops.

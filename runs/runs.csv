@@ -221,3 +221,5 @@ signoff-17-eco,whole run on d0f2660 (regen_sync_eco; own clock check failed at 1
 signoff-17-meco,whole run on d0f2660 (regen_sync_meco; own clock check failed at 153 ps),0.314,0.00,0.038,0,0,606387,signoff_160.rst
 m8-signoff-2,make m8-signoff on 759b40f (regen_sync_m8; own checks passed),0.200,0.00,0.079,0,0,603246,signoff_160.rst
 ci-32,.ci/run on a clean clone of 18a1fd3 with an empty HOME (passed; 19 min 22 s),-,-,-,-,-,-,signoff_160.rst
+signoff-18,whole run on 93d1404 (regen_sync; own checks passed; skew 134 ps),0.314,0.00,0.058,0,0,606157,signoff_160.rst
+signoff-18-eco,whole run on 93d1404 (regen_sync_eco; own checks passed; skew 135 ps),0.314,0.00,0.038,0,0,606372,signoff_160.rst

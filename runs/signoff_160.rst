@@ -56,8 +56,8 @@ two read-enable flops of u_pm0 and u_pm1, comes 4 ps later (1.4156 to
 earliest registers (u_msg_check.head, 1.266 ns) do not move. The
 metal-only level keeps the ECO's tree and reads the same.
 
-``runs/signoff.csv`` holds signoff-17's record for the three released levels
-and m8-signoff-2's for the derivative (written by ``--record``).
+signoff-17's record for the three released levels was renewed by signoff-18
+below.
 
 .. list-table::
    :header-rows: 1
@@ -128,11 +128,77 @@ and m8-signoff-2's for the derivative (written by ``--record``).
      - 27 of 30, 19 of 20
      - 27 of 30, 18 of 20
 
-Against release 1.5 (signoff-15) the base's setup slack is the same
-(+0.313 ns then), hold is 17 ps thinner (+0.074 ns then) and the ECO's
-21 ps thinner (+0.053 ns then), insertion 53 ps shorter and skew 7 ps wider.
-The 1.5 ns insertion limit now has 80 ps in hand and the 150 ps skew limit
-none at the ECO and metal-fixed levels.
+signoff-18 (commit 93d1404)
+---------------------------
+
+93d1404 adds a routed clock step: after detailed routing, the parent of a leaf
+whose registers arrive within 15 ps of the latest on the session's extraction
+takes the next stronger cell where its net also carries a macro clock pin. On
+the base it changed one buffer (clkbuf_7_26__f_clk_core, buf_8 to buf_16,
+under u_pm0's and u_pm1's clock pins and the two leaves that were latest in
+signoff-17); on the derivative it changes nothing. ``make signoff
+SIGNOFF_ARGS=--record`` on a clean checkout of 93d1404 gave::
+
+    SIGNOFF PASS regen_sync: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    clock: PASS clk_core register skew 0.134 ns over 5046 flops, insertion 1.400 ns ... +0.123 ns at u_vit_acs.u_pm0
+    own-checks: PASS
+    SIGNOFF PASS regen_sync_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+    clock: PASS clk_core register skew 0.135 ns over 5046 flops, insertion 1.401 ns ... +0.121 ns at u_vit_acs.u_pm0
+    own-checks: PASS
+    SIGNOFF PASS regen_sync_meco: 30 passed; not applicable: rebuilt, levels, faults, record
+    own-checks: PASS
+
+Its derivative part was stopped for time. The derivative's synthesized
+netlist and routed DEF built with 93d1404's scripts (trial tce) are
+m8-signoff-2's byte for byte, so m8-signoff-2's record stands for it.
+``runs/signoff.csv`` holds signoff-18's record for the three released levels
+and m8-signoff-2's for the derivative (written by ``--record``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - base
+     - ECO
+     - metal-fixed
+   * - setup, hold (slack)
+     - +0.314 ns, +0.058 ns at 40 ps
+     - +0.314 ns, +0.038 ns at 60 ps
+     - +0.314 ns, +0.038 ns at 60 ps
+   * - worst transition (slow)
+     - 0.982 ns (1.2)
+     - 0.796 ns (0.9)
+     - 0.796 ns (0.9)
+   * - workload power, IR drop
+     - 10.69 mW, 0.08%
+     - 10.70 mW, 0.08%
+     - 10.70 mW, 0.08%
+   * - clk_core skew, insertion (own check)
+     - 134 ps, 1.400 ns
+     - 135 ps, 1.401 ns
+     - 135 ps, 1.401 ns
+   * - routed cell area, utilization
+     - 606,157 um², 56.02%
+     - 606,372 um², 56.03%
+     - 606,372 um², 56.03%
+   * - ECO and metal-only change
+     -
+     - 23 added, 12 resized, 0 moved (0.11%), 83 nets rerouted
+     - 0, 0, 0, 0, 24 nets rerouted, 9 spares used
+   * - coverage, mutants
+     - 99.40%, 98.08%; 27 of 30, 19 of 20
+     - the same
+     - 99.40%, 98.09%; 27 of 30, 19 of 20
+
+The run took about 78 minutes for the three levels, beside m8-signoff-3 (the
+derivative on 93d1404, stopped after 25 minutes once the DEF comparison above
+was made).
+
+Against release 1.5 (signoff-15), signoff-18's base keeps the same setup
+slack (+0.313 ns then), hold is 16 ps thinner (+0.074 ns then) and the ECO's
+15 ps thinner (+0.053 ns then), insertion 69 ps shorter and skew 8 ps
+narrower (142 ps and 1.469 ns then). At the worst level the 1.5 ns insertion
+limit has 99 ps in hand and the 150 ps skew limit 15 ps.
 
 Coverage and mutants count the two unit benches as extra benches; by the
 top-level bench alone coverage is 98.9% and 97.8%, which is what binds at a

@@ -21,28 +21,30 @@ Main stands on release 1.5's design with two RTL faults mended (commit
 b413b86): a register write answered before a core reset is no longer carried
 out again after it, and a sample reset during a dwell sets SMP_ABORT together
 with DONE at the dwell's end. The layouts of the four levels were rebuilt from
-that RTL with one tree builder change (leaf clusters at most 100 um across,
-`tools/tools.mk`; the derivative back at the 80 ps skew bound,
-`tools/m8.mk`). The figures below come from two runs on clean checkouts
+that RTL with two changes to the clock tree: leaf clusters at most 100 um
+across (`tools/tools.mk`, the derivative back at the 80 ps skew bound in
+`tools/m8.mk`), and a routed step that gives the one tree buffer loaded by the
+u_pm0 and u_pm1 clock pins a stronger cell (`flow/route_hold.tcl`). The
+figures below come from two runs on clean checkouts
 (`runs/signoff_160.rst`):
 
-- signoff-17, `make signoff SIGNOFF_ARGS=--record` on d0f2660: SIGNOFF PASS at
-  `regen_sync` (29 checks), `regen_sync_eco` (30) and `regen_sync_meco` (30).
-  The own checks pass at the base and fail at the ECO and metal-fixed levels
-  on clk_core skew alone (153 ps against the plan's 150 ps). The run's
-  derivative part was stopped, because its tree settings were then changed.
+- signoff-18, `make signoff SIGNOFF_ARGS=--record` on 93d1404: SIGNOFF PASS at
+  `regen_sync` (29 checks), `regen_sync_eco` (30) and `regen_sync_meco` (30),
+  with every own check passing at each. The run's derivative part was
+  stopped for time.
 - m8-signoff-2, `make m8-signoff SIGNOFF_ARGS=--record` on 759b40f: SIGNOFF
-  PASS at `regen_sync_m8` (29 checks), every own check passing.
+  PASS at `regen_sync_m8` (29 checks), every own check passing. 93d1404's
+  routed step changes nothing on the derivative, whose synthesized netlist
+  and routed DEF built at 93d1404's settings are m8-signoff-2's byte for byte.
 
-Commits after 759b40f change documents and records only, and 759b40f changes
-only the derivative's settings against d0f2660, so `make signoff` on main
-rebuilds the released levels as signoff-17 did and the derivative as
-m8-signoff-2 did. `tb/pending` is empty.
-The release runs (`--release`), `make views`, `make model-check` and `make
-drc-full` were not run on these layouts; their last results (release-10,
-views-11, model-check-9, drc-full-8 and drc-full-9-m8) are of release 1.5's
-layouts. `.ci/run` on a clean clone with an empty HOME passed on 18a1fd3 in
-19 min 22 s (ci-32); later commits hold documents and records only.
+Commits after 93d1404 change documents and records only, so `make signoff` on
+main rebuilds the released levels as signoff-18 did and the derivative as
+m8-signoff-2 did. `tb/pending` is empty. The release runs (`--release`),
+`make views`, `make model-check` and `make drc-full` were not run on these
+layouts; their last results (release-10, views-11, model-check-9, drc-full-8
+and drc-full-9-m8) are of release 1.5's layouts. `.ci/run` on a clean clone
+with an empty HOME passed on 18a1fd3 in 19 min 22 s (ci-32), whose flow
+differs from 93d1404's only in the routed clock step.
 
 | level | revision of the register map | macros | goes to | made by |
 |---|---|---|---|---|
@@ -76,14 +78,10 @@ written for the chip team.
 
 Open:
 
-- The own clock check fails at the ECO and metal-fixed levels: clk_core skew
-  153 ps against the physical plan's 150 ps (insertion 1.420 ns against
-  1.5 ns). The base reads 149 ps, so its tree keeps 1 ps in hand, and the
-  ECO's 24 hold buffers and rerouted nets add 4 ps at the latest leaf, whose
-  buf_8 parent also drives the clock pins of u_pm0 and u_pm1. A buf_16 for
-  that parent alone read 134 ps in a timing-only probe of signoff-17's base,
-  but the flow's rules that would pick it also sped up early branches (trials
-  pc and pc2 in `runs/clock_tree.rst`, with the other tree trials).
+- clk_core skew keeps 16 ps in hand at the base (134 ps against the plan's
+  150 ps) and 15 ps at the ECO and metal-fixed levels. The tree's shape
+  moves with small netlist changes: the first build of the mend read 157 ps,
+  and the tree trials are in `runs/clock_tree.rst`.
 - ECO-level hold is +0.038 ns at 60 ps on sign-off's fast corner, passing
   but thin.
 - The release runs, views, model check and extra-rules DRC of these layouts,
@@ -113,29 +111,29 @@ Open:
 
 | target | limit | base (`regen_sync`) | ECO (`regen_sync_eco`) | metal-fixed (`regen_sync_meco`) | derivative (`regen_sync_m8`) | source |
 |---|---|---|---|---|---|---|
-| workload power | at most 19.4 mW, at the grade's period | 10.68 mW | 10.68 mW | 10.68 mW | 11.55 mW | sign-off goals, signoff-17 and m8-signoff-2 |
-| core clock | 132 MHz (7.575 ns), 250 ps setup uncertainty, 5% OCV | setup slack +0.314 ns | +0.314 ns | +0.314 ns | +0.200 ns | sign-off, signoff-17 and m8-signoff-2 |
-| hold | 40 ps base, 60 ps ECO, metal-fixed and derivative, fast corner | +0.058 ns | +0.038 ns | +0.038 ns | +0.079 ns (60 ps) | sign-off, signoff-17 and m8-signoff-2 |
-| max transition | 1.2 ns base, 0.9 ns ECO, metal-fixed and derivative | met, worst 0.982 ns | met, worst 0.796 ns | met, worst 0.796 ns | met, worst 0.841 ns | sign-off electrical check, signoff-17 and m8-signoff-2 |
-| port budgets | samples 40 ns, register port 10.4 ns, bus 3.8 ns, status 3.3 ns; every port 10 ns in shift, scan_en included | met | met | met | met | sign-off, signoff-17 and m8-signoff-2 |
-| metal-only change | no cell added, removed, resized or moved | | | 0, 0, 0, 0; 24 nets rerouted, 9 spares used |  | sign-off frozen check and goals, signoff-17 |
-| ECO disturbance | at most 4% of instances added, resized or moved | | 0.11% (24 added, 11 resized, 0 moved, of 33,292 placed cells) | |  | sign-off goal `eco_disturbed_fraction`, signoff-17 |
-| scan_en tree | timed in the shift mode | 776 buffers in 7 levels, insertion 1.344 to 2.201 ns, hold slack +0.582 ns (fast) | same tree, hold slack +0.562 ns | same tree | 761 buffers in 7 levels, insertion 1.221 to 1.944 ns, hold slack +0.502 ns (fast) | own scan enable check, signoff-17 and m8-signoff-2 |
+| workload power | at most 19.4 mW, at the grade's period | 10.69 mW | 10.70 mW | 10.70 mW | 11.55 mW | sign-off goals, signoff-18 and m8-signoff-2 |
+| core clock | 132 MHz (7.575 ns), 250 ps setup uncertainty, 5% OCV | setup slack +0.314 ns | +0.314 ns | +0.314 ns | +0.200 ns | sign-off, signoff-18 and m8-signoff-2 |
+| hold | 40 ps base, 60 ps ECO, metal-fixed and derivative, fast corner | +0.058 ns | +0.038 ns | +0.038 ns | +0.079 ns (60 ps) | sign-off, signoff-18 and m8-signoff-2 |
+| max transition | 1.2 ns base, 0.9 ns ECO, metal-fixed and derivative | met, worst 0.982 ns | met, worst 0.796 ns | met, worst 0.796 ns | met, worst 0.841 ns | sign-off electrical check, signoff-18 and m8-signoff-2 |
+| port budgets | samples 40 ns, register port 10.4 ns, bus 3.8 ns, status 3.3 ns; every port 10 ns in shift, scan_en included | met | met | met | met | sign-off, signoff-18 and m8-signoff-2 |
+| metal-only change | no cell added, removed, resized or moved | | | 0, 0, 0, 0; 24 nets rerouted, 9 spares used |  | sign-off frozen check and goals, signoff-18 |
+| ECO disturbance | at most 4% of instances added, resized or moved | | 0.11% (23 added, 12 resized, 0 moved, of 33,287 placed cells) | |  | sign-off goal `eco_disturbed_fraction`, signoff-18 |
+| scan_en tree | timed in the shift mode | 776 buffers in 7 levels, insertion 1.344 to 2.201 ns, hold slack +0.582 ns (fast) | same tree, hold slack +0.562 ns | same tree | 761 buffers in 7 levels, insertion 1.221 to 1.944 ns, hold slack +0.502 ns (fast) | own scan enable check, signoff-18 and m8-signoff-2 |
 | outline | die at most 2,450,000 um² (derivative 2,330,000 um²) | 1,837.92 x 1,312.92 um, 2,413,042 um² | same | same | 1,790.40 x 1,278.90 um, 2,289,743 um² | sign-off goals |
-| utilization | 56% within half a point | 56.02% | 56.03% | 56.03% | 56.35% | own outline check, signoff-17 and m8-signoff-2 |
+| utilization | 56% within half a point | 56.02% | 56.03% | 56.03% | 56.35% | own outline check, signoff-18 and m8-signoff-2 |
 | aspect | 1.4:1 within 0.5% | die 1.3999 | same | same | die 1.4000 | own outline check |
-| spare islands | at least 16, every logic cell within 300 um | 24, worst 278.0 um, 348 spares free | same | 9 used, 339 free | 24, worst 275.5 um, 348 spares free | own spare check, signoff-17 and m8-signoff-2 |
+| spare islands | at least 16, every logic cell within 300 um | 24, worst 278.0 um, 348 spares free | same | 9 used, 339 free | 24, worst 275.5 um, 348 spares free | own spare check, signoff-18 and m8-signoff-2 |
 | size | about 30,000 cells, ceiling 60,000 | 27,145 synthesized cells | same netlist | 27,612 (revision 2) | 27,789 synthesized cells (revision 2, eight macros) | sign-off size check |
 | lanes | 12 to 20 | 12 | 12 | 12 | 12 | bench |
-| search pass | at most 1,030 cycles a group | 22,576 cycles in 22 groups (1,026) | same RTL | same | same cycles | bench, signoff-17 |
-| acquisition latency | at most 4,096 core cycles | 2,396 to 2,410 | same RTL | same | same cycles | bench, signoff-17 |
-| hold buffers | under 8% of cell area | 0.55% | 0.56% | 0.56% | 0.33% | own check, signoff-17 and m8-signoff-2 |
-| free rows in channels A to D | at least 15% each | 67.3, 63.8, 71.4, 68.6% | 67.1, 63.8, 71.4, 68.5% | same as ECO | A 62.4, C 65.1, D 65.2% (no channel B) | own channel check, signoff-17 and m8-signoff-2 |
-| clk_core skew, insertion | under 150 ps, under 1.5 ns | 149 ps, 1.416 ns | 153 ps (not met), 1.420 ns | 153 ps (not met), 1.420 ns | 135 ps, 1.475 ns | own clock check, signoff-17 and m8-signoff-2 |
-| SRAM clock against its capture flops | no later (derivative's 1024x32 macros at least 0.85 ns earlier) | at least 102 ps earlier | at least 99 ps | at least 99 ps | u_sb0, u_sb1, u_sv0 0.995, 0.986, 1.047 ns ahead; the others at least 145 ps | own clock check, signoff-17 and m8-signoff-2 |
-| static IR drop | within 0.25% per rail, the block's share of 3% (the chip keeps 2.75%) | 0.08% (0.96 mV) | 0.08% | 0.08% | 0.062% (0.74 mV) | sign-off at the workload's power, signoff-17 and m8-signoff-2 |
+| search pass | at most 1,030 cycles a group | 22,576 cycles in 22 groups (1,026) | same RTL | same | same cycles | bench, signoff-18 |
+| acquisition latency | at most 4,096 core cycles | 2,396 to 2,410 | same RTL | same | same cycles | bench, signoff-18 |
+| hold buffers | under 8% of cell area | 0.54% | 0.55% | 0.55% | 0.33% | own check, signoff-18 and m8-signoff-2 |
+| free rows in channels A to D | at least 15% each | 67.3, 63.8, 71.4, 68.6% | 67.1, 63.8, 71.4, 68.5% | same as ECO | A 62.4, C 65.1, D 65.2% (no channel B) | own channel check, signoff-18 and m8-signoff-2 |
+| clk_core skew, insertion | under 150 ps, under 1.5 ns | 134 ps, 1.400 ns | 135 ps, 1.401 ns | 135 ps, 1.401 ns | 135 ps, 1.475 ns | own clock check, signoff-18 and m8-signoff-2 |
+| SRAM clock against its capture flops | no later (derivative's 1024x32 macros at least 0.85 ns earlier) | at least 123 ps earlier | at least 121 ps | at least 121 ps | u_sb0, u_sb1, u_sv0 0.995, 0.986, 1.047 ns ahead; the others at least 145 ps | own clock check, signoff-18 and m8-signoff-2 |
+| static IR drop | within 0.25% per rail, the block's share of 3% (the chip keeps 2.75%) | 0.08% (0.96 mV) | 0.08% | 0.08% | 0.062% (0.74 mV) | sign-off at the workload's power, signoff-18 and m8-signoff-2 |
 | layers | signals on Metal1 to Metal5, nothing on TopMetal2 | met | met | met | met | sign-off routing check, own TopMetal2 check |
-| DRC, LVS | clean | clean | clean | clean | clean | sign-off, signoff-17 and m8-signoff-2 |
+| DRC, LVS | clean | clean | clean | clean | clean | sign-off, signoff-18 and m8-signoff-2 |
 | coverage | 90% of lines and branches | 99.40% and 98.08% (98.9% and 97.8% by the top-level bench alone) | same | 99.40% and 98.09% | 99.40% and 98.08% | sign-off coverage check, with the unit benches |
 | mutants | 85% of 30, and 70% of 20 in control | 27 of 30, 19 of 20 | same | 27 of 30, 19 of 20 | 27 of 30, 18 of 20 | sign-off mutants check, with the unit benches |
 | timing models | within 20 ps of flat timing | not run on these layouts (release 1.5's: 3.8 ps) | (4.0 ps) | (4.0 ps) | (5.4 ps) | `make model-check`, model-check-9 on signoff-15 |
